@@ -1,0 +1,39 @@
+{
+  "top": "rrq",
+  "files": [
+    "rtl/rrq_sync.sv",
+    "rtl/rrq_clock_gate.sv",
+    "rtl/rrq_sram_256x64.sv",
+    "rtl/rrq_sram_256x256.sv",
+    "rtl/rrq_sram_128x64.sv",
+    "rtl/rrq_ecc_encode.sv",
+    "rtl/rrq_ecc_decode.sv",
+    "rtl/rrq_regs.sv",
+    "rtl/rrq_ar_split.sv",
+    "rtl/rrq_window.sv",
+    "rtl/rrq_bias_cache.sv",
+    "rtl/rrq_flip_tracker.sv",
+    "rtl/rrq_replay_queue.sv",
+    "rtl/rrq_issue.sv",
+    "rtl/rrq_cxl_if.sv",
+    "rtl/rrq_mem_if.sv",
+    "rtl/rrq_return_buffer.sv",
+    "rtl/rrq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "rrq_tb", "files": ["model/rrq_ref.sv", "tb/rrq_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "model/rrq_ref.sv",
+  "macros": ["fakeram_256x64", "fakeram7_256x256", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
