@@ -1,0 +1,183 @@
+=========================
+Proxima-RRQ design review
+=========================
+
+The architecture of Proxima-RRQ was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Findings R1 to R14 come from that review, and R15 to
+R20 were found later by reading the same architecture. Every finding below was shown with a
+failing case, and its fix stands in the Proxima-RRQ specification (cited by section) or the
+Proxima-RRQ interface. Testbench runs are named by their ``+test`` argument. The pipeline model
+(``protocol/pipeline.m``) and the message model (``protocol/message.m``) run under ``make
+model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A flip releases while a line of its page is in L4 or held there by a full replay queue.
+       The line enters the queue after the release, waits for ever and blocks the in-order R
+       channel.
+     - serious
+     - Every release is compared with the line from L3 until it is queued, and an entry is not
+       reused while a line refers to it (section 7.4, rules 3 and 7).
+     - pipeline model, ``test=flip``
+     - not yet run
+   * - R2
+     - A snoop takes back an owned line in mid-flip. The flip still counts 64 GOs and sets
+       device bias while the host holds the line modified.
+     - serious
+     - Owned map per entry, snoops compared with all 16 entries, the line requested again, and
+       completion only while all 64 lines are owned (section 7.2, rule 6).
+     - message model, ``test=snoop``
+     - not yet run
+   * - R3
+     - A blocking miss holds every later line, host lines and hits included. Random reads over
+       a large table run at about 0.01 line per cycle, and hits behind a miss exceed 7 cycles.
+     - serious
+     - Misses park in the replay queue, up to four fills run, later misses join a fill, and
+       parked lines re-enter at L1 (section 6.3).
+     - ``test=miss``
+     - not yet run
+   * - R4
+     - A slot is held for the round trip plus 8 cycles, so the rate is at most 128 / (R + 8).
+       A 300 ns host read gives 0.46 line per cycle.
+     - serious
+     - No change to the buffer, whose 128 lines are set for the block. The limit of 115 cycles
+       is specified (section 8.4).
+     - ``test=workload``, ``test=roundtrip``
+     - not yet run
+   * - R5
+     - Two copies of the block cache one vector. One sets page 3 and writes back, and the other
+       writes back its stale copy without bit 3.
+     - serious
+     - Each copy owns a disjoint DPA range and is the only writer of its bias bits. Table
+       changes go through disable and enable (section 4, interface section 7).
+     - none in the block, a chip configuration rule
+     - not applicable
+   * - R6
+     - The write-back is an 8-byte write and a refill reads the 64-byte line, so ordering by
+       address protects one vector in eight. A refill can reload the old bit.
+     - minor
+     - The flip's way stays pinned until the write-back is acknowledged (rule 5).
+     - pipeline model, ``test=flip``
+     - not yet run
+   * - R7
+     - The host forwards a host-bias read of device memory to the memory, and the data arrives
+       on the memory response. The slot waits for ever.
+     - minor
+     - A host slot accepts its data from either port with the same tag (interface section 5.3).
+     - ``test=miss``
+     - not yet run
+   * - R8
+     - Tag valid bits survive a core reset or a new table base, so a page hits a stale vector.
+       Four-state simulation reads unknown tags after reset.
+     - serious
+     - All 256 tag rows are cleared after every core reset and every enable rise, with
+       ``axi_arready`` low (section 2.2).
+     - four-state reset simulation, ``test=reset``, ``test=regs``
+     - not yet run
+   * - R9
+     - A core reset alone lets an old host return land in a reallocated slot as OKAY, and
+       credits reload while the link still holds old requests.
+     - serious
+     - ``rst_n`` resets the whole CXL port with the link and the memory port, and returns in
+       reset are dropped (section 2.2).
+     - ``test=reset``
+     - not yet run
+   * - R10
+     - The busy report takes 25 to 65 ns to cross, so a window write 20 to 40 ns after the
+       enable is accepted. A later core reset copies it in mid-traffic.
+     - serious
+     - Static writes are refused while enabled and until the core reports disabled and idle for
+       the latest disable, with a sequence bit echoed (sections 9.1 and 9.2).
+     - ``test=regs``, ``test=reset``
+     - not yet run
+   * - R11
+     - An error GO counts towards the 64, a failed fill writes an all-ones row, and a slot
+       completes on its data before its error GO.
+     - serious
+     - GO states are decoded, an error aborts the flip, a failed fill writes no row, a slot
+       waits for all its messages, and each error is counted (sections 7.3, 8.1 and 8.3).
+     - ``test=errors``
+     - not yet run
+   * - R12
+     - A bias update holds the lookup macros while a hit is in L1, and its memory handshake
+       moves from edge 6 to edge 8.
+     - serious
+     - L4 loads the memory request registers directly (edge 5), and update writes are at least
+       five cycles apart, so the worst case is edge 7 (sections 6.6 and 6.7).
+     - ``test=workload`` latency figure, ``test=miss``
+     - not yet run
+   * - R13
+     - An LVT trunk with a clock gate and three levels reaches the east edge in 335 to 375 ps at
+       SS against 350 ps, and the kit update adds about 10 ps.
+     - serious
+     - SLVT trunk on M6 and M7 with a non-default rule, ungated east-edge registers and data
+       macro clocks, frozen targets of 320 ps and 70 ps (section 11.1).
+     - clock report after clock tree synthesis, routing and the ECO
+     - clock report after clock tree synthesis, not yet run
+   * - R14
+     - The memory response skid alone is 1,042 flip-flops, so the interface row is about 1,860
+       flip-flops against 600, and the cell area about 8,100 um2.
+     - minor
+     - Counts and outline recomputed to about 233 x 116 um (sections 6.1 and 10.1).
+     - cell and area report of the first synthesis
+     - not yet run
+   * - R15
+     - A flip completes and its entry is freed. A host core then writes line 5, and its snoop
+       matches no entry. The page stays in device bias, and the next read of line 5 returns
+       stale local data.
+     - serious
+     - A snoop to a device-bias page returns it to host bias before it is answered, also while
+       the write-back is outstanding (section 7.5, rule 11).
+     - message model, ``test=snoop``
+     - not yet run
+   * - R16
+     - Sixteen lines waiting on fill A fill the replay queue. A miss to vector B holds L4 for
+       queue space, so fill A's lines can never re-enter L1.
+     - serious
+     - A new line enters L1 only with a replay entry reserved, re-entering lines go first, and
+       L4 never waits for replay space (section 6.5, rule 9).
+     - pipeline model, ``test=miss``
+     - not yet run
+   * - R17
+     - A miss chooses way 2 as its victim. Before the fill returns, a flip starts on a page in
+       way 2, and the fill then overwrites it. The flip sets its bit in the wrong vector and
+       writes it to the old vector's address.
+     - serious
+     - The victim is chosen when the row is written, excluding pinned ways and ways hit by
+       lines in L2 to L4. With none allowed, the fill waits (rule 5).
+     - pipeline model, ``test=flip``
+     - not yet run
+   * - R18
+     - A flip aborts with a GO still outstanding, and its entry is reused for another page. The
+       late GO sets a bit of the new page, which completes without owning that line.
+     - serious
+     - An entry is freed only when every ownership request that it sent has been answered
+       (rule 7).
+     - message model, ``test=errors``
+     - not yet run
+   * - R19
+     - Two flips in one vector complete close together. Their write-backs are both outstanding
+       and the memory performs them out of order, or the second is built before the first
+       updates the row, and one bit is lost once the way is evicted.
+     - serious
+     - One write-back per vector at a time, each built from the updated row after the previous
+       acknowledgement (rule 8).
+     - message model, ``test=flip``
+     - not yet run
+   * - R20
+     - A line held at L4 by a full replay queue matches a flip that then aborts. As a release
+       the abort sends the line to local memory, and otherwise the line waits for ever.
+     - serious
+     - Completion and abort are both releases with their outcome. Complete goes local, abort
+       goes to the host (rule 3).
+     - pipeline model, ``test=errors``
+     - not yet run

@@ -1,0 +1,430 @@
+=====================
+Proxima-RRQ interface
+=====================
+
+1 Conventions
+=============
+
+This document gives what is seen at the ports and registers of ``rrq``, the Proxima-RRQ read
+requester. Its function, pipeline and rules are in the Proxima-RRQ specification. All signals
+are active high except ``rst_n`` and ``cfg_rst_n``. Every output comes straight from a
+flip-flop, and every input is registered on entry.
+
+The ``axi_`` channels and the two ``mem_`` channels use valid and ready. A transfer happens at
+the rising edge at which both are sampled high. A sender holds valid and the payload stable
+until the transfer, and the block never makes its own valid outputs wait for a ready input.
+The CXL channels carry no ready. Each is a valid with one message per cycle, and the D2H
+request channel is paced by credits.
+
+Every port in the ``clk`` domain is in reset from the assertion of ``rst_n`` until the
+synchronized reset falls, 2 to 3 ``clk`` cycles after ``rst_n`` rises. The register port is
+likewise in reset with ``cfg_rst_n`` and ``cfg_clk``. In the port tables, the column "In
+reset" gives the value that an output takes in reset, or what happens to an input. An output
+marked "held" is a data field that is used only while its valid is high and keeps no defined
+value in reset. Minimum reset lengths and the effect of one domain's reset on the other are
+in the Proxima-RRQ specification, section 2.
+
+2 Clock, reset and scan ports
+=============================
+
+The clock, reset and scan ports are listed below. They stand on the south edge next to the
+south-west corner.
+
+=============  ===  ====  ==========  =============================================================
+Port           Dir  Bits  In reset    Description
+=============  ===  ====  ==========  =============================================================
+``clk``        in   1                 core clock, 1.111 ns in ``func``, 10 ns in ``shift``
+``rst_n``      in   1                 core reset, asserted low at any time, synchronized in ``clk``
+``cfg_clk``    in   1                 register port clock, 10 ns, asynchronous to ``clk``
+``cfg_rst_n``  in   1                 register port reset, asserted low at any time, synchronized
+                                      in ``cfg_clk``
+``scan_en``    in   1     none        scan shift enable, 0 in ``func``, also the clock-gate test
+                                      enable
+``scan_in``    in   8     none        scan chain inputs, chain k on bit k
+``scan_out``   out  8     0           scan chain outputs, chain k on bit k, tied 0 in the RTL
+=============  ===  ====  ==========  =============================================================
+
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``cfg_clk``. In ``shift``, both clocks run
+at 10 ns, ``scan_en`` is 1 and both resets are held high.
+
+3 AXI4 read port
+================
+
+3.1 Signals
+-----------
+
+The AXI4 read port stands on the west edge, in the ``clk`` domain, with an external budget of
+445 ps. Its signals are listed below.
+
+=================  ===  ====  ============  ==================================================================
+Port               Dir  Bits  In reset      Description
+=================  ===  ====  ============  ==================================================================
+``axi_arvalid``    in   1     ignored       AR valid
+``axi_arready``    out  1     0             AR ready (section 3.2)
+``axi_araddr``     in   52                  byte address, 64-byte aligned
+``axi_arid``       in   8                   AR ID
+``axi_arlen``      in   8                   beats minus 1, so one AR carries 1 to 256 lines
+``axi_arsize``     in   3                   3'b110 (64 bytes) is supported
+``axi_arburst``    in   2                   2'b01 (INCR) is supported
+``axi_aruser``     in   1                   flip hint for every line of the AR
+``axi_rvalid``     out  1     0             R valid
+``axi_rready``     in   1     ignored       R ready
+``axi_rdata``      out  512   held          line data, all zero on an SLVERR beat
+``axi_rid``        out  8     held          ``axi_arid`` of the beat's AR
+``axi_rresp``      out  2     held          2'b00 OKAY, 2'b10 SLVERR
+``axi_rlast``      out  1     held          1 on the last beat of each AR
+=================  ===  ====  ============  ==================================================================
+
+3.2 Behaviour
+-------------
+
+An AR of ``axi_arlen`` + 1 beats is split into as many 64-byte lines. Line k of the AR has line
+address ``axi_araddr[51:6]`` + k. Each line returns as one R beat carrying the whole line.
+R beats leave in AR order and line order, whatever their IDs, and ``axi_rlast`` marks the last
+beat of each AR.
+
+An AR is unsupported when ``axi_arburst`` is not 2'b01 (INCR), ``axi_arsize`` is not 3'b110,
+``axi_araddr[5:0]`` is not 0, or the burst crosses a 4 KB boundary. It is accepted and
+answered with ``axi_arlen`` + 1 SLVERR beats, without any request on the other ports, and it
+counts once in ``UNSUPPORTED``. The other error outcomes are in the Proxima-RRQ specification,
+section 8.3.
+
+``axi_arready`` is 0 in reset, while ``CTRL.enable`` is 0, until the core has acted on the
+latest enable rise, and during each tag clear (256 cycles). At other times it can also be low
+while the line splitter is busy, so a testbench must not assume it high. With ``axi_rready`` at
+1 and a round trip within the limit of the Proxima-RRQ specification, section 8.4, the port
+sustains one line request and one R beat per cycle for ARs of many lines.
+
+4 CXL.cache port
+================
+
+4.1 Signals
+-----------
+
+The CXL.cache port stands on the east edge, in the ``clk`` domain, with an external budget of
+610 ps. Its signals are listed below.
+
+==========================  ===  ====  ============  ===================================================
+Port                        Dir  Bits  In reset      Description
+==========================  ===  ====  ============  ===================================================
+``cxl_d2h_req_valid``       out  1     0             D2H request, one per cycle, only with a credit
+``cxl_d2h_req_opcode``      out  5     held          5'b00011 RdShared, 5'b00101 RdOwnNoData
+``cxl_d2h_req_addr``        out  46    held          host physical line address [51:6]
+``cxl_d2h_req_cqid``        out  12    held          section 4.2
+``cxl_d2h_req_credit``      in   1     ignored       one D2H request credit returned in this cycle
+``cxl_h2d_rsp_valid``       in   1     dropped       H2D response
+``cxl_h2d_rsp_opcode``      in   4                   4'b0100 GO
+``cxl_h2d_rsp_state``       in   4                   GO state, section 4.2
+``cxl_h2d_rsp_cqid``        in   12                  cqid of the request
+``cxl_h2d_data_valid``      in   1     dropped       H2D data, a whole 64-byte line in one cycle
+``cxl_h2d_data_cqid``       in   12                  cqid of a RdShared
+``cxl_h2d_data_poison``     in   1                   poisoned line
+``cxl_h2d_data_data``       in   512                 line data
+``cxl_h2d_req_valid``       in   1     dropped       snoop, at most one per cycle
+``cxl_h2d_req_opcode``      in   3                   3'b001 SnpData, 3'b010 SnpInv, 3'b011 SnpCur
+``cxl_h2d_req_addr``        in   46                  host physical line address [51:6]
+``cxl_h2d_req_uqid``        in   12                  snoop ID
+``cxl_d2h_rsp_valid``       out  1     0             snoop response, never blocked
+``cxl_d2h_rsp_opcode``      out  5     held          5'b00100 RspIHitI, 5'b00101 RspIHitSE
+``cxl_d2h_rsp_uqid``        out  12    held          ``cxl_h2d_req_uqid`` of the snoop
+==========================  ===  ====  ============  ===================================================
+
+4.2 Encodings
+-------------
+
+The cqid of a D2H request names what it is for, as listed below. Responses and data return the
+cqid as sent.
+
+=============  =============================================  ========================================
+Request        cqid                                           Sent for
+=============  =============================================  ========================================
+RdShared       ``{5'b00000, slot[6:0]}``                      a host line or a host-bias line
+RdOwnNoData    ``{1'b1, 1'b0, entry[3:0], line[5:0]}``        line ``line`` of the page of flip
+                                                              entry ``entry``
+=============  =============================================  ========================================
+
+The address of a RdOwnNoData is the flip's host page with ``line`` in bits [11:6]. The GO
+states are decoded as listed below.
+
+==========  ========  ==================================  ==================================
+State       Code      After RdShared                      After RdOwnNoData
+==========  ========  ==================================  ==================================
+I           4'b0011   OKAY                                flip aborts
+S           4'b0001   OKAY                                flip aborts
+E           4'b0010   OKAY                                line owned
+M           4'b0110   OKAY                                line owned
+Error       4'b0100   SLVERR, counts ``GO_ERROR``         flip aborts
+==========  ========  ==================================  ==================================
+
+The host sends no other state code. An aborted flip counts once in ``FLIP_ABORT``. The snoop response is RspIHitSE when the snoop
+takes a line that the block counts as owned, that is an owned line of a flip that has not
+aborted, or any line of a device-bias page. Every other snoop is answered with RspIHitI. The
+block holds no line data, so it answers every snoop opcode in the same way.
+
+4.3 Behaviour
+-------------
+
+Host reads and ownership requests share the request channel. When both are waiting and a credit
+is available they alternate. The credit count starts from ``D2H_CREDITS`` (0 counts as 1)
+whenever the core acts on an enable rise, falls by one with each request and rises by one with
+each cycle in which ``cxl_d2h_req_credit`` is high. A request is sent only while the count is at
+least 1, so the requests outstanding never exceed the credits given.
+
+Every snoop gets exactly one response, in snoop order. A snoop that returns a page to host bias
+delays its response, and those behind it, until the bias row is written (Proxima-RRQ
+specification, section 7.5). Snoops are answered while the block is disabled as well.
+
+The block relies on the host for the points below.
+
+* Each RdShared gets exactly one GO and exactly one data message, in either order, also when
+  the GO carries the Error state. For a line of device-attached memory, the data can come on the
+  memory response instead of H2D data (section 5.3).
+* Each RdOwnNoData gets exactly one GO and no data.
+* The host sends no snoop to a line ahead of a GO that it has already sent for that line.
+* The host answers the block's requests without waiting for the response to a snoop of another
+  line.
+* The host sends no message for a cqid that is not outstanding, no H2D opcode other than GO,
+  and no more credits than the block has used.
+* The link layer, the host's view of the block and the credits are reset together with
+  ``rst_n``.
+
+5 Local memory port
+===================
+
+5.1 Signals
+-----------
+
+The local memory port stands on the north edge, in the ``clk`` domain, with an external budget
+of 500 ps. Its signals are listed below.
+
+===================  ===  ====  ============  ===========================================================
+Port                 Dir  Bits  In reset      Description
+===================  ===  ====  ============  ===========================================================
+``mem_req_valid``    out  1     0             request valid
+``mem_req_ready``    in   1     ignored       request ready
+``mem_req_write``    out  1     held          0 line read (64 bytes), 1 bias-vector write (8 bytes)
+``mem_req_addr``     out  38    held          DPA[40:3], bits [5:3] of the DPA are 0 for line reads
+``mem_req_wdata``    out  64    held          bias vector of a write
+``mem_req_tag``      out  8     held          section 5.2
+``mem_rsp_valid``    in   1     dropped       response valid
+``mem_rsp_ready``    out  1     0             response ready, may also be low when the skid is full
+``mem_rsp_tag``      in   8                   tag of the request
+``mem_rsp_error``    in   1                   the request failed
+``mem_rsp_data``     in   512                 line data, ignored for writes
+===================  ===  ====  ============  ===========================================================
+
+5.2 Tags
+--------
+
+The tag says what a request is for, as listed below. Other codes are not used.
+
+===============  ========  =====================================================================
+Tag              Write     Request
+===============  ========  =====================================================================
+``0sss_ssss``    0         line read for return slot ``s``
+``1000_00ff``    0         fill read into fill buffer ``f``, the line holding one bias vector
+``1001_eeee``    1         write-back of the vector of flip entry ``e``
+``1010_0000``    1         write-back of a return to host bias
+===============  ========  =====================================================================
+
+A fill reads the 64-byte line at ``{vector_address[37:3], 3'b000}``, where the vector address is
+``{TABLE_BASE, 9'b0} + DPA[40:18]``, and keeps word ``DPA[20:18]`` of it. A write-back writes the
+64-bit vector at the vector address itself.
+
+5.3 Behaviour
+-------------
+
+Each request gets exactly one response with its tag, in any order, and a write's response is its
+acknowledgement. The block promises no order between its requests, and it needs none from the
+memory, because it keeps at most one write-back per vector outstanding and no fill of a vector
+while its write-back is outstanding. A read that follows the acknowledgement of a write to the
+same address returns the written data.
+
+A host read of device-attached memory in host bias may be forwarded by the host to device
+memory. Its data then returns on this port with tag ``{1'b0, slot}`` although the block sent no
+memory request for it, and the slot still waits for its GO on the CXL port. Such a return does
+not count against ``LOCAL_LIMIT``, which bounds only the block's own line reads.
+
+Local line reads have priority over fills and write-backs, except that a fill or write-back
+that has waited 8 cycles goes first.
+
+6 Register port
+===============
+
+6.1 Signals
+-----------
+
+The register port stands at the south-west corner, in the ``cfg_clk`` domain, with an external
+budget of 4 ns. Its signals are listed below.
+
+===============  ===  ====  ============  ===============================================================
+Port             Dir  Bits  In reset      Description
+===============  ===  ====  ============  ===============================================================
+``reg_req``      in   1     ignored       request, four-phase
+``reg_ack``      out  1     0             acknowledge
+``reg_write``    in   1                   1 write, 0 read
+``reg_addr``     in   8                   32-bit word address
+``reg_wdata``    in   32                  write data
+``reg_rdata``    out  32    held          read data, valid while ``reg_ack`` is 1
+``reg_err``      out  1     held          error, valid while ``reg_ack`` is 1
+===============  ===  ====  ============  ===============================================================
+
+6.2 Handshake
+-------------
+
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until ``reg_ack`` rises. The block performs the access and raises ``reg_ack`` one or
+two ``cfg_clk`` cycles after it samples ``reg_req`` high. The requester then lowers ``reg_req``,
+and the block lowers ``reg_ack`` one or two cycles after it samples ``reg_req`` low. A new
+request starts only after ``reg_ack`` is low. ``reg_rdata`` is defined for reads only.
+
+An access gets ``reg_err`` in the cases below. A refused write changes nothing, and a refused
+read returns 0.
+
+* The address is not in the map of section 7.
+* The access writes a read-only register (``STATUS`` or a counter).
+* The access writes a static register while ``STATUS[1]`` is 0.
+
+Register accesses are idempotent, and reads have no side effect. An access that was not
+acknowledged before ``cfg_rst_n`` is asserted is executed after the reset if ``reg_req`` is
+still high.
+
+7 Registers
+===========
+
+The registers are listed below. Bits not listed read as 0 and are ignored on writes. Every
+register other than ``CTRL``, ``STATUS`` and the counters is static, and the core uses a static
+register only from the copy that it takes when it acts on an enable rise.
+
+=====================  ======================  ======  ==========  ===============================================
+Address                Name                    Access  Reset       Bits
+=====================  ======================  ======  ==========  ===============================================
+0x00                   ``CTRL``                RW      0           [0] enable
+0x01                   ``STATUS``              RO      0           [0] ``CTRL.enable``, [1] static registers open
+0x04 + 4w (w = 0..3)   ``WIN_BASE_w``          RW      0           [23:0] first host address bits [51:28]
+0x05 + 4w              ``WIN_LIMIT_w``         RW      0           [23:0] last host address bits [51:28]
+0x06 + 4w              ``WIN_DPA_w``           RW      0           [12:0] DPA bits [40:28] of the window base
+0x07 + 4w              ``WIN_CTRL_w``          RW      0           [0] window enable
+0x14                   ``TABLE_BASE``          RW      0           [28:0] DPA bits [40:12] of the bias table
+0x15                   ``D2H_CREDITS``         RW      32          [7:0] D2H request credits, 0 counts as 1
+0x16                   ``LOCAL_LIMIT``         RW      64          [7:0] line reads outstanding on the memory
+                                                                   port, 0 and values above 128 count as 128
+0x17                   ``ERR_INJECT``          RW      0           [1:0] 0 none, 1 single-bit, 2 double-bit,
+                                                                   3 none
+0x20                   ``ECC_CORRECTED``       RO      0           [15:0] count
+0x21                   ``ECC_UNCORRECTED``     RO      0           [15:0] count
+0x22                   ``POISON``              RO      0           [15:0] count
+0x23                   ``GO_ERROR``            RO      0           [15:0] count
+0x24                   ``MEM_ERROR``           RO      0           [15:0] count
+0x25                   ``FILL_ERROR``          RO      0           [15:0] count
+0x26                   ``UNSUPPORTED``         RO      0           [15:0] count
+0x27                   ``FLIP_DONE``           RO      0           [15:0] count
+0x28                   ``FLIP_ABORT``          RO      0           [15:0] count
+=====================  ======================  ======  ==========  ===============================================
+
+Each write that changes ``CTRL.enable`` from 1 to 0 toggles an internal sequence bit. The
+register port resets the sequence bit to 0. ``STATUS[1]`` is 1 when ``CTRL.enable`` is 0 and the
+core has reported that it is disabled and idle for the current sequence value. It reads 0 for
+up to 5 ``cfg_clk`` cycles after a core reset ends. After a register-port reset it rises once
+the core's report for sequence value 0 is seen.
+
+The counters are 16 bits wide, saturate at 65,535 and are cleared only by ``rst_n``. A read
+returns the latest snapshot taken from the core, which is at most 10 ``cfg_clk`` cycles old, or
+0 after a register-port reset until the first snapshot arrives. What each counter counts is in
+the Proxima-RRQ specification, section 9.3.
+
+A window must have ``WIN_BASE_w`` no greater than ``WIN_LIMIT_w``. No two host pages may map to
+one DPA page. The two copies of the block on the chip must be given disjoint DPA ranges, so that
+each bias vector is written by one copy only. ``TABLE_BASE`` and the windows of the two copies
+must place each copy's vectors in its own DPA range.
+
+8 Where requests meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one address or resource. It
+says so where the order is free. The rule numbers refer to the Proxima-RRQ specification,
+section 7.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests that meet
+     - Outcome
+   * - Two lines of one page, device bias
+     - Both read locally, in any order on the memory port. Their R beats keep AR order.
+   * - Two lines of one page, host bias, not hinted
+     - Both are host reads (RdShared), in dispatch order on the D2H channel.
+   * - Two hinted lines of one host-bias page
+     - The older one allocates the flip at L4. The younger one matches it at L3, also in the
+       same cycle (rule 1), and parks. One flip per page (rule 4).
+   * - A line and a starting flip of its page
+     - A line at L3 or earlier parks on the flip. A line that left L4 before the allocation keeps
+       its dispatch (a host read, ordered before the flip).
+   * - A line and a release of its flip
+     - The line compares every release from L3 until it is in the replay queue (rule 3). On
+       completion it reads locally, on abort it reads from the host. A release in the cycle in
+       which the line is written into the replay queue is seen by the line.
+   * - Lines in L2 or L3 and an update-port write to their set
+     - The lines use the written row (rule 2).
+   * - Two misses to one vector
+     - The younger joins the older's fill. Both re-enter at L1 after the row is written.
+   * - A new line and a line re-entering after a fill
+     - The re-entering line takes L1 first. The new line waits before L1.
+   * - A fill and a flip in one set
+     - The fill chooses its victim when it writes its row and never takes a way pinned by a flip
+       in flight until its write-back is acknowledged, nor a way hit by a line in L2 to L4 (rule
+       5). With no way allowed, the fill waits.
+   * - A fill and a flip completion waiting for the update port
+     - The flip completion writes first (specification, section 6.4). Writes are at least five
+       cycles apart.
+   * - A snoop and a flip in flight, owned line
+     - The owned bit is cleared, the response is RspIHitSE, and the line is requested again. The
+       flip can complete only when all 64 lines are owned at once again (rule 6).
+   * - A snoop and a flip in flight, request outstanding
+     - RspIHitI at once. The later GO grants the line.
+   * - A snoop and a GO for one line in one cycle
+     - The GO is applied first, then the snoop takes the line (RspIHitSE, requested again).
+   * - A snoop in the cycle in which a flip would complete
+     - The snoop is applied first, so the flip does not complete in that cycle.
+   * - A snoop to a page whose flip has completed
+     - The page returns to host bias before the response (RspIHitSE). This holds while the flip's
+       write-back is outstanding and after its entry is freed, with or without the vector cached
+       (specification, section 7.5).
+   * - Two flips in one bias vector
+     - Each sets its bit in the row through the update port. Write-backs of the vector go one at
+       a time, each built from the updated row after the previous acknowledgement, so both bits
+       reach the table (rule 8).
+   * - An ownership GO error and later GOs of the same entry
+     - The flip aborts at the first error. The entry is freed only after every request that it
+       sent has been answered (rule 7), so a late GO never reaches a new page.
+   * - A flip's write-back and a fill of the same vector
+     - Cannot meet. The vector stays cached and pinned until the write-back is acknowledged.
+   * - Host data and a memory response in one cycle
+     - Host data is written first. The memory response waits in the two-entry skid, and
+       ``mem_rsp_ready`` falls while the skid is full. Both slots complete, and R order is
+       unchanged.
+   * - GO and data of one host read
+     - Either order, or one cycle. The slot completes when both have arrived.
+   * - Local reads, fills and write-backs at the memory port
+     - Local reads go first, except a fill or write-back that has waited 8 cycles.
+   * - Host reads and ownership requests at the D2H channel
+     - They alternate when both wait and a credit is available. Flip entries take turns
+       round-robin.
+   * - A credit return and a request in one cycle
+     - The order is free. The requests outstanding never exceed the credits given.
+   * - Two snoops
+     - Responses in snoop order, one each.
+   * - A static register write and ``CTRL.enable`` at 1
+     - The write gets ``reg_err`` and changes nothing.
+   * - A static register write after a disable, before the core is idle
+     - The write gets ``reg_err`` until ``STATUS[1]`` is 1 for the latest disable.
+   * - An enable write while the core still drains an earlier disable
+     - Accepted. The core acts on the rise when it is idle, copies the static registers, clears
+       the tags and then raises ``axi_arready``.
+   * - A disable with traffic in flight
+     - ``axi_arready`` falls within a few cycles. Every accepted AR completes on R, and every
+       flip in flight completes or aborts.
+   * - An AR or a register access in the first cycle after a reset
+     - The AR waits for the enable to be acted on and the tag clear to end. The register access
+       is acknowledged once the port leaves reset.

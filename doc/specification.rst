@@ -1,0 +1,821 @@
+=========================
+Proxima-RRQ specification
+=========================
+
+1 Design
+========
+
+Proxima-RRQ (block ``rrq``) is the coherent read requester between the accelerator's AXI4 read
+port and one x16 CXL port. The chip carries two copies of the same hard block. Each AXI read is
+split into 64-byte lines. A line outside device-attached memory is read from the host on
+CXL.cache. A line inside it looks up its page's bias bit in a four-way bias-table cache and is
+read from local memory when the page is in device bias, or from the host when it is in host
+bias. A host-bias line with the flip hint starts a bias flip, which takes ownership of the
+page's 64 lines from the host, sets the page's bias bit and writes it back to the table in
+device memory. Lines of a page in mid-flip wait in a replay queue and are read locally once
+the flip completes. Returned lines are held with SEC-DED in a 128-line return buffer and leave
+on the R channel in request order.
+
+The block sustains one line request and one 512-bit return per cycle at 900 MHz. It is flat,
+with one sign-off level (``rrq``) on ASAP7, eleven SRAM macros and about 50,000 standard
+cells. The kit-update ECO of section 12 has its own sign-off level, ``rrq_eco``, with the same
+limits.
+
+The only parameter is ``REPLAY_DEPTH``, the number of replay queue entries (default 16, legal 8
+to 32). It moves the cell count more than any other choice and has no effect on conflict-free
+throughput.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other and both enter at the
+south-west corner.
+
+==========  ============  ====================  ====================  =========================
+Clock       Port          ``func``              ``shift``             Use
+==========  ============  ====================  ====================  =========================
+core        ``clk``       1.111 ns (900 MHz)    10 ns (100 MHz)       everything but registers
+register    ``cfg_clk``   10 ns (100 MHz)       10 ns (100 MHz)       register port
+==========  ============  ====================  ====================  =========================
+
+``func`` is the mission mode, with ``scan_en`` at 0. ``shift`` is scan shift, with
+``scan_en`` at 1 and both resets held inactive. Each mode has its own constraint file. Both
+clocks carry a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. Timing is signed off
+at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+2.2 Resets
+----------
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``cfg_rst_n`` for
+``cfg_clk``. Either may be asserted at any time, alone or with the other, in any order. Each
+pin passes a two-flop synchronizer without reset (``rrq_sync``) in its own clock. The
+synchronizer output is the active-high synchronous reset of the domain's flip-flops
+(``rst_core`` and ``rst_cfg``). Data registers that are used only with a valid flag may go
+without reset. Every clock gate is enabled while its domain is in reset, so that the
+flip-flops behind it receive the reset.
+
+While a domain is in reset, no port of that domain accepts a transfer and every valid output
+of the domain is low. The state of each port in reset is listed in the Proxima-RRQ interface,
+section 1. Messages that reach the CXL and memory ports while the core is in reset are dropped.
+
+``rst_n`` is the reset of the whole CXL port. It is asserted together with the link-layer
+reset and the reset of the local memory port, so no return for a request issued before a core
+reset arrives after it. An old return therefore never lands in a reallocated slot, and the D2H
+credit count can restart from its register. After a core reset the host no longer records the
+block as the owner of any line, so software must set every page of the block's range to host
+bias in the table before it enables the block again.
+
+After every core reset, and at every rise of the enable bit that the core acts on
+(section 9.1), the core clears all 256 tag rows in 256 cycles with ``axi_arready`` low.
+
+2.3 Minimum reset lengths
+-------------------------
+
+A synchronizer can lose one cycle at either end of a reset, so a reset held for L cycles gives
+at least L - 1 cycles of synchronized reset. Two edges of the synchronized reset reach every
+flip-flop, the second one covering flip-flops behind a clock gate whose enable is itself a
+register. The register-port reset must in addition outlast the crossing of the core's idle
+report (section 9.2), so that the register port restarts from a report that the core made
+after the last register write. The core reset needs no such wait, because the idle report and
+the counter handshake recover from any state of the ``clk`` side. The table below derives both
+lengths in cycles of the reset's own clock.
+
+===================================================================  =========  =============
+Step                                                                 ``rst_n``  ``cfg_rst_n``
+===================================================================  =========  =============
+cycle lost in the synchronizer                                       1          1
+edges of synchronized reset that reach every flip-flop               2          2
+idle report updated in ``clk`` (at most 4 ``clk`` cycles)            0          1
+idle report through the ``cfg_clk`` synchronizer, one cycle late     0          3
+required                                                             3          7
+specified minimum                                                    8          8
+===================================================================  =========  =============
+
+``rst_n`` must be low for at least 8 ``clk`` cycles (8.9 ns) and ``cfg_rst_n`` for at least 8
+``cfg_clk`` cycles (80 ns). The five spare core cycles cover the distribution of ``rst_core``,
+which the flow buffers as a high-fanout net.
+
+When both resets are asserted together, the core can leave reset up to about 100 ns before the
+register port does and see the register port's state from before its reset for a few cycles.
+The core cannot accept an AR in that time, because every copy of the static registers is
+followed by the tag clear, and the clear (256 cycles, 284 ns) outlasts the register-port reset
+and its crossing. At power-up, ``rst_n`` should stay low until ``cfg_rst_n`` has been low for
+4 ``cfg_clk`` cycles, so that the core's synchronizers hold defined values when it leaves
+reset. Otherwise four-state simulation shows the enable as unknown.
+
+2.4 Reset of one domain alone
+-----------------------------
+
+A core reset alone leaves the register port running. Its effects are listed below.
+
+* Register values and register accesses are unaffected.
+* Every line, flip, fill and write-back in flight is dropped, together with its returns.
+* The status counters return to 0. A read shows the latest completed snapshot until the first
+  snapshot after the reset arrives (section 9.3).
+* ``STATUS[1]`` reads 0, and a static write gets ``reg_err``, from the assertion of ``rst_n``
+  until 5 ``cfg_clk`` cycles after its release. After that it reads 1 again if ``CTRL.enable``
+  is 0.
+* If ``CTRL.enable`` is 1, the core copies the static registers again after the reset,
+  reloads the D2H credit count, clears the tags and then accepts ARs. The registers cannot
+  have changed, because static writes are refused while the enable is set.
+
+A register-port reset alone leaves the core running. Its effects are listed below.
+
+* Every register returns to its reset value, so ``CTRL.enable`` falls. The core sees a disable.
+  It accepts no new AR, completes every line, flip and write-back in flight, answers snoops and
+  then reports idle. No traffic is lost.
+* The core keeps its copies of the static registers until the next enable rise.
+* The counters keep counting in the core. Reads return 0 until the first snapshot after the
+  reset arrives, at most 10 ``cfg_clk`` cycles after the reset ends.
+* The sequence bit returns to 0. The static registers become writable when the core reports
+  disabled and idle for sequence value 0.
+* A register access that had not been acknowledged when the reset began is executed after it.
+  Every register access is idempotent, so this cannot be told from a single execution.
+
+3 Ports
+=======
+
+The ports are grouped by interface, and each group has one prefix and one edge. Each budget
+below is the external delay of the interface in ``func``, taken from the mean clock arrival
+at the port registers. The margin is what remains of the period for the block's own path after
+the budget and the setup uncertainty. The full port list is in the Proxima-RRQ interface.
+
+=========  ================  ===========  ========  =========  =====
+Prefix     Interface         Edge         Budget    Margin     Pins
+=========  ================  ===========  ========  =========  =====
+``axi_``   AXI4 read port    west         445 ps    631 ps     601
+``cxl_``   CXL.cache         east         610 ps    466 ps     692
+``mem_``   local memory      north        500 ps    576 ps     636
+``reg_``   register port     south-west   4 ns      5,965 ps   76
+=========  ================  ===========  ========  =========  =====
+
+Clocks, resets and the scan ports (21 pins) stand on the south edge next to the south-west
+corner. Every output comes straight from a flip-flop, and every input is registered on entry.
+The ready inputs ``axi_rready`` and ``mem_req_ready`` act on the port registers that they
+qualify. The H2D channels and the memory response need no backpressure into the link, because
+each request reserves its return slot before it issues. The memory response has a registered
+``mem_rsp_ready`` in front of a two-entry skid. The D2H response channel is never blocked by
+the link layer, so snoop responses never back up.
+
+4 Address map and bias table
+============================
+
+Device-attached memory is described by four windows. Window w covers the host physical
+addresses whose bits [51:28] lie from ``win_base[w]`` to ``win_limit[w]`` inclusive, and maps
+them to device physical addresses (DPA) from ``win_dpa[w]``, all at 256 MB granularity. A line
+address A (host address bits [51:6]) is in window w when the window is enabled and
+``win_base[w] <= A[51:28] <= win_limit[w]``. When several windows match, the lowest-numbered
+one is used. A line in no enabled window is a host line. The DPA of a line is shown below,
+where the sum is truncated to 13 bits, so DPA space is 2 TB. ::
+
+    DPA[40:28] = win_dpa[w] + (A[51:28] - win_base[w]),   DPA[27:6] = A[27:6]
+
+Each 4 KB page has one bias bit in a table in device memory (1 is device bias). A 64-bit bias
+vector covers 64 pages (256 KB). The fields of a DPA are used as listed below.
+
+===============  ===============  =================================================
+Field            Bits             Use
+===============  ===============  =================================================
+set index        DPA[25:18]       row of the tag and bias macros, equal to A[25:18]
+tag              DPA[40:26]       compared with the four ways of the set
+page in vector   DPA[17:12]       bit of the 64-bit vector
+vector number    DPA[40:18]       offset of the vector in the table
+===============  ===============  =================================================
+
+Because window DPA bases are 256 MB aligned, the set index comes straight from the host address
+and the window adder feeds only the tag. The vector of a page lies at byte address
+``TABLE_BASE`` x 4096 + DPA[40:18] x 8, that is at 8-byte unit ``{TABLE_BASE, 9'b0} +
+DPA[40:18]`` on the memory port (modulo 2^38). A fill reads the 64-byte line that holds the
+vector and keeps the 64-bit word DPA[40:18] mod 8.
+
+The two copies of the block map disjoint DPA ranges, so each bias vector belongs to one copy,
+and the block is the only writer of bias bits in its range. No two host pages of one block may
+map to the same DPA page. Software that changes the table itself clears the enable bit, waits
+for ``STATUS[1]``, and sets the enable again, which clears the cache. Note that a disabled
+block still answers snoops, and a snoop can still return a page to host bias and write its
+vector (section 7.5). Such a write can overwrite a change that software has just made, so
+software must not change the vector of a device-bias page while the host can still snoop its
+lines.
+
+5 Memories
+==========
+
+The block contains eleven macros of the kit, each behind a wrapper with a behavioural model of
+the project's own. The macros are listed below with their LEF sizes.
+
+================================  ======================  ==================  ================
+Instance                          Macro                   Size (um)           Organization
+================================  ======================  ==================  ================
+``u_bias_cache.u_tag_ram``        ``fakeram_256x64``      16.720 x 42.000     256 x 64, 1 port
+``u_bias_cache.u_bias_ram``       ``fakeram7_256x256``    33.250 x 84.000     256 x 256, 1 port
+``u_return_buffer.u_data_ram_k``  ``fakeregfile_128x64``  8.360 x 33.600      128 x 64, 1R1W
+================================  ======================  ==================  ================
+
+The data macros are ``u_data_ram_0`` to ``u_data_ram_8`` (k = 0 to 8). The wrappers are
+``rrq_sram_256x64``, ``rrq_sram_256x256`` and ``rrq_sram_128x64``, and each
+instantiates its macro as ``u_macro``. The macro area is 702 + 2,793 + 9 x 281 = 6,023 um2.
+Read data is registered in the macro and holds its value when no read is made. A read of a
+register-file address written in the same cycle returns the old data. The return buffer never
+does this, because a slot is drained only after its write.
+
+The rows hold the data listed below.
+
+==========  ====================  =====================================================
+Macro       Row                   Contents of way or lane k
+==========  ====================  =====================================================
+tag         64 bits, 4 ways       bits [16k +: 16] = {valid, DPA[40:26]}
+bias        256 bits, 4 ways      bits [64k +: 64] = bias vector, bit p for page p
+data        576 bits over 9       macro k holds bits [64k +: 64] of the line's ECC word
+==========  ====================  =====================================================
+
+The bias macro has no write mask, and both lookup macros have one port. Every write to them is
+therefore a full-row read-modify-write through one update port (section 6.4). The data macros
+take one write and one read per cycle.
+
+6 Units and pipeline
+====================
+
+6.1 Units
+---------
+
+The RTL has one module per file. The units are listed below with their planned size at a
+replay depth of 16. The totals are rounded, and the first synthesis fixes them (section 10.2).
+
+==============================  =====================================================  ==========  =======
+Module                          Function                                               Flip-flops  Cells
+==============================  =====================================================  ==========  =======
+``rrq_ar_split``                AR intake, AXI checks, line split, slot allocation     300         2,000
+``rrq_window``                  window compare, DPA                                    150         1,000
+``rrq_bias_cache``              lookup, tag compare, four fills, update port, victim,  1,200       5,000
+                                tag clear
+``rrq_flip_tracker``            16 flips, page compare, ownership requests, owned      2,500       8,000
+                                maps, snoops, bias update and write-back
+``rrq_replay_queue``            lines waiting on a flip or a fill, reissue             1,000       4,500
+``rrq_issue``                   local and D2H queues, arbitration, credits             1,000       4,500
+``rrq_cxl_if``, ``rrq_mem_if``  port registers, snoop responder, memory skid           1,900       5,000
+``rrq_return_buffer``           staging, ECC, slot state, drain, R skid                6,000       21,000
+``rrq_regs``                    register file, crossings                               600         2,500
+wrappers                        ``rrq_sram_*``, ``rrq_clock_gate``, ``rrq_sync``
+total                                                                                  15,000      53,000
+==============================  =====================================================  ==========  =======
+
+The interface row follows from its widths. The memory response skid alone holds two 521-bit
+entries (1,042 flip-flops), and the port registers bring the row to about 1,900. The return
+buffer's share comes from the 512-bit staging, decode, R skid and R output registers.
+
+6.2 Stages
+----------
+
+A line passes the stages below. The AR handshake is at clock edge 0, and stage Lk works in the
+cycle that ends at edge k.
+
+=====  ===========================================================================
+Stage  Work
+=====  ===========================================================================
+L1     line split, slot allocation, replay reservation, window compare, lookup address
+L2     tag and bias macro read, outputs registered
+L3     tag compare, bias bit, page compare against the 16 flips and the flip
+       allocated in this cycle
+L4     dispatch to the local path, the host queue or the replay queue, flip
+       allocation, fill on a miss
+L5     local arbitration into the ``mem_req_*`` output registers
+=====  ===========================================================================
+
+A line goes local when it hits a device-bias page. It goes to the host queue when it is a host
+line, when it hits a host-bias page without the hint, or when it is hinted and no flip entry is
+free. A hinted host-bias line that finds no flip of its page allocates one and parks in the
+replay queue. A line whose page has a flip in flight parks in the replay queue, hinted or not.
+A miss parks in the replay queue, waiting on a fill. With an empty local queue, L4 loads the
+memory request registers directly, and L5 is skipped.
+
+6.3 Misses and fills
+--------------------
+
+A miss does not stop the pipeline. The line is parked, and later misses to the same vector
+join its fill. Up to four fills are outstanding, and a miss to a new vector that finds all
+four busy holds the pipeline at L4 until one is free. The fill takes the lowest-numbered free
+fill buffer. When a fill returns, it waits for the update port and chooses its victim way when
+it writes its row (rule 5 of section 7.4).
+
+* The victim is the lowest-numbered invalid way that is not excluded.
+* If every allowed way is valid, the victim is the first allowed way at or after a two-bit
+  round-robin pointer shared by all sets, which then moves to the way after the victim.
+* If no way is allowed, the fill waits, and the pipeline does not.
+
+When a fill has written its row, its parked lines enter the lookup again at L1. A fill that
+returns an error writes no row, and every line waiting on it completes with SLVERR. A later
+miss to the same vector starts a new fill.
+
+6.4 Update port
+---------------
+
+Fills, flip completions and returns to host bias write the lookup macros through one update
+port. Each write reads the row in one cycle and writes it in the next, and the lookup pipeline
+holds for those two cycles. Writes are spaced at least five cycles apart, so a line meets at
+most one hold. When several writes wait, flip completions and returns to host bias go first in
+the order in which they became ready, then fills in the order of their returns. A line in L2
+or L3 of the set being written uses the written row (rule 2 of section 7.4).
+
+6.5 Replay queue
+----------------
+
+The replay queue holds lines that wait on a flip release or on a fill. A new line enters L1
+only with a replay entry reserved for it. Lines that re-enter after a fill keep their entry
+and take L1 ahead of new lines. L4 therefore never waits for replay space. A line that does
+not park gives its entry back when it leaves L4, so conflict-free traffic uses at most four
+entries, and the depth (8 to 32) sets only how many lines can wait on flips and fills at once.
+On a flip completion, the lines of that flip go to the local queue. On an abort, they go to
+the host queue.
+
+6.6 Issue and the memory port
+-----------------------------
+
+Local line reads leave through the local queue in dispatch order. Host reads and flip
+ownership requests share the D2H request channel and its credits. When both are waiting and a
+credit is available, they alternate. The 16 flip entries take their turns round-robin. A D2H
+request is sent only with a credit. The credit count starts from ``D2H_CREDITS`` (0 counts as
+1) at each copy of the static registers, falls by one for each request and rises by one for
+each credit returned.
+
+At most ``LOCAL_LIMIT`` line reads (0 counts as 128) are outstanding on the memory port. The
+limit counts only the block's own line reads, and a host read that returns on the memory
+response does not count. Fills, write-backs and returns to host bias share the memory port
+with the line reads. Local line reads go first, except that a fill or write-back that has
+waited 8 cycles goes first.
+
+The requesters that can win the memory port or the lookup ahead of a device-bias hit are
+listed below. Only the update hold can occur in the unloaded case of section 6.7.
+
+* an older local line read in the local queue
+* a fill read, write-back or return-to-host write-back that has waited 8 cycles
+* a line re-entering after its fill, which takes L1 first
+* one update-port hold of two cycles
+
+The hit also waits while ``mem_req_ready`` is low, while ``LOCAL_LIMIT`` line reads are
+outstanding, and before L1 while no return slot or replay entry is free.
+
+6.7 Device-bias hit latency
+---------------------------
+
+The latency of a device-bias hit is counted from the clock edge at which ``axi_arvalid`` and
+``axi_arready`` are both sampled high (edge 0) to the clock edge at which ``mem_req_valid`` and
+``mem_req_ready`` are both sampled high for the line. It is defined for the first line of an
+unloaded single-line AR whose vector is cached in device bias, with ``mem_req_ready`` held at
+1. Unloaded means that no other line is in L1 to L5, the replay queue or the local queue, a
+return slot and a replay entry are free at edge 0, and no tag clear is running. No fill read
+or write-back is waiting for the memory port at edge 0, but fills and write-backs may be
+outstanding, and an update-port write may fall in the line's lookup.
+
+The handshake is at edge 5 without a hold and at edge 7 with the one update hold that the
+spacing of section 6.4 allows. The limit is 7 cycles. The workload run reports the figure.
+
+7 Bias flip
+===========
+
+7.1 Flip entries
+----------------
+
+The flip tracker has 16 entries. Each holds the DPA page, the host page, the set and way of its
+vector, its state, a 64-bit map of owned lines and a 64-bit map of outstanding ownership
+requests. A hinted host-bias line at L4 whose page has no entry allocates the lowest-numbered
+free entry, and the way that holds the vector is pinned from then on. The page compare at L3
+matches only entries that have not yet released.
+
+7.2 Ownership requests and snoops
+---------------------------------
+
+An entry sends one ownership request (RdOwnNoData) for each of the page's 64 lines, in line
+order, on the D2H request channel. A GO in state E or M grants the line, which sets its owned
+bit. A GO in any other state aborts the flip. At most one ownership request per line is
+outstanding.
+
+Each snoop's host page is compared with the 16 entries. A snoop to an owned line of an entry
+that has neither completed nor aborted takes the line back. The owned bit is cleared, the response is RspIHitSE,
+and the entry requests the line again after its pending first requests. A snoop to a line whose
+request is outstanding is answered with RspIHitI, and the later GO grants the line, because the
+host sends no snoop ahead of a GO that it has already sent for that line. A GO and a snoop for
+the same line in one cycle are applied GO first. Every other snoop is answered with RspIHitI,
+except a snoop to a device-bias page (section 7.5). The block holds no line data, so every
+snoop leaves the line invalid in the block. Responses leave in snoop order, one per snoop.
+
+7.3 Completion and abort
+------------------------
+
+An entry completes when all 64 lines are owned at once. It writes the bias row with the page's
+bit set through the update port and releases its lines with the outcome complete in the cycle
+of that write. The release counts ``FLIP_DONE``. The entry then writes the 64-bit vector back
+to the table over the memory port. The way stays pinned until the write-back is acknowledged,
+so no refill can read the old bit. A write-back that returns an error is sent again until it succeeds. Such
+an error is not counted.
+
+A GO in a state other than E or M aborts the flip. The entry sends no further ownership
+request, releases its lines with the outcome abort, and counts ``FLIP_ABORT``. The bias is
+unchanged and nothing is written back. Lines that the entry already owns are not given back,
+and later snoops to them are answered with RspIHitI.
+
+7.4 Rules
+---------
+
+The rules below hold for every flip. The Proxima-RRQ design review lists the model or
+testbench run that covers each.
+
+1. No line passes a starting flip. The page compare at L3 includes the flip allocated at L4 in
+   the same cycle.
+2. A line never reads a bias row older than an update written before its dispatch. A row write
+   is compared with the lines in L2 and L3 of the same set, and those lines use the written
+   row.
+3. Completion and abort are both releases and carry their outcome. A line's flip reference is
+   compared with every release from L3 until the line is in the replay queue, a held L4
+   included. A line whose flip has completed goes local, and one whose flip has aborted goes to
+   the host.
+4. No two flip entries hold the same page.
+5. A fill chooses its victim way when it writes its row. It excludes ways pinned by a flip in
+   flight or a return to host bias until the write-back is acknowledged, and ways hit by lines
+   in L2 to L4, a held L4 included. With no way allowed, the fill waits. Flips complete without
+   the lookup pipeline, so the wait ends.
+6. A flip completes only while the device owns all 64 lines of the page at once.
+7. A flip entry is freed only when every ownership request that it issued has been answered,
+   after an abort as well as after completion, its write-back (if any) is acknowledged, and no
+   line refers to it.
+8. One write-back per bias vector is outstanding at a time. The next is built from the updated
+   row after the previous one is acknowledged, and write-backs are never merged.
+9. A new line enters L1 only with a replay entry reserved for it, and L4 never waits for
+   replay space (section 6.5).
+10. Update-port writes are at least five cycles apart (section 6.4).
+11. A snoop that takes a line of a device-bias page returns the page to host bias before it is
+    answered (section 7.5).
+
+7.5 Return to host bias
+-----------------------
+
+A completed flip leaves the host recording the block as the owner of the page's lines. A later
+snoop to such a line gives the line to the host, which may then modify it, so the page must
+stop being read locally. The points below apply to every snoop inside an enabled window whose
+page is in device bias, whether or not the flip's entry is still waiting for its write-back.
+
+* The block clears the page's bit in the cached row through the update port, fetching the
+  vector first with a fill if it is not cached, and answers the snoop with RspIHitSE in the
+  cycle after the row write or later.
+* The vector is written back to the table with tag ``{4'b1010, 4'b0000}``, after any
+  write-back of the same vector still outstanding (rule 8). The way stays pinned until the
+  write-back is acknowledged.
+* One return to host bias is in progress at a time. It waits on no host message, so snoop
+  responses keep moving while flips wait for GOs.
+* Lines that read the row before the clear are ordered before the snoop and still read
+  locally. Memory then holds the line's data as of the snoop, because the host has not yet
+  written it back.
+
+Snoop responses keep snoop order, so a return to host bias delays the responses behind it.
+
+8 Return path
+=============
+
+8.1 Slots
+---------
+
+Return slots are allocated at L1 in AR order, from a ring of 128, and drained in slot order, so
+replay and out-of-order returns never reorder R beats. A slot holds its line in the data
+macros and its ID, last flag and error flags in flip-flops. The dispatch of a line tells its
+slot what it waits for, before the request issues. The slot is complete only when every message
+that its request expects has arrived, as listed below.
+
+========================  =================================================================
+Kind                      Complete when
+========================  =================================================================
+local                     one memory response for the slot has arrived
+host                      one data (H2D data or memory response) and one GO have arrived,
+                          in either order
+error                     at once (unsupported AR, failed fill)
+========================  =================================================================
+
+Host data (east) has priority on the single write port of the data macros. Memory responses
+(north) wait in a two-entry skid behind ``mem_rsp_ready``. Every line that arrives with data is
+written, erroneous or poisoned ones included. The drain reads the head slot, decodes it and
+feeds an R skid deep enough to sustain one beat per cycle with ``axi_rready`` toggling.
+
+8.2 ECC
+-------
+
+Each line is encoded into eight (72,64) SEC-DED lanes before it is written, one lane per 64
+data bits, and corrected after it is read. The 576-bit word is spread over the nine data
+macros. ``ERR_INJECT`` inverts one data bit (bit 0 of the line, value 1) or two data bits
+(bits 0 and 1, value 2) of the first line written after each copy of the static registers. A
+value of 3 injects nothing. Injection lets the testbench reach both decode outcomes.
+
+8.3 Error outcomes
+------------------
+
+Every error ends in the outcome listed below. An SLVERR beat carries all-zero data. A beat
+with several errors counts in each of their counters and is one SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - Event
+     - R beat
+     - Counter
+     - Other effect
+   * - single-bit ECC error in a lane
+     - OKAY, corrected
+     - ``ECC_CORRECTED``
+     - one count per line
+   * - double-bit ECC error in a lane
+     - SLVERR
+     - ``ECC_UNCORRECTED``
+     - one count per line
+   * - H2D data with poison
+     - SLVERR
+     - ``POISON``
+     -
+   * - GO in state Error for a host read
+     - SLVERR
+     - ``GO_ERROR``
+     - the slot still waits for its data
+   * - memory error on a line read
+     - SLVERR
+     - ``MEM_ERROR``
+     - also for a host read that returns on the memory response
+   * - memory error on a fill
+     - SLVERR for every line waiting on the fill
+     - ``FILL_ERROR``
+     - no row is written, one count per fill
+   * - AR with ``axi_arsize`` other than 64 bytes or ``axi_arburst`` other than INCR
+     - SLVERR for every beat
+     - ``UNSUPPORTED``
+     - no request issues, one count per AR
+   * - GO in a state other than E or M for an ownership request
+     - none
+     - ``FLIP_ABORT``
+     - the flip aborts and its lines go to the host (section 7.3)
+   * - memory error on a write-back
+     - none
+     - none
+     - the write-back is sent again
+
+8.4 Round-trip limit
+--------------------
+
+Let R be the port round trip in cycles, from the request handshake to the response at the
+port. A slot is held for R + 8 cycles. Four of the eight lie between allocation at L1 and the
+request handshake at edge 5, and four after the response (port register, data write, drain
+read, decode and R register). With 128 slots the rate is therefore at most 128 / (R + 8) lines
+per cycle, and one line per cycle needs R <= 120. The specified limit is 115 cycles (128 ns),
+which leaves 5 cycles for one update hold, the memory response skid and the R skid under a
+toggling ``axi_rready``. The 128-line buffer is the size set for the block, so longer round
+trips lower the rate as shown below.
+
+===================  =====================
+Round trip R         Lines per cycle
+===================  =====================
+up to 115 cycles     1.00
+150 cycles           0.81
+200 cycles           0.62
+270 cycles (300 ns)  0.46
+===================  =====================
+
+The sustained workload runs within the limit. The round-trip run checks the rate above it
+against 128 / (R + 8).
+
+9 Register port and crossings
+=============================
+
+9.1 Enable and static registers
+-------------------------------
+
+The register file is in the ``cfg_clk`` domain. It holds the enable bit, the four windows, the
+table base, the D2H credit count, the local request limit and the error-injection control. The
+status counters are read back from the core. Every writable register other than ``CTRL`` is
+static. The
+register map is in the Proxima-RRQ interface, section 7.
+
+The core acts on a rise of the enable only when it is idle. It then copies the static
+registers, reloads the D2H credit count, arms the error injection and clears the tags, and it
+accepts ARs after the clear. A rise seen while the core is still busy from an earlier disable
+takes effect when it becomes idle. After a core reset while the enable is high, the core does
+the same. With the enable low, ``axi_arready`` is low. ARs accepted before the disable are
+split and completed, flips in flight complete or abort, and snoops are answered as usual.
+
+The core is idle when no AR is being split, no line is in the pipeline, the replay queue or an
+issue queue, no fill, flip, write-back or return to host bias is in progress, every D2H credit
+has been returned, and the return buffer holds no slot.
+
+A write to a static register is refused with ``reg_err`` while ``CTRL.enable`` is 1, and until
+the core has reported disabled and idle for the latest disable. Each write that changes
+``CTRL.enable`` from 1 to 0 toggles a sequence bit, which the core echoes in its idle report,
+so a report from before the latest disable cannot open the static registers. ``STATUS[1]``
+shows whether they are open.
+
+9.2 Crossings
+-------------
+
+Only the signals listed below cross between the two clocks. Every crossing path is bounded to
+one ``clk`` period (1.111 ns) in the constraints.
+
+===================================  ===========  ========================================================
+Signal                               Direction    Method
+===================================  ===========  ========================================================
+enable, sequence bit                 cfg to clk   two-flop synchronizers
+static registers                     cfg to clk   copied when the core acts on the synchronized enable
+                                                  rise, stable because static writes are refused meanwhile
+idle report, sequence echo           clk to cfg   two-flop synchronizers
+counter snapshot                     clk to cfg   four-phase request and acknowledge, each through a
+                                                  two-flop synchronizer, data held while the request is high
+===================================  ===========  ========================================================
+
+The core changes the sequence echo only while its idle report is low, and raises the report no
+earlier than one cycle after the echo changes, so the register port never pairs a new echo with
+an old report. The report reaches the register port within 4 ``cfg_clk`` cycles of a change in
+the core. A disable, an enable and a second disable take at least three register accesses
+(60 ns), so a one-bit sequence value is enough.
+
+The core runs the counter handshake without pause. It captures all nine counters into a hold
+register that no reset clears, raises the request, and starts the next capture after it has
+seen the acknowledge fall. The core raises the request only while the synchronized acknowledge
+is low, so the handshake recovers from a reset of either side.
+
+9.3 Status counters
+-------------------
+
+Nine event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
+reset clears them, and nothing else does. A read returns the latest completed snapshot, which
+is at most 10 ``cfg_clk`` cycles old. The counters are listed below.
+
+=====================  ============================================================
+Counter                Counts
+=====================  ============================================================
+``ECC_CORRECTED``      lines with a corrected lane and no uncorrectable lane
+``ECC_UNCORRECTED``    lines with an uncorrectable lane
+``POISON``             H2D data messages with poison
+``GO_ERROR``           host reads whose GO has the Error state
+``MEM_ERROR``          line reads that returned a memory error
+``FILL_ERROR``         fills that returned a memory error
+``UNSUPPORTED``        ARs with an unsupported burst, size, alignment or 4 KB crossing
+``FLIP_DONE``          flips completed
+``FLIP_ABORT``         flips aborted
+=====================  ============================================================
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The core is a rectangle twice as wide as it is tall, at 53% starting utilization over standard
+cells and macros. The cell area rests on the estimate of section 6.1, with 15,000 scan
+flip-flops at 0.36 um2 (5,400 um2) and about 38,000 other cells averaging 0.076 um2 (2,900
+um2). The core area is (6,023 + 8,300) / 0.53 = 27,000 um2. With width = 2 x height, the
+height is the square root of 13,500 um2, so the core is 233 um wide and 116 um tall.
+The outline is fixed at RTL freeze from the first synthesis, and the rows snap it to the
+0.27 um row height.
+
+10.2 Sizes at the first synthesis
+---------------------------------
+
+The figures below are planned, and every one except the macro area is an estimate. The first
+synthesis replaces them and sets ``REPLAY_DEPTH`` within 8 to 32 to come nearest 50,000 cells.
+
+=============================  =====================  ======================
+Figure                         Planned                First synthesis
+=============================  =====================  ======================
+``REPLAY_DEPTH``               16                     not yet run
+flip-flops                     15,000                 not yet run
+standard cells                 53,000                 not yet run
+standard-cell area             8,300 um2              not yet run
+macro area                     6,023 um2 (LEF)        not yet run
+utilization                    53%                    not yet run
+core outline                   233 x 116 um           not yet run
+=============================  =====================  ======================
+
+10.3 Regions
+------------
+
+The regions follow the data flow from west to east, as listed below.
+
+==========================  ====================================================================
+Region                      Contents
+==========================  ====================================================================
+west band, full height      AR intake and split, R output registers, R skid, ECC decode
+centre west, full height    the nine data macros in three columns of three, pins facing west to
+                            the decode side, a pin channel beside each column
+centre east, south edge     tag and bias macros side by side, pins facing the lookup logic
+centre east                 lookup pipeline, flip tracker, replay queue, issue queues, return
+                            staging and ECC encode
+north edge                  memory request pins above the issue logic, memory response pins
+                            above the data macros
+east band                   CXL port registers, D2H request queue, snoop responder
+south-west corner           clock and reset entry, register port and its ``cfg_clk`` logic,
+                            scan ports
+==========================  ====================================================================
+
+Every macro has all its signal pins on its west edge (x = 0) in the LEF, on M4, so the data
+macros stand in R0 to face west. A column of three data macros is 100.8 um tall, which leaves 15 um of the 116 um
+height for halos and the channels at the ends. The bias macro is 84 um tall and leaves 32 um
+above it for lookup logic. Macros stand on the placement grid with halos, and a macro edge that
+faces a channel leaves at least the pin depth that its fan-out needs. The 512-bit H2D data bus
+from the east edge crosses the lookup region to the data macros, and the 512-bit memory
+response drops onto them from the north. A pipeline register on either bus is placed by the
+floorplan script where wire delay needs it.
+
+10.4 Pins
+---------
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south edges (both 48 nm
+pitch). The table below sets the pin count of each edge against its tracks.
+
+============  ========  ==============  =======  ==========================
+Edge          Length    Tracks          Pins     Length at every 2nd track
+============  ========  ==============  =======  ==========================
+west          116 um    2,416 (M4)      601      58 um used
+east          116 um    2,416 (M4)      692      66 um used
+north         233 um    4,854 (M5)      636      61 um used
+south-west    corner    M5 and M4       97       9 um used
+============  ========  ==============  =======  ==========================
+
+The 523 memory response pins lie above the data macros, and the 113 memory request pins above
+the issue logic.
+
+11 Clock, power and test
+========================
+
+11.1 Clock tree
+---------------
+
+The clock tree is rooted at the south-west corner. Insertion delay must stay within 350 ps and
+skew within 80 ps at SS. Every register on a port path lies within 5% of the period (56 ps) of
+the mean arrival of its port group. The return registers on the east edge and the data macros
+sit on the longest branches, about 350 um from the corner. An LVT tree with a clock gate on the
+branch reaches 335 to 375 ps there. The trunk therefore runs from the corner towards the centre
+on M6 and M7 with a non-default rule and SLVT buffers. The east-edge port registers and the data
+macros' clock pins are not gated, and the SRAM clock pins hang on the register tree. The frozen
+design keeps its own targets of 320 ps insertion and 70 ps skew, so the kit update's added wire
+load (about 10 ps) still fits under the limits.
+
+The planned budget of the longest branch is listed below. It is an estimate until the clock
+report after clock tree synthesis replaces it.
+
+=========================================================  =========
+Segment                                                    Budget
+=========================================================  =========
+entry buffer at the corner                                 30 ps
+trunk, six SLVT stages over 350 um of M6 and M7 (NDR)      150 ps
+three distribution levels to the sink                      105 ps
+total (no clock gate on this branch)                       285 ps
+frozen target                                              320 ps
+limit                                                      350 ps
+=========================================================  =========
+
+11.2 Power grid and IR drop
+---------------------------
+
+Signals route on M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9
+straps. The grid has M1 and M2 rails, M5 and M6 straps (the M5 straps also cross the macros' M4
+supply pins), and an M8 and M9 mesh. Static IR drop must stay within 3% per rail at SS, which is
+18.9 mV at 0.63 V. The macros are taken at 6 mW (256 x 256), 2 mW (256 x 64) and 2.5 mW (each
+1R1W), 30.5 mW in all or 48 mA, of which the data macros draw 36 mA in the centre-west band. The
+standard cells are taken from the workload run's activity.
+
+The block is one level, so the whole 3% is its own, measured from its M9 straps. The chip's drop
+above the straps lies outside this limit. The drop is shared between the layers of the grid as
+listed below.
+
+====================================  =========  =========
+Part of the grid                      Share      Drop
+====================================  =========  =========
+M8 and M9 mesh and vias               0.6%       3.8 mV
+M5 and M6 straps and vias to M2       0.9%       5.7 mV
+M1 and M2 rails                       1.5%       9.4 mV
+total                                 3.0%       18.9 mV
+====================================  =========  =========
+
+11.3 Scan and clock gating
+--------------------------
+
+Full scan uses mux-D scan flip-flops in eight chains. Chains 0 to 6 hold the ``clk`` domain,
+about 2,100 flip-flops each, and chain 7 the ``cfg_clk`` domain, so no chain crosses clocks. A
+load takes about 2,100 shift cycles (21 us at 100 MHz). The chains are stitched after placement,
+so ``scan_out`` is tied to 0 in the RTL. No chain ends on the first stage of a synchronizer.
+Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind ``rrq_clock_gate``,
+with the test enable on ``scan_en``. SLVT cells stay at or below 35% of all cells, and LVT is
+unrestricted.
+
+12 Kit update
+=============
+
+After the first full sign-off, a script applies the late kit release to a copy of the installed
+kit at build time. The release makes the changes below.
+
+* It bans every one-third-drive cell (``*xp33``) in the three Vts, the AOI and OAI gates with a
+  three-input group (``AOI3*``, ``OAI3*``) and the smallest integrated clock gate (``ICGx1``).
+* It raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7, in both the optimization
+  RC and the extraction rules.
+
+The frozen design uses the kit as released before the update, so its don't-use list holds only
+cells that the flow itself cannot use, each with its reason. The ECO script works on the frozen
+routed database. It replaces every banned instance, including every clock gate, which becomes
+``ICGx2_ASAP7_75t_R``, and repairs timing under the new capacitance. It must show no banned
+instance left, every target met at the same limits, and macro placement, pins and outline
+unchanged. The frozen RTL and scripts stay as they are, so the frozen database still rebuilds.
