@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# rrq.toml
+# Sign-off configuration of the rrq block
+# ----------------------------------------------------------------------
+
+include  = "signoff/rrq.limits.toml"
+design   = "design.json"
+patience = 3                      # about 53,000 cells and eleven macros
+
+[files]
+synth = "build/rrq/1_synth.v"
+def   = "build/rrq/final.def"
+gds   = "build/rrq/final.gds"
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# The kit's fakeregfile model has other ports than its LEF, so every macro
+# is simulated with its own model.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ======================================================================
+# Ports
+# ======================================================================
+
+# The locked budgets hold in func. In shift the same budgets are kept, and
+# the scan ports give the tester 40% of their chain clock in both modes.
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "cxl_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name      = "mem_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [0, 40]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+# The reset entries hold in func alone. The shift mode only shifts the
+# chains, with both resets held inactive, so it has no crossing to list.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, sampled by its own two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_rst_n"]
+modes  = ["func"]
+reason = "register port reset pin, sampled by its own two-flop synchronizer in cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_enable_q", "u_regs.sequence_q", "u_regs.snapshot_request_q"]
+reason = "enable, disable sequence bit and snapshot request, each through its own two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.idle_report_q", "u_regs.echo_report_q", "u_regs.snapshot_ack_q"]
+reason = "idle report, sequence echo and snapshot acknowledge, each through its own two-flop synchronizer into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_win_enable_q", "u_regs.cfg_win_base_q", "u_regs.cfg_win_limit_q", "u_regs.cfg_win_dpa_q",
+          "u_regs.cfg_table_base_q", "u_regs.cfg_d2h_credits_q", "u_regs.cfg_local_limit_q", "u_regs.cfg_inject_mode_q"]
+reason = "static registers, refused to writes until the core reports disabled and idle, copied into clk at the synchronized enable rise"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot_q"]
+reason = "counter snapshot, held from the acknowledge rise until the request falls, taken into the shadow while the synchronized acknowledge is high"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+[power]
+workload = "test=workload"
