@@ -63,8 +63,10 @@ module rrq_cxl_if (
   input  logic [11:0]  snoop_rsp_uqid
 );
 
-  localparam logic [3:0] OPCODE_GO = 4'b0100;
-  localparam logic [3:0] STATE_ERROR = 4'b0100;
+  localparam logic [3:0] OPCODE_GO       = 4'b0100;
+  localparam logic [3:0] STATE_ERROR     = 4'b0100;
+  localparam logic [3:0] STATE_EXCLUSIVE = 4'b0010;
+  localparam logic [3:0] STATE_MODIFIED  = 4'b0110;
 
   // ====================================================================
   // Input registers
@@ -127,7 +129,8 @@ module rrq_cxl_if (
   assign own_go_valid = rsp_is_go && rsp_cqid_q[11];
   assign own_go_entry = rsp_cqid_q[9:6];
   assign own_go_line  = rsp_cqid_q[5:0];
-  assign own_go_error = (rsp_state_q == STATE_ERROR);
+  // Only E or M grants ownership; I, S and Error abort the flip
+  assign own_go_error = (rsp_state_q != STATE_EXCLUSIVE) && (rsp_state_q != STATE_MODIFIED);
 
   assign host_data_valid  = data_valid_q;
   assign host_data_slot   = data_slot_q;
