@@ -3,7 +3,7 @@
 # Bounds on the paths between clk and cfg_clk
 # ----------------------------------------------------------------------
 
-# One clk period bounds every crossing (doc/constraints.rst, section 5)
+# One clk period bounds every crossing (Proxima-RRQ constraints, section 5)
 set crossing_bound 1111
 
 # ======================================================================
