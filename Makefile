@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Implementation flow of rrq, RTL to detailed placement
+# ----------------------------------------------------------------------
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      ?= build/rrq
+REPORTS     = $(BUILD)/reports
+LOGS        = $(BUILD)/logs
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+SETTINGS  ?= flow/settings.mk
+
+include $(SETTINGS)
+include tools/tools.mk
+
+RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FUNC   ?= constraints/func.sdc
+
+export RESULTS         = $(BUILD)
+export REPORTS
+export SDC_FUNC
+export SIGNOFF_SDC_DIR = /opt/signoff
+
+.PHONY: all synth floorplan pdn scan place report picture equivalence early \
+        check-layout check-cases ci-flow versions clean FORCE
+
+all: report
+
+# ======================================================================
+# Content stamps
+# ======================================================================
+
+# A stage's stamp holds one sum over its input files and settings, and is
+# rewritten only when that sum changes, so a stage reruns when the content
+# of its inputs changes and never for a newer date alone.
+define stamp
+	@mkdir -p $(@D) $(REPORTS) $(LOGS)
+	@{ md5sum $(1) | cut -d' ' -f1 && echo '$(foreach var,$(2),$(var)=$($(var)))'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ======================================================================
+# 1 Synthesis
+# ======================================================================
+
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synthesis.tcl $(SS_LIBS) $(MACRO_LIBS)
+
+$(BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VARS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@echo "stage 1_synth"
+	@rm -rf $(BUILD)/1_synth_stages
+	@start=$$SECONDS; \
+	DESIGN_TOP=$(DESIGN_TOP) SYNTH_RESULTS=$(BUILD) SYNTH_REPORTS=$(REPORTS) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBS="$(SS_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTHESIS) > $(LOGS)/1_synth.log 2>&1 || { tail -n 30 $(LOGS)/1_synth.log; exit 1; }; \
+	grep -h -E "^(cells|registers|area)" $(REPORTS)/1_synth_results.rpt; \
+	echo "stage 1_synth took $$((SECONDS - start)) s"
+
+synth: $(BUILD)/1_synth.v
+
+# ======================================================================
+# 2..8 Layout stages
+# ======================================================================
+
+FLOW_COMMON = flow/read_kit.tcl checks/flow_checks.tcl $(TECH_LEF) $(CELL_LEFS) \
+              $(MACRO_LEFS) $(SS_LIBS) $(MACRO_LIBS)
+
+# stage: name, input database or netlist, extra inputs, settings
+define layout_stage
+$(BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,flow/$(1).tcl $(2) $(3) $$(FLOW_COMMON),$(4))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@echo "stage $(1)"
+	@start=$$$$SECONDS; \
+	$$(LAYOUT) -log $$(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || { grep -h "^flow:" $$(LOGS)/$(1).log; tail -n 20 $$(LOGS)/$(1).log; exit 1; }; \
+	grep -h "^flow:" $$(LOGS)/$(1).log; \
+	echo "stage $(1) took $$$$((SECONDS - start)) s"
+endef
+
+$(eval $(call layout_stage,2_floorplan,$(BUILD)/1_synth.v,$(SDC_FUNC),$(FLOORPLAN_VARS)))
+$(eval $(call layout_stage,3_pdn,$(BUILD)/2_floorplan.odb,,$(PDN_VARS)))
+$(eval $(call layout_stage,4_scan_swap,$(BUILD)/3_pdn.odb,,))
+$(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan_swap.odb,$(SDC_FUNC),$(PLACE_VARS) DONT_USE))
+$(eval $(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb,,$(SCAN_VARS)))
+$(eval $(call layout_stage,7_detail_place,$(BUILD)/6_scan_stitch.odb,$(SDC_FUNC),DONT_USE FP_TAP_CELL))
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/6_scan_stitch.odb
+place:     $(BUILD)/7_detail_place.odb
+report:    $(REPORTS)/8_timing.rpt
+
+$(BUILD)/8_report.stamp: $(BUILD)/7_detail_place.odb FORCE
+	$(call stamp,flow/8_report.tcl $(BUILD)/7_detail_place.odb $(SDC_FUNC) $(FLOW_COMMON),)
+
+$(REPORTS)/8_timing.rpt: $(BUILD)/8_report.stamp
+	@echo "stage 8_report"
+	@start=$$SECONDS; \
+	$(LAYOUT) -log $(LOGS)/8_report.log flow/8_report.tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(LOGS)/8_report.log; exit 1; }; \
+	grep -h "^flow:" $(LOGS)/8_report.log; \
+	echo "stage 8_report took $$((SECONDS - start)) s"
+
+# ======================================================================
+# Picture, equivalence, early sign-off
+# ======================================================================
+
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+equivalence: $(BUILD)/7_detail_place.odb
+	$(call run_equivalence,$(BUILD)/7_detail_place_func.v)
+
+early: $(BUILD)/7_detail_place.odb
+	signoff run -j $(THREADS) signoff/rrq.toml --early $(BUILD)/placed.def
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+CHECK_LAYOUT_INPUTS = --limits signoff/rrq.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+check-layout: $(BUILD)/7_detail_place.odb
+	python3 checks/check_layout.py --def $(BUILD)/placed.def --floorplan $(REPORTS)/2_floorplan.json \
+	    --settings $(SETTINGS) $(CHECK_LAYOUT_INPUTS)
+
+check-cases: $(BUILD)/7_detail_place.odb
+	BUILD=$(BUILD) LAYOUT="$(LAYOUT)" CHECK_LAYOUT_INPUTS="$(CHECK_LAYOUT_INPUTS)" bash checks/run_cases.sh
+
+ci-flow: place check-layout check-cases equivalence
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

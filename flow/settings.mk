@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------
+# settings.mk
+# Implementation settings of rrq by stage
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Design and kit
+# ======================================================================
+
+export DESIGN_TOP    = rrq
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export THREADS      ?= 4
+
+LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR  = $(PLATFORM_DIR)/lef
+
+# Slow corner only: the targets stand at SS, 0.63 V, 100 C.
+# LVT leads the list, so flops and clock buffers take LVT; RVT is there for
+# the clock gate cell that the RTL instantiates and for leakage on slack.
+VTS          ?= LVT RVT
+VT_SUFFIX_LVT  = L
+VT_SUFFIX_RVT  = R
+VT_SUFFIX_SLVT = SL
+
+ss_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+
+export SS_LIBS    = $(foreach vt,$(VTS),$(call ss_libs,$(vt)))
+export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS  = $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
+
+# Macros
+# Only typical views exist; sign-off derates them by 10%.
+MACROS            = fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
+export MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
+export MACRO_LEFS = $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+export SYNTH_EFFORT ?= medium
+
+# Cells that this flow cannot use, in synthesis and every repair
+#   DFFHQx4, DFFLQx4   Q output only, every scan twin (SDF*) has QN only
+#   DFFASRHQNx1        asynchronous set and clear, no scan twin
+#   DHL*, DLL*         latches, no scan twin
+#   SDF*               scan twins come from the scan swap, which finds
+#                      flops by their plain cell
+export DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+                  DFFASRHQNx1_ASAP7_75t_* DHLx*_ASAP7_75t_* \
+                  DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_*
+
+SYNTH_VARS = VTS SYNTH_EFFORT DONT_USE
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Outline
+# Cells and macros of the synthesized netlist fill 53% of the core, which
+# is twice as wide as tall. The die keeps 2.16 um around the core for the
+# port pins, so the core starts on the common grid of rows and M4 tracks.
+export FP_UTILIZATION  = 0.53
+export FP_ASPECT       = 2.0
+export FP_CORE_MARGIN  = 2.16
+export FP_SITE         = asap7sc7p5t
+
+# Return data macros
+# Three columns of three in the centre west. The west band ahead of them
+# holds AR intake, the R registers and ECC decode, about a fifth of the
+# width. Each column keeps a channel on its west side for its pins: 146
+# inputs and 64 outputs a macro leave on every M4 track of its edge and
+# need about 10 um of cells and vias to spread out.
+export FP_DATA_WEST     = 0.20
+export FP_DATA_CHANNEL  = 10.8
+export FP_DATA_PATTERN  = *u_data_ram_*
+
+# Lookup macros
+# Side by side on the south edge in the centre east, pins facing each
+# other across the channel where tag compare and bias select sit.
+export FP_LOOKUP_WEST    = 0.50
+export FP_LOOKUP_CHANNEL = 16.2
+export FP_BIAS_PATTERN   = *u_bias_ram*
+export FP_TAG_PATTERN    = *u_tag_ram*
+
+# Keep-outs
+# No rows within 2.16 um (8 rows) of a macro. On the pin edge that leaves
+# the router room to reach every M4 pin stub and turn up to M5; the other
+# edges keep the same halo for the supply vias of the macro's bars.
+export FP_HALO = 2.16
+
+# Taps
+# Every cell must lie within 30 um of a tap. Taps 50 um apart in each row
+# leave at most 25 um, with room for the cell's own width.
+export FP_TAP_CELL     = TAPCELL_ASAP7_75t_L
+export FP_TAP_DISTANCE = 50
+
+# Routing
+# Signals use M2 to M7 (M1 holds the cell pins and rails); M8 and M9 carry
+# power only.
+export ROUTE_SIGNAL_LAYERS = M2-M7
+export ROUTE_CLOCK_LAYERS  = M4-M7
+
+# Pins
+# AXI on the west edge, CXL on the east edge, the memory port on the north
+# edge (requests over the issue logic, responses over the data macros), and
+# clocks, resets, the register port and scan at the south-west corner.
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+export PIN_CORNER_SHARE     = 0.20
+
+FLOORPLAN_VARS = FP_UTILIZATION FP_ASPECT FP_CORE_MARGIN FP_SITE FP_DATA_WEST \
+                 FP_DATA_CHANNEL FP_DATA_PATTERN FP_LOOKUP_WEST FP_LOOKUP_CHANNEL \
+                 FP_BIAS_PATTERN FP_TAG_PATTERN FP_HALO FP_TAP_CELL \
+                 FP_TAP_DISTANCE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS \
+                 PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_CORNER_SHARE
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+# Rails on M1 and M2 follow the rows. M5 straps every 5.4 um (20 rows)
+# take the rails' current up and cross the macros' M4 bars; M6 straps at
+# the same pitch tie the M5 straps together. M6 and M8 both run east and
+# west, so narrow M7 straps under each M9 strap join them. The M8 and M9
+# mesh at 10.8 um spreads the feed from the M9 block pins. Widths above M6
+# follow straps that passed the kit's deck; the M6 to M7 and M8 to M9 cut
+# pitches keep its via spacing rules.
+export PDN_RAIL_WIDTH  = 0.018
+export PDN_M5_WIDTH    = 0.12
+export PDN_M5_PITCH    = 5.4
+export PDN_M6_WIDTH    = 0.288
+export PDN_M6_PITCH    = 5.4
+export PDN_M7_WIDTH    = 0.544
+export PDN_M8_WIDTH    = 1.6
+export PDN_M9_WIDTH    = 1.6
+export PDN_MESH_PITCH  = 10.8
+export PDN_M7_CUT      = 0.078
+export PDN_M9_CUT      = 0.114
+
+PDN_VARS = PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH \
+           PDN_M7_WIDTH PDN_M8_WIDTH PDN_M9_WIDTH PDN_MESH_PITCH PDN_M7_CUT \
+           PDN_M9_CUT FP_HALO
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# Chains 0 to 6 hold the clk flops, chain 7 the cfg_clk flops. The scan
+# enable tree gives each buffer 24 loads, about 10 um of flops on a chain.
+export SCAN_CHAINS        = 8
+export SCAN_CORE_CLOCK    = clk
+export SCAN_CONFIG_CLOCK  = cfg_clk
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_PORT_BUFFER   = BUFx2_ASAP7_75t_L
+
+SCAN_VARS = SCAN_CHAINS SCAN_CORE_CLOCK SCAN_CONFIG_CLOCK SCAN_ENABLE_BUFFER \
+            SCAN_ENABLE_FANOUT SCAN_PORT_BUFFER
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+# Target density a little above the 53% start, so that the placer spreads
+# the logic over the whole core and leaves room for the clock tree.
+export PLACE_DENSITY = 0.62
+
+PLACE_VARS = PLACE_DENSITY
