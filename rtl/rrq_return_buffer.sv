@@ -143,8 +143,8 @@ module rrq_return_buffer (
       inject_armed_q  <= 1'b0;
       inject_double_q <= 1'b0;
     end else if (cfg_load) begin
-      inject_armed_q  <= (inject_mode != 2'd0);
-      inject_double_q <= inject_mode[1];
+      inject_armed_q  <= (inject_mode == 2'd1) || (inject_mode == 2'd2);
+      inject_double_q <= (inject_mode == 2'd2);
     end else if (write_valid) begin
       inject_armed_q <= 1'b0;
     end
