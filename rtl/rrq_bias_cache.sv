@@ -1,0 +1,872 @@
+// ----------------------------------------------------------------------
+// rrq_bias_cache.sv
+// Bias lookup pipeline, fills and update port
+// ----------------------------------------------------------------------
+
+module rrq_bias_cache (
+  input  logic           clk,
+  input  logic           rst_core,
+
+  input  logic [28:0]    table_base,
+  input  logic           cfg_load,
+  input  logic           fill_rsp_valid,
+  input  logic [1:0]     fill_rsp_index,
+  input  logic           fill_rsp_error,
+  input  logic [511:0]   fill_rsp_data,
+  output logic           ev_fill_error,
+
+  output logic           lookup_clearing,
+  output logic           lookup_busy,
+
+  input  logic           new_line_valid,
+  input  logic [51:6]    new_line_address,
+  input  logic [6:0]     new_line_slot,
+  input  logic           new_line_hint,
+  input  logic [4:0]     new_line_entry,
+  output logic           new_line_accept,
+  input  logic           window_hit,
+  input  logic [12:0]    window_dpa_high,
+
+  input  logic           reissue_valid,
+  input  logic [4:0]     reissue_entry,
+  input  logic [6:0]     reissue_slot,
+  input  logic [51:6]    reissue_address,
+  input  logic [12:0]    reissue_dpa_high,
+  input  logic           reissue_in_window,
+  input  logic           reissue_hint,
+  input  logic [1:0]     reissue_outcome,
+  output logic           reissue_accept,
+
+  output logic [28:0]    lookup_page_l2,
+  output logic           lookup_advance_l2,
+  output logic [28:0]    lookup_page_l3,
+  input  logic           flip_match_valid,
+  input  logic [3:0]     flip_match_entry,
+  input  logic [1:0]     flip_match_outcome,
+  output logic           flip_alloc_valid,
+  output logic [28:0]    flip_alloc_page,
+  output logic [51:12]   flip_alloc_host_page,
+  output logic [1:0]     flip_alloc_way,
+  input  logic           flip_free_valid,
+  input  logic [3:0]     flip_free_entry,
+
+  input  logic           bias_update_valid,
+  input  logic [7:0]     bias_update_set,
+  input  logic [1:0]     bias_update_way,
+  input  logic [5:0]     bias_update_page,
+  output logic           bias_update_grant,
+  output logic           bias_update_done,
+  input  logic           bias_update_cancel,
+  output logic [63:0]    bias_update_vector,
+  output logic [7:0]     pinned_query_set,
+  input  logic [3:0]     pinned_ways,
+
+  output logic           fill_request_valid,
+  output logic [1:0]     fill_request_index,
+  output logic [37:0]    fill_request_address,
+  input  logic           fill_request_ready,
+  output logic           fill_done_valid,
+  output logic [1:0]     fill_done_index,
+  output logic           fill_done_error,
+
+  output logic           dispatch_local,
+  output logic           dispatch_host,
+  output logic           dispatch_error,
+  output logic           dispatch_park,
+  output logic [6:0]     dispatch_slot,
+  output logic [4:0]     dispatch_entry,
+  output logic [51:6]    dispatch_address,
+  output logic [12:0]    dispatch_dpa_high,
+  output logic           dispatch_in_window,
+  output logic           dispatch_hint,
+  output logic [1:0]     dispatch_park_reason,
+  output logic [1:0]     dispatch_park_fill,
+  output logic [3:0]     dispatch_park_flip,
+  input  logic           local_ready,
+  input  logic           host_ready
+);
+
+  // ----------------------------------------------------------------------
+  // Encodings
+  // ----------------------------------------------------------------------
+
+  localparam logic [1:0] OUTCOME_LOOKUP = 2'd0;
+  localparam logic [1:0] OUTCOME_LOCAL  = 2'd1;
+  localparam logic [1:0] OUTCOME_HOST   = 2'd2;
+  localparam logic [1:0] OUTCOME_ERROR  = 2'd3;
+
+  localparam logic [1:0] FLIP_WAIT     = 2'd0;
+  localparam logic [1:0] FLIP_COMPLETE = 2'd1;
+
+  localparam logic [1:0] PARK_FILL  = 2'd0;
+  localparam logic [1:0] PARK_FLIP  = 2'd1;
+  localparam logic [1:0] PARK_RETRY = 2'd2;
+
+  localparam logic [2:0] KIND_LOCAL     = 3'd0;
+  localparam logic [2:0] KIND_HOST      = 3'd1;
+  localparam logic [2:0] KIND_ERROR     = 3'd2;
+  localparam logic [2:0] KIND_WAIT_FLIP = 3'd3;
+  localparam logic [2:0] KIND_WAIT_FILL = 3'd4;
+  localparam logic [2:0] KIND_RETRY     = 3'd5;
+  localparam logic [2:0] KIND_NEW_FLIP  = 3'd6;
+  localparam logic [2:0] KIND_NEW_FILL  = 3'd7;
+
+  localparam logic [2:0] FILL_FREE    = 3'd0;
+  localparam logic [2:0] FILL_REQUEST = 3'd1;
+  localparam logic [2:0] FILL_OFFER   = 3'd2;
+  localparam logic [2:0] FILL_WAIT    = 3'd3;
+  localparam logic [2:0] FILL_WRITE   = 3'd4;
+  localparam logic [2:0] FILL_FAILED  = 3'd5;
+
+  // ----------------------------------------------------------------------
+  // State declarations
+  // ----------------------------------------------------------------------
+
+  logic         clear_active_q;
+  logic [7:0]   clear_row_q;
+
+  logic         update_first_q;
+  logic         update_second_q;
+  logic         update_is_fill_q;
+  logic [1:0]   update_fill_q;
+  logic [7:0]   update_set_q;
+  logic [1:0]   update_way_q;
+  logic [14:0]  update_tag_q;
+  logic [63:0]  update_data_q;
+  logic [3:0]   update_excluded_q;
+  logic [2:0]   update_spacing_q;
+  logic [1:0]   victim_rotate_q;
+
+  logic         l2_valid_q;
+  logic         l2_first_q;
+  logic [6:0]   l2_slot_q;
+  logic [4:0]   l2_entry_q;
+  logic [51:6]  l2_address_q;
+  logic [12:0]  l2_dpa_high_q;
+  logic         l2_in_window_q;
+  logic         l2_hint_q;
+  logic [1:0]   l2_outcome_q;
+  logic         l2_stale_q;
+  logic [63:0]  l2_tag_row_q;
+  logic [3:0]   l2_bias_bits_q;
+
+  logic         l3_valid_q;
+  logic [6:0]   l3_slot_q;
+  logic [4:0]   l3_entry_q;
+  logic [51:6]  l3_address_q;
+  logic [12:0]  l3_dpa_high_q;
+  logic         l3_in_window_q;
+  logic         l3_hint_q;
+  logic [1:0]   l3_outcome_q;
+  logic         l3_stale_q;
+  logic [63:0]  l3_tag_row_q;
+  logic [3:0]   l3_bias_bits_q;
+
+  logic         l4_valid_q;
+  logic [2:0]   l4_kind_q;
+  logic [6:0]   l4_slot_q;
+  logic [4:0]   l4_entry_q;
+  logic [51:6]  l4_address_q;
+  logic [12:0]  l4_dpa_high_q;
+  logic         l4_in_window_q;
+  logic         l4_hint_q;
+  logic         l4_hit_q;
+  logic [1:0]   l4_way_q;
+  logic [1:0]   l4_fill_q;
+  logic [3:0]   l4_flip_q;
+
+  logic [2:0]   fill_state_q   [4];
+  logic [22:0]  fill_vector_q  [4];
+  logic [34:0]  fill_line_q    [4];
+  logic [63:0]  fill_data_q    [4];
+
+  logic         fill_request_valid_q;
+  logic [1:0]   fill_request_index_q;
+  logic [37:0]  fill_request_address_q;
+
+  // ----------------------------------------------------------------------
+  // L1: source select and lookup read
+  // ----------------------------------------------------------------------
+
+  logic         macro_busy;
+  logic         l2_load_ok;
+  logic         l2_advance;
+  logic         l1_take;
+  logic         l1_from_reissue;
+
+  assign macro_busy      = clear_active_q | update_first_q | update_second_q;
+  assign reissue_accept  = reissue_valid & !macro_busy & l2_load_ok;
+  assign new_line_accept = new_line_valid & !reissue_valid & !macro_busy & l2_load_ok;
+  assign l1_take         = reissue_accept | new_line_accept;
+  assign l1_from_reissue = reissue_valid;
+
+  logic [51:6]  l1_address;
+  logic [6:0]   l1_slot;
+  logic [4:0]   l1_entry;
+  logic [12:0]  l1_dpa_high;
+  logic         l1_in_window;
+  logic         l1_hint;
+  logic [1:0]   l1_outcome;
+
+  assign l1_address   = l1_from_reissue ? reissue_address   : new_line_address;
+  assign l1_slot      = l1_from_reissue ? reissue_slot      : new_line_slot;
+  assign l1_entry     = l1_from_reissue ? reissue_entry     : new_line_entry;
+  assign l1_dpa_high  = l1_from_reissue ? reissue_dpa_high  : window_dpa_high;
+  assign l1_in_window = l1_from_reissue ? reissue_in_window : window_hit;
+  assign l1_hint      = l1_from_reissue ? reissue_hint      : new_line_hint;
+  assign l1_outcome   = l1_from_reissue ? reissue_outcome   : OUTCOME_LOOKUP;
+
+  // Macro port
+  logic         ram_ce;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [63:0]  ram_tag_wd;
+  logic [255:0] ram_bias_wd;
+  logic [63:0]  ram_tag_rd;
+  logic [255:0] ram_bias_rd;
+  logic         update_write;
+  logic [63:0]  merged_tag_row;
+  logic [255:0] merged_bias_row;
+
+  // The lookup reads whenever a line waits at L1, even if it cannot move.
+  // A line held in L2 keeps its row in the side registers, so the read is harmless.
+  assign ram_ce = clear_active_q | update_first_q | update_second_q | reissue_valid | new_line_valid;
+  assign ram_we = clear_active_q | (update_second_q & update_write);
+
+  always_comb begin
+    if (clear_active_q) begin
+      ram_addr = clear_row_q;
+    end else if (update_first_q || update_second_q) begin
+      ram_addr = update_set_q;
+    end else begin
+      ram_addr = l1_address[25:18];
+    end
+  end
+
+  assign ram_tag_wd  = clear_active_q ? 64'd0  : merged_tag_row;
+  assign ram_bias_wd = clear_active_q ? 256'd0 : merged_bias_row;
+
+  rrq_sram_256x64 u_tag_ram (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_tag_wd),
+    .rd_out  (ram_tag_rd)
+  );
+
+  rrq_sram_256x256 u_bias_ram (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_bias_wd),
+    .rd_out  (ram_bias_rd)
+  );
+
+  // ----------------------------------------------------------------------
+  // L2: row read, page bit select, side registers
+  // ----------------------------------------------------------------------
+
+  logic [3:0]   ram_bias_bits;
+  logic [63:0]  l2_tag_row;
+  logic [3:0]   l2_bias_bits;
+  logic         l2_stale;
+  logic         l3_load_ok;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      ram_bias_bits[way] = ram_bias_rd[64 * way + int'(l2_address_q[17:12])];
+    end
+  end
+
+  assign l2_tag_row  = l2_first_q ? ram_tag_rd    : l2_tag_row_q;
+  assign l2_bias_bits = l2_first_q ? ram_bias_bits : l2_bias_bits_q;
+
+  // A fill row write starting now makes the row of a same-set line in L2 old. Only a miss
+  // or a new flip acts on that row, so only those look up again. A flip update changes one
+  // page, and the lines of that page wait on its entry.
+  assign l2_stale = l2_stale_q | (update_first_q & update_is_fill_q & (l2_address_q[25:18] == update_set_q));
+
+  assign l2_advance        = l2_valid_q & l3_load_ok;
+  assign l2_load_ok        = !l2_valid_q | l2_advance;
+  assign lookup_advance_l2 = l2_advance;
+  assign lookup_page_l2    = {l2_dpa_high_q, l2_address_q[27:12]};
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      l2_valid_q <= 1'b0;
+      l2_first_q <= 1'b0;
+    end else begin
+      l2_first_q <= l1_take;
+      if (l1_take) begin
+        l2_valid_q <= 1'b1;
+      end else if (l2_advance) begin
+        l2_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l1_take) begin
+      l2_slot_q      <= l1_slot;
+      l2_entry_q     <= l1_entry;
+      l2_address_q   <= l1_address;
+      l2_dpa_high_q  <= l1_dpa_high;
+      l2_in_window_q <= l1_in_window;
+      l2_hint_q      <= l1_hint;
+      l2_outcome_q   <= l1_outcome;
+      l2_stale_q     <= 1'b0;
+    end else begin
+      l2_stale_q     <= l2_stale;
+    end
+    if (l2_first_q) begin
+      l2_tag_row_q   <= ram_tag_rd;
+      l2_bias_bits_q <= ram_bias_bits;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // L3: tag compare, bias bit, flip and fill compare
+  // ----------------------------------------------------------------------
+
+  logic [14:0]  l3_tag;
+  logic [22:0]  l3_vector;
+  logic [3:0]   l3_hit_ways;
+  logic         l3_hit;
+  logic [1:0]   l3_way;
+  logic         l3_device;
+  logic         l3_stale;
+  logic [3:0]   fill_done_now;
+  logic [3:0]   l3_fill_matches;
+  logic         l3_fill_match;
+  logic [1:0]   l3_fill_index;
+  logic         l3_advance;
+  logic         l4_load_ok;
+  logic [2:0]   l3_kind;
+  logic [22:0]  l4_vector;
+  logic         l4_fill_alloc;
+  logic         fill_free_any;
+  logic [1:0]   fill_free_index;
+
+  assign l3_tag    = {l3_dpa_high_q, l3_address_q[27:26]};
+  assign l3_vector = {l3_dpa_high_q, l3_address_q[27:18]};
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      l3_hit_ways[way] = l3_tag_row_q[16 * way + 15] & (l3_tag_row_q[16 * way +: 15] == l3_tag);
+    end
+  end
+
+  assign l3_hit    = |l3_hit_ways;
+  assign l3_device = |(l3_hit_ways & l3_bias_bits_q);
+
+  always_comb begin
+    l3_way = 2'd0;
+    for (int way = 3; way >= 0; way--) begin
+      if (l3_hit_ways[way]) begin
+        l3_way = 2'(way);
+      end
+    end
+  end
+
+  assign l3_stale = l3_stale_q | (update_first_q & update_is_fill_q & (l3_address_q[25:18] == update_set_q));
+
+  // A fill that finishes this cycle is not joined, the line allocates afresh
+  always_comb begin
+    for (int fill = 0; fill < 4; fill++) begin
+      l3_fill_matches[fill] = (fill_state_q[fill] != FILL_FREE) & !fill_done_now[fill] &
+                              (fill_vector_q[fill] == l3_vector);
+    end
+  end
+
+  always_comb begin
+    l3_fill_match = 1'b0;
+    l3_fill_index = 2'd0;
+    if (l4_fill_alloc && (l4_vector == l3_vector)) begin
+      l3_fill_match = 1'b1;
+      l3_fill_index = fill_free_index;
+    end else begin
+      for (int fill = 3; fill >= 0; fill--) begin
+        if (l3_fill_matches[fill]) begin
+          l3_fill_match = 1'b1;
+          l3_fill_index = 2'(fill);
+        end
+      end
+    end
+  end
+
+  // Outcome ladder
+  always_comb begin
+    if (l3_outcome_q == OUTCOME_LOCAL) begin
+      l3_kind = KIND_LOCAL;
+    end else if (l3_outcome_q == OUTCOME_HOST) begin
+      l3_kind = KIND_HOST;
+    end else if (l3_outcome_q == OUTCOME_ERROR) begin
+      l3_kind = KIND_ERROR;
+    end else if (!l3_in_window_q) begin
+      l3_kind = KIND_HOST;
+    end else if (flip_match_valid) begin
+      if (flip_match_outcome == FLIP_WAIT) begin
+        l3_kind = KIND_WAIT_FLIP;
+      end else if (flip_match_outcome == FLIP_COMPLETE) begin
+        l3_kind = KIND_LOCAL;
+      end else begin
+        l3_kind = KIND_HOST;
+      end
+    end else if (!l3_hit) begin
+      if (l3_stale) begin
+        l3_kind = KIND_RETRY;
+      end else begin
+        l3_kind = l3_fill_match ? KIND_WAIT_FILL : KIND_NEW_FILL;
+      end
+    end else if (l3_device) begin
+      l3_kind = KIND_LOCAL;
+    end else if (l3_hint_q) begin
+      l3_kind = l3_stale ? KIND_RETRY : KIND_NEW_FLIP;
+    end else begin
+      l3_kind = KIND_HOST;
+    end
+  end
+
+  assign l3_advance     = l3_valid_q & l4_load_ok;
+  assign l3_load_ok     = !l3_valid_q | l3_advance;
+  assign lookup_page_l3 = {l3_dpa_high_q, l3_address_q[27:12]};
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      l3_valid_q <= 1'b0;
+    end else if (l2_advance) begin
+      l3_valid_q <= 1'b1;
+    end else if (l3_advance) begin
+      l3_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_advance) begin
+      l3_slot_q      <= l2_slot_q;
+      l3_entry_q     <= l2_entry_q;
+      l3_address_q   <= l2_address_q;
+      l3_dpa_high_q  <= l2_dpa_high_q;
+      l3_in_window_q <= l2_in_window_q;
+      l3_hint_q      <= l2_hint_q;
+      l3_outcome_q   <= l2_outcome_q;
+      l3_stale_q     <= l2_stale;
+      l3_tag_row_q   <= l2_tag_row;
+      l3_bias_bits_q <= l2_bias_bits;
+    end else begin
+      l3_stale_q     <= l3_stale;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // L4: dispatch, allocation, park
+  // ----------------------------------------------------------------------
+
+  logic l4_to_local;
+  logic l4_to_host;
+  logic l4_to_error;
+  logic l4_to_park;
+  logic l4_hold;
+  logic l4_move;
+  logic l4_new_flip;
+  logic l4_new_fill;
+
+  assign l4_vector   = {l4_dpa_high_q, l4_address_q[27:18]};
+  assign l4_new_flip = (l4_kind_q == KIND_NEW_FLIP);
+  assign l4_new_fill = (l4_kind_q == KIND_NEW_FILL);
+
+  assign l4_to_local = (l4_kind_q == KIND_LOCAL);
+  assign l4_to_host  = (l4_kind_q == KIND_HOST) | (l4_new_flip & !flip_free_valid);
+  assign l4_to_error = (l4_kind_q == KIND_ERROR);
+  assign l4_to_park  = (l4_kind_q == KIND_WAIT_FLIP) | (l4_kind_q == KIND_WAIT_FILL) |
+                       (l4_kind_q == KIND_RETRY) | (l4_new_flip & flip_free_valid) | l4_new_fill;
+
+  assign l4_hold = l4_valid_q & ((l4_to_local & !local_ready) |
+                                 (l4_to_host & !host_ready) |
+                                 (l4_new_fill & !fill_free_any));
+  assign l4_move    = l4_valid_q & !l4_hold;
+  assign l4_load_ok = !l4_valid_q | l4_move;
+
+  assign l4_fill_alloc        = l4_valid_q & l4_new_fill & fill_free_any;
+  assign flip_alloc_valid     = l4_valid_q & l4_new_flip & flip_free_valid;
+  assign flip_alloc_page      = {l4_dpa_high_q, l4_address_q[27:12]};
+  assign flip_alloc_host_page = l4_address_q[51:12];
+  assign flip_alloc_way       = l4_way_q;
+
+  assign dispatch_local     = l4_move & l4_to_local;
+  assign dispatch_host      = l4_move & l4_to_host;
+  assign dispatch_error     = l4_move & l4_to_error;
+  assign dispatch_park      = l4_move & l4_to_park;
+  assign dispatch_slot      = l4_slot_q;
+  assign dispatch_entry     = l4_entry_q;
+  assign dispatch_address   = l4_address_q;
+  assign dispatch_dpa_high  = l4_dpa_high_q;
+  assign dispatch_in_window = l4_in_window_q;
+  assign dispatch_hint      = l4_hint_q;
+  assign dispatch_park_fill = l4_new_fill ? fill_free_index : l4_fill_q;
+  assign dispatch_park_flip = l4_new_flip ? flip_free_entry : l4_flip_q;
+
+  always_comb begin
+    if (l4_new_fill || (l4_kind_q == KIND_WAIT_FILL)) begin
+      dispatch_park_reason = PARK_FILL;
+    end else if (l4_new_flip || (l4_kind_q == KIND_WAIT_FLIP)) begin
+      dispatch_park_reason = PARK_FLIP;
+    end else begin
+      dispatch_park_reason = PARK_RETRY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      l4_valid_q <= 1'b0;
+    end else if (l3_advance) begin
+      l4_valid_q <= 1'b1;
+    end else if (l4_move) begin
+      l4_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l3_advance) begin
+      l4_kind_q      <= l3_kind;
+      l4_slot_q      <= l3_slot_q;
+      l4_entry_q     <= l3_entry_q;
+      l4_address_q   <= l3_address_q;
+      l4_dpa_high_q  <= l3_dpa_high_q;
+      l4_in_window_q <= l3_in_window_q;
+      l4_hint_q      <= l3_hint_q;
+      l4_hit_q       <= l3_hit & l3_in_window_q & (l3_outcome_q == OUTCOME_LOOKUP);
+      l4_way_q       <= l3_way;
+      l4_fill_q      <= l3_fill_index;
+      l4_flip_q      <= flip_match_entry;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Fill buffers
+  // ----------------------------------------------------------------------
+
+  logic [28:0]  l4_table_sum;
+  logic         fill_offer_load;
+  logic         fill_pick_valid;
+  logic [1:0]   fill_pick_index;
+  logic         fill_write_any;
+  logic [1:0]   fill_write_index;
+  logic         fill_success;
+  logic         fill_failed_any;
+  logic [1:0]   fill_failed_index;
+  logic         fill_failed_send;
+  logic [2:0]   fill_rsp_word;
+
+  // Table line address of the L4 vector
+  assign l4_table_sum = table_base + {15'd0, l4_vector[22:9]};
+
+  always_comb begin
+    fill_free_any   = 1'b0;
+    fill_free_index = 2'd0;
+    for (int fill = 3; fill >= 0; fill--) begin
+      if (fill_state_q[fill] == FILL_FREE) begin
+        fill_free_any   = 1'b1;
+        fill_free_index = 2'(fill);
+      end
+    end
+  end
+
+  always_comb begin
+    fill_pick_valid = 1'b0;
+    fill_pick_index = 2'd0;
+    for (int fill = 3; fill >= 0; fill--) begin
+      if (fill_state_q[fill] == FILL_REQUEST) begin
+        fill_pick_valid = 1'b1;
+        fill_pick_index = 2'(fill);
+      end
+    end
+  end
+
+  // Returned fills in the order of their returns
+  logic [1:0]   write_order_q [4];
+  logic [2:0]   write_count_q;
+  logic         write_push;
+  logic         write_pop;
+
+  assign write_push       = fill_rsp_valid & !fill_rsp_error & (fill_state_q[fill_rsp_index] == FILL_WAIT);
+  assign write_pop        = fill_success;
+  assign fill_write_any   = (write_count_q != 3'd0);
+  assign fill_write_index = write_order_q[0];
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      write_count_q <= 3'd0;
+    end else begin
+      write_count_q <= write_count_q + {2'd0, write_push} - {2'd0, write_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 4; position++) begin
+      if (write_push && (3'(position) == write_count_q - {2'd0, write_pop})) begin
+        write_order_q[position] <= fill_rsp_index;
+      end else if (write_pop && (position < 3)) begin
+        write_order_q[position] <= write_order_q[position + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    fill_failed_any   = 1'b0;
+    fill_failed_index = 2'd0;
+    for (int fill = 3; fill >= 0; fill--) begin
+      if (fill_state_q[fill] == FILL_FAILED) begin
+        fill_failed_any   = 1'b1;
+        fill_failed_index = 2'(fill);
+      end
+    end
+  end
+
+  assign fill_offer_load = !fill_request_valid_q | fill_request_ready;
+
+  // A row write owns the done broadcast, a failed fill takes a free cycle
+  assign fill_success     = update_second_q & update_is_fill_q & update_write;
+  assign fill_failed_send = fill_failed_any & !fill_success;
+
+  assign fill_done_valid = fill_success | fill_failed_send;
+  assign fill_done_index = fill_success ? update_fill_q : fill_failed_index;
+  assign fill_done_error = !fill_success;
+
+  always_comb begin
+    for (int fill = 0; fill < 4; fill++) begin
+      fill_done_now[fill] = fill_done_valid & (fill_done_index == 2'(fill));
+    end
+  end
+
+  assign fill_rsp_word = fill_vector_q[fill_rsp_index][2:0];
+  assign ev_fill_error = fill_rsp_valid & fill_rsp_error;
+
+  always_ff @(posedge clk) begin
+    for (int fill = 0; fill < 4; fill++) begin
+      if (rst_core || cfg_load) begin
+        fill_state_q[fill] <= FILL_FREE;
+      end else if (l4_fill_alloc && (fill_free_index == 2'(fill))) begin
+        fill_state_q[fill] <= FILL_REQUEST;
+      end else if (fill_done_now[fill]) begin
+        fill_state_q[fill] <= FILL_FREE;
+      end else if (fill_offer_load && fill_pick_valid && (fill_pick_index == 2'(fill))) begin
+        fill_state_q[fill] <= FILL_OFFER;
+      end else if (fill_request_valid_q && fill_request_ready && (fill_request_index_q == 2'(fill))) begin
+        fill_state_q[fill] <= FILL_WAIT;
+      end else if (fill_rsp_valid && (fill_rsp_index == 2'(fill)) && (fill_state_q[fill] == FILL_WAIT)) begin
+        fill_state_q[fill] <= fill_rsp_error ? FILL_FAILED : FILL_WRITE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int fill = 0; fill < 4; fill++) begin
+      if (l4_fill_alloc && (fill_free_index == 2'(fill))) begin
+        fill_vector_q[fill] <= l4_vector;
+        fill_line_q[fill]   <= {l4_table_sum, l4_vector[8:3]};
+      end
+      if (fill_rsp_valid && (fill_rsp_index == 2'(fill))) begin
+        fill_data_q[fill] <= fill_rsp_data[64 * int'(fill_rsp_word) +: 64];
+      end
+    end
+  end
+
+  // Fill read offer
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      fill_request_valid_q <= 1'b0;
+    end else if (fill_offer_load) begin
+      fill_request_valid_q <= fill_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_offer_load) begin
+      fill_request_index_q   <= fill_pick_index;
+      fill_request_address_q <= {fill_line_q[fill_pick_index], 3'b000};
+    end
+  end
+
+  assign fill_request_valid   = fill_request_valid_q;
+  assign fill_request_index   = fill_request_index_q;
+  assign fill_request_address = fill_request_address_q;
+
+  // ----------------------------------------------------------------------
+  // Update port: grant, read, merge and write
+  // ----------------------------------------------------------------------
+
+  logic         update_idle;
+  logic         grant_flip;
+  logic         grant_fill;
+  logic [3:0]   l3_exclude;
+  logic [3:0]   l4_exclude;
+  logic [3:0]   next_excluded;
+  logic [3:0]   rotate_pick;
+  logic [3:0]   victim_free;
+  logic [3:0]   victim_first;
+  logic [3:0]   victim_onehot;
+  logic [1:0]   victim_index;
+  logic [63:0]  flip_page_mask;
+
+  // Flip completions go first, fills follow in the order of their returns
+  assign update_idle = !clear_active_q & !update_first_q & !update_second_q & (update_spacing_q == 3'd0);
+  assign grant_flip  = update_idle & bias_update_valid;
+  assign grant_fill  = update_idle & fill_write_any & !bias_update_valid;
+
+  assign bias_update_grant = grant_flip;
+  assign pinned_query_set  = update_set_q;
+
+  always_comb begin
+    flip_page_mask = 64'd0;
+    flip_page_mask[bias_update_page] = 1'b1;
+  end
+
+  // Ways that lines in L3 and L4 hit stay out of the victim choice
+  assign next_excluded = pinned_ways | l3_exclude | l4_exclude;
+
+  always_comb begin
+    l3_exclude = 4'd0;
+    l4_exclude = 4'd0;
+    if (l3_valid_q && (l3_address_q[25:18] == update_set_q)) begin
+      l3_exclude = l3_hit_ways;
+    end
+    if (l4_valid_q && l4_hit_q && (l4_address_q[25:18] == update_set_q)) begin
+      l4_exclude[l4_way_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      update_first_q       <= 1'b0;
+      update_second_q      <= 1'b0;
+      update_spacing_q     <= 3'd0;
+      victim_rotate_q      <= 2'd0;
+    end else begin
+      update_first_q  <= grant_flip | grant_fill;
+      update_second_q <= update_first_q;
+      if (grant_flip || grant_fill) begin
+        update_spacing_q <= 3'd4;
+      end else if (update_spacing_q != 3'd0) begin
+        update_spacing_q <= update_spacing_q - 3'd1;
+      end
+      if (fill_success) begin
+        assert (!(|(victim_onehot & update_excluded_q))) else $error("fill replaced a pinned or used way");
+        if (!(|victim_free)) begin
+          victim_rotate_q <= victim_index + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_flip) begin
+      update_is_fill_q <= 1'b0;
+      update_set_q     <= bias_update_set;
+      update_way_q     <= bias_update_way;
+      update_data_q    <= flip_page_mask;
+    end else if (grant_fill) begin
+      update_is_fill_q <= 1'b1;
+      update_fill_q    <= fill_write_index;
+      update_set_q     <= fill_vector_q[fill_write_index][7:0];
+      update_tag_q     <= fill_vector_q[fill_write_index][22:8];
+      update_data_q    <= fill_data_q[fill_write_index];
+    end
+    if (update_first_q) begin
+      update_excluded_q <= next_excluded;
+    end
+  end
+
+  // The victim is the first invalid way that is allowed, else a rotating pick among the allowed
+  // ways. The rotating pick uses registered inputs only, so it runs beside the macro read.
+  always_comb begin
+    rotate_pick = 4'd0;
+    for (int step = 3; step >= 0; step--) begin
+      if (!update_excluded_q[2'(step) + victim_rotate_q]) begin
+        rotate_pick = 4'd0;
+        rotate_pick[2'(step) + victim_rotate_q] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      victim_free[way] = !ram_tag_rd[16 * way + 15] & !update_excluded_q[way];
+    end
+    victim_first = 4'd0;
+    for (int way = 3; way >= 0; way--) begin
+      if (victim_free[way]) begin
+        victim_first      = 4'd0;
+        victim_first[way] = 1'b1;
+      end
+    end
+  end
+
+  assign victim_onehot = (|victim_free) ? victim_first : rotate_pick;
+
+  always_comb begin
+    victim_index = 2'd0;
+    for (int way = 0; way < 4; way++) begin
+      if (rotate_pick[way]) begin
+        victim_index = 2'(way);
+      end
+    end
+  end
+  // A flip update is dropped when a snoop took one of its lines after the grant
+  assign update_write  = update_is_fill_q ? !(&update_excluded_q) : !bias_update_cancel;
+
+  always_comb begin
+    merged_tag_row  = ram_tag_rd;
+    merged_bias_row = ram_bias_rd;
+    for (int way = 0; way < 4; way++) begin
+      if (update_is_fill_q && victim_onehot[way]) begin
+        merged_tag_row[16 * way +: 16]  = {1'b1, update_tag_q};
+        merged_bias_row[64 * way +: 64] = update_data_q;
+      end
+      if (!update_is_fill_q && (update_way_q == 2'(way))) begin
+        merged_bias_row[64 * way +: 64] = ram_bias_rd[64 * way +: 64] | update_data_q;
+      end
+    end
+  end
+
+  assign bias_update_done   = update_second_q & !update_is_fill_q;
+  assign bias_update_vector = merged_bias_row[64 * update_way_q +: 64];
+
+  // ----------------------------------------------------------------------
+  // Tag clear
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      clear_active_q <= 1'b1;
+      clear_row_q    <= 8'd0;
+    end else if (clear_active_q) begin
+      clear_row_q <= clear_row_q + 8'd1;
+      if (clear_row_q == 8'd255) begin
+        clear_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // The copy pulse counts as clearing, so the AR port closes in the cycle before the clear starts
+  assign lookup_clearing = clear_active_q | cfg_load;
+
+  // ----------------------------------------------------------------------
+  // Status
+  // ----------------------------------------------------------------------
+
+  logic fill_busy;
+
+  always_comb begin
+    fill_busy = 1'b0;
+    for (int fill = 0; fill < 4; fill++) begin
+      fill_busy = fill_busy | (fill_state_q[fill] != FILL_FREE);
+    end
+  end
+
+  assign lookup_busy = l2_valid_q | l3_valid_q | l4_valid_q | fill_busy | update_first_q | update_second_q |
+                       clear_active_q;
+
+endmodule
