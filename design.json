@@ -27,8 +27,20 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "rrq_tb", "files": ["model/rrq_ref.sv", "tb/rrq_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "rrq_tb", "files": ["model/rrq_ref.sv", "tb/rrq_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps",
+            "seconds": 40,
+            "plusargs": ["+test=workload +seed=1",
+                         "+test=flip +seed=2",
+                         "+test=miss +seed=3",
+                         "+test=roundtrip +seed=4",
+                         "+test=errors +seed=5",
+                         "+test=reset_core +seed=6",
+                         "+test=reset_cfg +seed=7",
+                         "+test=reset_both +seed=8",
+                         "+test=registers +seed=9",
+                         "+test=backpressure +seed=10",
+                         "+test=snoop +seed=11",
+                         "+test=random +seed=12"]},
   "spec": "doc/specification.rst",
   "model": "model/rrq_ref.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x256", "fakeregfile_128x64"],
