@@ -156,8 +156,12 @@ module rrq_cxl_if (
     end
   end
 
+  // Response fields leave reset known, like their valid
   always_ff @(posedge clk) begin
-    if (snoop_rsp_valid) begin
+    if (rst_core) begin
+      cxl_d2h_rsp_opcode <= 5'd0;
+      cxl_d2h_rsp_uqid   <= 12'd0;
+    end else if (snoop_rsp_valid) begin
       cxl_d2h_rsp_opcode <= snoop_rsp_opcode;
       cxl_d2h_rsp_uqid   <= snoop_rsp_uqid;
     end

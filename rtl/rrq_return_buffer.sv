@@ -566,12 +566,21 @@ module rrq_return_buffer (
       axi_rdata      <= fifo_data[fifo_read_q];
       axi_rid        <= fifo_id[fifo_read_q];
       rresp_slverr_q <= fifo_slverr[fifo_read_q];
-      axi_rlast      <= fifo_last[fifo_read_q];
     end else if (load_from_beat) begin
       axi_rdata      <= beat_data;
       axi_rid        <= stage3_id_q;
       rresp_slverr_q <= beat_slverr;
-      axi_rlast      <= stage3_last_q;
+    end
+  end
+
+  // rlast is a control output, so it leaves reset known
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      axi_rlast <= 1'b0;
+    end else if (load_from_fifo) begin
+      axi_rlast <= fifo_last[fifo_read_q];
+    end else if (load_from_beat) begin
+      axi_rlast <= stage3_last_q;
     end
   end
 
