@@ -66,3 +66,11 @@ endef
 # ======================================================================
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+# Four-state run of one testbench: {files} is an argument file of sources
+# and plusargs, {top} the testbench module.
+SIMULATE = poppy sim --threads $(THREADS) --seed 1 -f {files} --top {top}
