@@ -18,6 +18,8 @@ SETTINGS  ?= flow/settings.mk
 
 include $(SETTINGS)
 include tools/tools.mk
+include checks/checks.mk
+include protocol/model.mk
 
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC   ?= constraints/func.sdc
@@ -28,7 +30,7 @@ export SDC_FUNC
 export SIGNOFF_SDC_DIR = /opt/signoff
 
 .PHONY: all synth floorplan pdn scan place report picture equivalence early \
-        check-layout check-cases ci-flow versions clean FORCE
+        check-layout check-cases ci-flow ci ci-function versions clean FORCE
 
 all: report
 
@@ -148,5 +150,25 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ======================================================================
+# Landing check
+# ======================================================================
+
+# Each step runs even when an earlier one failed, and the summary counts them.
+CI_STEPS = ci-function ci-flow early
+
+ci-function:
+	signoff run -j $(THREADS) signoff/rrq.toml --only lock,design,bench --out build/signoff/ci-function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 FORCE:

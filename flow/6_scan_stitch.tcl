@@ -157,9 +157,20 @@ foreach order $orders {
         }
     }
 
+    # Output gate
+    # The chain's end passes an AND with scan_en, placed at the pin.
+    set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUTPUT_GATE)] "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net scan_en]
+    [$gate findITerm Y] connect $gated
+
     set out [$block findBTerm "scan_out\[$chain\]"]
+    set box [[lindex [$out getBPins] 0] getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
     set old [$out getNet]
-    $out connect $net
+    $out connect $gated
     if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
         foreach iterm [$old getITerms] {
             odb::dbInst_destroy [$iterm getInst]

@@ -159,8 +159,12 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_PORT_BUFFER   = BUFx2_ASAP7_75t_L
 
+# Each chain's last flop reaches its scan output through an AND with
+# scan_en, so scan_out stays 0 in mission mode as the RTL ties it.
+export SCAN_OUTPUT_GATE   = AND2x2_ASAP7_75t_L
+
 SCAN_VARS = SCAN_CHAINS SCAN_CORE_CLOCK SCAN_CONFIG_CLOCK SCAN_ENABLE_BUFFER \
-            SCAN_ENABLE_FANOUT SCAN_PORT_BUFFER
+            SCAN_ENABLE_FANOUT SCAN_PORT_BUFFER SCAN_OUTPUT_GATE
 
 # ======================================================================
 # Placement
@@ -171,3 +175,102 @@ SCAN_VARS = SCAN_CHAINS SCAN_CORE_CLOCK SCAN_CONFIG_CLOCK SCAN_ENABLE_BUFFER \
 export PLACE_DENSITY = 0.62
 
 PLACE_VARS = PLACE_DENSITY
+
+# ======================================================================
+# Corners after placement
+# ======================================================================
+
+# From the clock tree on, every stage times setup and hold at SS and at FF.
+# SLVT joins the libraries there for the clock tree and for timing repair;
+# the specification allows it on at most 35% of the cells.
+LAYOUT_VTS = LVT RVT SLVT
+
+corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
+
+export SLOW_LIBS         = $(foreach vt,$(LAYOUT_VTS),$(call corner_libs,$(vt),SS))
+export FAST_LIBS         = $(foreach vt,$(LAYOUT_VTS),$(call corner_libs,$(vt),FF))
+export LAYOUT_EXTRA_LEFS = $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export SLVT_SHARE_MAX    = 0.35
+
+CORNER_VARS = LAYOUT_VTS SLVT_SHARE_MAX
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# The clock enters at the south-west corner and the farthest registers,
+# on the east edge, lie about 350 um away. SLVT buffers keep insertion under
+# the 320 ps target there (the specification allows 350); the strongest one
+# drives the trunk out of the corner. Clock wires are estimated on M5 (19
+# ohm/um against the platform's mean of 51), where the trunk routes.
+export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_WIRE_LAYER   = M5
+
+# Skew 50 ps against the 70 ps target (80 allowed) leaves 20 ps for the
+# routed wires, and holds every port register within 30 ps of the mean.
+export CTS_MAX_SKEW     = 50
+
+# Leaf clusters of 20 flops within 15 um keep clock pin slew well under the
+# 60 ps that sign-off allows.
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 15
+
+# The upper half of each tree, from the root towards the leaf buffers,
+# routes at double width and spacing.
+export CTS_NDR = half
+
+# Repair after the tree
+# Setup keeps 15 ps for the routed wires, which read worse than the placed
+# estimate. Hold keeps 15 ps: flat timing of a parent reads hold inside a
+# block 4 to 6 ps worse, and sign-off extracts afresh.
+export CTS_SETUP_MARGIN = 15
+export CTS_HOLD_MARGIN  = 15
+
+CTS_VARS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE \
+           CTS_CLUSTER_DIAMETER CTS_NDR CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# Trunk nets of the clock trees, above the leaf buffers, route on M6 and M7
+# alone, clear of the signal congestion below; leaf nets take the signal
+# layers like any other net.
+export GRT_TRUNK_LAYERS = M6-M7
+
+# Capacity cuts: 25% on M2 and M3, as the platform gives, leaves the
+# detailed router room for pin access under the supply vias; M4 to M7 keep
+# 10%, since the supply straps already take a quarter to a third of M6 and
+# M7 and the memory response bus crosses the data macros there.
+export GRT_LOWER_LAYERS     = M2-M3
+export GRT_LOWER_ADJUSTMENT = 0.25
+export GRT_UPPER_LAYERS     = M4-M7
+export GRT_UPPER_ADJUSTMENT = 0.10
+
+# Repair on the routed guides runs only below these slacks; they are
+# smaller than after the tree because the guides already carry the wires.
+export GRT_SETUP_MARGIN = 5
+export GRT_HOLD_MARGIN  = 10
+
+GRT_VARS = ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS GRT_LOWER_ADJUSTMENT GRT_UPPER_LAYERS \
+           GRT_UPPER_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+# The router's own limit of iterations; a route that has not closed by then
+# is left with its violations and the stage fails.
+export DRT_END_ITERATION = 64
+
+
+# Macro pins closer than this to an end of the macro's own supply bar on
+# their layer get no via straight up during the route.
+export DRT_PIN_BAR_GAP = 0.05
+
+DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION DRT_PIN_BAR_GAP

@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Own checks of netlist, layout and RTL
+# ----------------------------------------------------------------------
+
+.PHONY: own-checks check-scan check-x check-x-rtl check-x-netlist check-clock \
+        check-vt check-util check-own-cases floorplan-def
+
+own-checks: check-scan check-x check-clock check-vt check-util
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+# The placed design until the routed one exists; each can be given on
+# make's command line, for example CHECK_NETLIST=build/rrq/final.v.
+CHECK_WORK         ?= $(BUILD)/checks
+CHECK_NETLIST      ?= $(BUILD)/7_detail_place.v
+CHECK_RECORD       ?= $(REPORTS)/6_scan_chains.json
+CHECK_DEF          ?= $(BUILD)/placed.def
+CHECK_CLOCK_DESIGN ?= $(BUILD)/7_detail_place.odb
+CHECK_SPEF         ?=
+CHECK_SDC          ?= $(SDC_FUNC)
+CHECK_FLOORPLAN    ?= $(BUILD)/2_floorplan.odb
+
+# Views of all three Vts, so that a netlist after any repair or ECO reads
+CHECK_VTS  = LVT RVT SLVT
+CHECK_LIBS = $(foreach vt,$(CHECK_VTS),$(call ss_libs,$(vt))) $(MACRO_LIBS)
+CHECK_LEFS = $(TECH_LEF) $(MACRO_LEFS) \
+             $(foreach vt,$(CHECK_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
+
+MACRO_MODELS = $(wildcard rtl/models/*.sv)
+ICG_MODEL    = tb/cells/icg_model.sv
+CELL_MODELS  = $(CHECK_WORK)/cells.v
+
+# ======================================================================
+# Cell models
+# ======================================================================
+
+# Functions of every cell from Liberty, with flops on nonblocking
+# assignments, so that a flop behind a clock gate or a tree buffer takes
+# the old value of its neighbour. Liberty gives the clock gates no
+# function: each takes the clock gate model under its own name.
+$(CELL_MODELS): $(ICG_MODEL)
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -p "$(foreach lib,$(filter-out $(MACRO_LIBS),$(CHECK_LIBS)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
+	    > $(CHECK_WORK)/cells.log 2>&1 || { tail -n 20 $(CHECK_WORK)/cells.log; exit 1; }
+	@for cell in $$(zcat -f $(foreach lib,$(CHECK_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))) | grep -o 'cell *( *ICG[A-Za-z0-9_]*' | sed 's/.*( *//'); do \
+	    sed "s/ICGx1_ASAP7_75t_R/$$cell/" $(ICG_MODEL); \
+	done >> $@.new
+	@mv $@.new $@
+
+# ======================================================================
+# Scan shift
+# ======================================================================
+
+# netlist, work folder, stitch record
+scan_shift = python3 checks/scan_shift.py $(1) --models $(CELL_MODELS) $(MACRO_MODELS) \
+    $(if $(3),--record $(3)) --work $(2) --simulate '$(SIMULATE)'
+
+check-scan: $(CELL_MODELS)
+	@$(call scan_shift,$(CHECK_NETLIST),$(CHECK_WORK)/scan,$(CHECK_RECORD))
+
+# ======================================================================
+# Four-state reset
+# ======================================================================
+
+check-x: check-x-rtl check-x-netlist
+
+# label, sources, plusargs, work folder
+four_state = python3 checks/four_state.py --label $(1) --sources $(2) --plusargs $(3) \
+    --work $(4) --simulate '$(SIMULATE)'
+
+# scan_out is tied low in the RTL and driven by the chains in the netlist
+check-x-rtl:
+	@$(call four_state,rtl,$(RTL_FILES) $(MACRO_MODELS) $(ICG_MODEL),+scan_tied,$(CHECK_WORK)/x)
+
+check-x-netlist: $(CELL_MODELS)
+	@$(call four_state,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),,$(CHECK_WORK)/x)
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# The frozen design keeps its own targets; the ECO's run passes the limits
+CLOCK_MAX_LATENCY   ?= 320
+CLOCK_MAX_SKEW      ?= 70
+CLOCK_LIMIT_LATENCY  = 350
+CLOCK_LIMIT_SKEW     = 80
+
+# design, work folder
+clock_report = mkdir -p $(2) && \
+    CLOCK_DESIGN=$(1) CLOCK_SDC=$(CHECK_SDC) CLOCK_SPEF=$(CHECK_SPEF) \
+    CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(CHECK_LIBS)" \
+    CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+    CLOCK_LIMIT_LATENCY=$(CLOCK_LIMIT_LATENCY) CLOCK_LIMIT_SKEW=$(CLOCK_LIMIT_SKEW) \
+    $(LAYOUT) -log $(2)/clock_report.log checks/clock_report.tcl > /dev/null 2>&1; \
+    status=$$?; grep -h "^clock_report:" $(2)/clock_report.log \
+    || echo "clock_report: FAIL no report, see $(2)/clock_report.log"; exit $$status
+
+check-clock:
+	@$(call clock_report,$(CHECK_CLOCK_DESIGN),$(CHECK_WORK)/clock)
+
+# ======================================================================
+# Vt share and utilization
+# ======================================================================
+
+check-vt:
+	@python3 checks/vt_share.py $(CHECK_NETLIST) --max-slvt 0.35
+
+# The floorplan is held to the starting utilization, the placed or final
+# DEF is only reported. The floorplan's DEF is written at each run, so the
+# check never starts the flow.
+check-util: floorplan-def
+	@python3 checks/utilization.py $(CHECK_WORK)/floorplan.def --lef $(CHECK_LEFS) --target 0.53 --tolerance 0.01
+	@python3 checks/utilization.py $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+floorplan-def:
+	@mkdir -p $(CHECK_WORK)
+	@printf 'read_db %s\nwrite_def %s\n' $(CHECK_FLOORPLAN) $(CHECK_WORK)/floorplan.def > $(CHECK_WORK)/floorplan_def.tcl
+	@$(LAYOUT) -log $(CHECK_WORK)/floorplan_def.log $(CHECK_WORK)/floorplan_def.tcl > /dev/null 2>&1 \
+	    || { echo "utilization: FAIL cannot write the floorplan DEF from $(CHECK_FLOORPLAN)"; exit 1; }
+
+# ======================================================================
+# Bad inputs
+# ======================================================================
+
+# A case passes when its check fails with the expected message
+CASES = tests/cases
+CASE_WORK = $(CHECK_WORK)/cases
+
+define own_case
+	log=$(CASE_WORK)/$(1).log; \
+	if $(3) > $$log 2>&1; then echo "case $(1): MISS, the check passed"; missed=$$((missed + 1)); \
+	elif grep -q -E -- '$(2)' $$log; then echo "case $(1): seen failing ($$(grep -m1 -E -- '$(2)' $$log))"; \
+	else echo "case $(1): MISS, failed without '$(2)', see $$log"; missed=$$((missed + 1)); fi
+endef
+
+check-own-cases: $(CELL_MODELS) floorplan-def
+	@rm -rf $(CASE_WORK) && mkdir -p $(CASE_WORK)
+	@sed -f $(CASES)/scan_chain_cut.v.sed $(CHECK_NETLIST) > $(CASE_WORK)/scan_chain_cut.v
+	@awk -f $(CASES)/scan_flops_swapped.v.awk $(CHECK_NETLIST) $(CHECK_NETLIST) > $(CASE_WORK)/scan_flops_swapped.v
+	@sed -f $(CASES)/four_state_reset_removed.sv.sed rtl/rrq_mem_if.sv > $(CASE_WORK)/rrq_mem_if.sv
+	@sed -f $(CASES)/vt_slvt_heavy.v.sed $(CHECK_NETLIST) > $(CASE_WORK)/vt_slvt_heavy.v
+	@sed -f $(CASES)/utilization_core_cut.def.sed $(CHECK_WORK)/floorplan.def > $(CASE_WORK)/utilization_core_cut.def
+	@missed=0; \
+	$(call own_case,scan_chain_cut,scan_shift: FAIL,$(call scan_shift,$(CASE_WORK)/scan_chain_cut.v,$(CASE_WORK)/scan_chain_cut,$(CHECK_RECORD))); \
+	$(call own_case,scan_flops_swapped,scan_shift: FAIL,$(call scan_shift,$(CASE_WORK)/scan_flops_swapped.v,$(CASE_WORK)/scan_flops_swapped,)); \
+	$(call own_case,four_state_reset_removed,mem_rsp_ready unknown in [1-9],$(call four_state,rtl,$(patsubst rtl/rrq_mem_if.sv,$(CASE_WORK)/rrq_mem_if.sv,$(RTL_FILES)) $(MACRO_MODELS) $(ICG_MODEL),+scan_tied,$(CASE_WORK)/four_state_reset_removed)); \
+	$(call own_case,clock_no_tree,clock_report: FAIL no clock tree,($(call clock_report,$(BUILD)/7_detail_place.odb,$(CASE_WORK)/clock_no_tree))); \
+	$(call own_case,vt_slvt_heavy,vt_share: FAIL,python3 checks/vt_share.py $(CASE_WORK)/vt_slvt_heavy.v); \
+	$(call own_case,utilization_core_cut,utilization: FAIL,python3 checks/utilization.py \
+	    $(CASE_WORK)/utilization_core_cut.def --lef $(CHECK_LEFS) --target 0.53 --tolerance 0.01); \
+	echo "own cases: $$((6 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
