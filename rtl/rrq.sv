@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module rrq #(
-  parameter int REPLAY_DEPTH = 16
+  parameter int REPLAY_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -162,15 +162,30 @@ module rrq #(
   logic [7:0]        bias_update_set;
   logic [1:0]        bias_update_way;
   logic [5:0]        bias_update_page;
+  logic [14:0]       bias_update_tag;
+  logic              bias_update_clear;
   logic              bias_update_grant;
   logic              bias_update_done;
-  logic              bias_update_cancel;
   logic [63:0]       bias_update_vector;
+  logic              bias_update_hit;
+  logic [1:0]        bias_update_hit_way;
+  logic              bias_update_device;
+  logic              bias_update_fill_done;
   logic [7:0]        pinned_query_set;
   logic [3:0]        pinned_ways;
   logic              release_valid;
   logic [3:0]        release_entry;
   logic              release_complete;
+
+  // return to host bias
+  logic              snoop_in_window;
+  logic [12:0]       snoop_dpa_high;
+  logic              lookup_marked;
+  logic              lookup_drain_mark;
+  logic              reissue_mark;
+  logic              replay_marked;
+  logic [3:0]        local_waiting;
+  logic              local_issued;
 
   // fills
   logic              fill_request_valid;
@@ -208,7 +223,7 @@ module rrq #(
   logic [51:6]       own_request_address;
   logic              own_request_ready;
   logic              writeback_request_valid;
-  logic [3:0]        writeback_request_entry;
+  logic [7:0]        writeback_request_tag;
   logic [37:0]       writeback_request_address;
   logic [63:0]       writeback_request_data;
   logic              writeback_request_ready;
@@ -246,6 +261,7 @@ module rrq #(
   logic [511:0]      fill_rsp_data;
   logic              wb_ack_valid;
   logic [3:0]        wb_ack_entry;
+  logic              wb_ack_host;
   logic              wb_ack_error;
 
   // ====================================================================
@@ -335,6 +351,17 @@ module rrq #(
     .window_dpa_high (window_dpa_high)
   );
 
+  rrq_window u_snoop_window (
+    .clk             (clk),
+    .win_enable      (win_enable),
+    .win_base        (win_base),
+    .win_limit       (win_limit),
+    .win_dpa         (win_dpa),
+    .line_address    (snoop_addr[51:28]),
+    .window_hit      (snoop_in_window),
+    .window_dpa_high (snoop_dpa_high)
+  );
+
   // ====================================================================
   // Bias lookup, flips and replay
   // ====================================================================
@@ -351,6 +378,8 @@ module rrq #(
     .ev_fill_error        (ev_fill_error),
     .lookup_clearing      (lookup_clearing),
     .lookup_busy          (lookup_busy),
+    .lookup_marked        (lookup_marked),
+    .lookup_drain_mark    (lookup_drain_mark),
     .new_line_valid       (new_line_valid),
     .new_line_address     (new_line_address),
     .new_line_slot        (new_line_slot),
@@ -361,6 +390,7 @@ module rrq #(
     .window_dpa_high      (window_dpa_high),
     .reissue_valid        (reissue_valid),
     .reissue_entry        (reissue_entry),
+    .reissue_mark         (reissue_mark),
     .reissue_slot         (reissue_slot),
     .reissue_address      (reissue_address),
     .reissue_dpa_high     (reissue_dpa_high),
@@ -384,10 +414,15 @@ module rrq #(
     .bias_update_set      (bias_update_set),
     .bias_update_way      (bias_update_way),
     .bias_update_page     (bias_update_page),
+    .bias_update_tag      (bias_update_tag),
+    .bias_update_clear    (bias_update_clear),
     .bias_update_grant    (bias_update_grant),
     .bias_update_done     (bias_update_done),
-    .bias_update_cancel   (bias_update_cancel),
     .bias_update_vector   (bias_update_vector),
+    .bias_update_hit      (bias_update_hit),
+    .bias_update_hit_way  (bias_update_hit_way),
+    .bias_update_device   (bias_update_device),
+    .bias_update_fill_done (bias_update_fill_done),
     .pinned_query_set     (pinned_query_set),
     .pinned_ways          (pinned_ways),
     .fill_request_valid   (fill_request_valid),
@@ -418,6 +453,7 @@ module rrq #(
     .clk                       (clk),
     .rst_core                  (rst_core),
     .table_base                (table_base),
+    .cfg_load                  (cfg_load),
     .own_go_valid              (own_go_valid),
     .own_go_entry              (own_go_entry),
     .own_go_line               (own_go_line),
@@ -425,11 +461,14 @@ module rrq #(
     .snoop_valid               (snoop_valid),
     .snoop_addr                (snoop_addr),
     .snoop_uqid                (snoop_uqid),
+    .snoop_in_window           (snoop_in_window),
+    .snoop_dpa_high            (snoop_dpa_high),
     .snoop_rsp_valid           (snoop_rsp_valid),
     .snoop_rsp_opcode          (snoop_rsp_opcode),
     .snoop_rsp_uqid            (snoop_rsp_uqid),
     .wb_ack_valid              (wb_ack_valid),
     .wb_ack_entry              (wb_ack_entry),
+    .wb_ack_host               (wb_ack_host),
     .wb_ack_error              (wb_ack_error),
     .ev_flip_done              (ev_flip_done),
     .ev_flip_abort             (ev_flip_abort),
@@ -449,10 +488,19 @@ module rrq #(
     .bias_update_set           (bias_update_set),
     .bias_update_way           (bias_update_way),
     .bias_update_page          (bias_update_page),
+    .bias_update_tag           (bias_update_tag),
+    .bias_update_clear         (bias_update_clear),
     .bias_update_grant         (bias_update_grant),
     .bias_update_done          (bias_update_done),
-    .bias_update_cancel        (bias_update_cancel),
     .bias_update_vector        (bias_update_vector),
+    .bias_update_hit           (bias_update_hit),
+    .bias_update_hit_way       (bias_update_hit_way),
+    .bias_update_device        (bias_update_device),
+    .bias_update_fill_done     (bias_update_fill_done),
+    .lookup_marked             (lookup_marked),
+    .replay_marked             (replay_marked),
+    .local_waiting             (local_waiting),
+    .local_issued              (local_issued),
     .pinned_query_set          (pinned_query_set),
     .pinned_ways               (pinned_ways),
     .release_valid             (release_valid),
@@ -464,7 +512,7 @@ module rrq #(
     .own_request_address       (own_request_address),
     .own_request_ready         (own_request_ready),
     .writeback_request_valid   (writeback_request_valid),
-    .writeback_request_entry   (writeback_request_entry),
+    .writeback_request_tag     (writeback_request_tag),
     .writeback_request_address (writeback_request_address),
     .writeback_request_data    (writeback_request_data),
     .writeback_request_ready   (writeback_request_ready),
@@ -498,8 +546,10 @@ module rrq #(
     .release_valid        (release_valid),
     .release_entry        (release_entry),
     .release_complete     (release_complete),
+    .drain_mark           (lookup_drain_mark),
     .reissue_valid        (reissue_valid),
     .reissue_entry        (reissue_entry),
+    .reissue_mark         (reissue_mark),
     .reissue_slot         (reissue_slot),
     .reissue_address      (reissue_address),
     .reissue_dpa_high     (reissue_dpa_high),
@@ -507,6 +557,7 @@ module rrq #(
     .reissue_hint         (reissue_hint),
     .reissue_outcome      (reissue_outcome),
     .reissue_accept       (reissue_accept),
+    .replay_marked        (replay_marked),
     .replay_busy          (replay_busy)
   );
 
@@ -538,6 +589,8 @@ module rrq #(
     .mem_data_ready            (mem_data_ready),
     .mem_data_slot             (mem_data_slot),
     .core_busy                 (core_busy),
+    .local_waiting             (local_waiting),
+    .local_issued              (local_issued),
     .dispatch_local            (dispatch_local),
     .dispatch_host             (dispatch_host),
     .dispatch_error            (dispatch_error),
@@ -556,7 +609,7 @@ module rrq #(
     .own_request_address       (own_request_address),
     .own_request_ready         (own_request_ready),
     .writeback_request_valid   (writeback_request_valid),
-    .writeback_request_entry   (writeback_request_entry),
+    .writeback_request_tag     (writeback_request_tag),
     .writeback_request_address (writeback_request_address),
     .writeback_request_data    (writeback_request_data),
     .writeback_request_ready   (writeback_request_ready),
@@ -630,6 +683,7 @@ module rrq #(
     .fill_rsp_data  (fill_rsp_data),
     .wb_ack_valid   (wb_ack_valid),
     .wb_ack_entry   (wb_ack_entry),
+    .wb_ack_host    (wb_ack_host),
     .wb_ack_error   (wb_ack_error)
   );
 

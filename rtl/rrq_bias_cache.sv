@@ -17,6 +17,8 @@ module rrq_bias_cache (
 
   output logic           lookup_clearing,
   output logic           lookup_busy,
+  output logic           lookup_marked,
+  output logic           lookup_drain_mark,
 
   input  logic           new_line_valid,
   input  logic [51:6]    new_line_address,
@@ -29,6 +31,7 @@ module rrq_bias_cache (
 
   input  logic           reissue_valid,
   input  logic [4:0]     reissue_entry,
+  input  logic           reissue_mark,
   input  logic [6:0]     reissue_slot,
   input  logic [51:6]    reissue_address,
   input  logic [12:0]    reissue_dpa_high,
@@ -54,10 +57,15 @@ module rrq_bias_cache (
   input  logic [7:0]     bias_update_set,
   input  logic [1:0]     bias_update_way,
   input  logic [5:0]     bias_update_page,
+  input  logic [14:0]    bias_update_tag,
+  input  logic           bias_update_clear,
   output logic           bias_update_grant,
   output logic           bias_update_done,
-  input  logic           bias_update_cancel,
   output logic [63:0]    bias_update_vector,
+  output logic           bias_update_hit,
+  output logic [1:0]     bias_update_hit_way,
+  output logic           bias_update_device,
+  output logic           bias_update_fill_done,
   output logic [7:0]     pinned_query_set,
   input  logic [3:0]     pinned_ways,
 
@@ -128,6 +136,8 @@ module rrq_bias_cache (
   logic         update_first_q;
   logic         update_second_q;
   logic         update_is_fill_q;
+  logic         update_is_clear_q;
+  logic [5:0]   update_page_q;
   logic [1:0]   update_fill_q;
   logic [7:0]   update_set_q;
   logic [1:0]   update_way_q;
@@ -149,6 +159,7 @@ module rrq_bias_cache (
   logic         l2_stale_q;
   logic [63:0]  l2_tag_row_q;
   logic [3:0]   l2_bias_bits_q;
+  logic         l2_mark_q;
 
   logic         l3_valid_q;
   logic [6:0]   l3_slot_q;
@@ -161,6 +172,7 @@ module rrq_bias_cache (
   logic         l3_stale_q;
   logic [63:0]  l3_tag_row_q;
   logic [3:0]   l3_bias_bits_q;
+  logic         l3_mark_q;
 
   logic         l4_valid_q;
   logic [2:0]   l4_kind_q;
@@ -174,6 +186,7 @@ module rrq_bias_cache (
   logic [1:0]   l4_way_q;
   logic [1:0]   l4_fill_q;
   logic [3:0]   l4_flip_q;
+  logic         l4_mark_q;
 
   logic [2:0]   fill_state_q   [4];
   logic [22:0]  fill_vector_q  [4];
@@ -273,6 +286,10 @@ module rrq_bias_cache (
   logic [3:0]   l2_bias_bits;
   logic         l2_stale;
   logic         l3_load_ok;
+  logic         clear_write;
+  logic [28:0]  clear_page;
+  logic         l2_cleared;
+  logic         l3_cleared;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -280,8 +297,15 @@ module rrq_bias_cache (
     end
   end
 
-  assign l2_tag_row  = l2_first_q ? ram_tag_rd    : l2_tag_row_q;
-  assign l2_bias_bits = l2_first_q ? ram_bias_bits : l2_bias_bits_q;
+  // A return to host bias clears one page bit. Lines of that page in L2 and L3 read the row
+  // before the write, so they take the cleared bit here.
+  assign clear_write = update_second_q & update_is_clear_q;
+  assign clear_page  = {update_tag_q, update_set_q, update_page_q};
+  assign l2_cleared  = clear_write & (lookup_page_l2 == clear_page);
+  assign l3_cleared  = clear_write & (lookup_page_l3 == clear_page);
+
+  assign l2_tag_row   = l2_first_q ? ram_tag_rd : l2_tag_row_q;
+  assign l2_bias_bits = (l2_first_q ? ram_bias_bits : l2_bias_bits_q) & ~{4{l2_cleared}};
 
   // A fill row write starting now makes the row of a same-set line in L2 old. Only a miss
   // or a new flip acts on that row, so only those look up again. A flip update changes one
@@ -321,10 +345,33 @@ module rrq_bias_cache (
       l2_stale_q     <= l2_stale;
     end
     if (l2_first_q) begin
-      l2_tag_row_q   <= ram_tag_rd;
-      l2_bias_bits_q <= ram_bias_bits;
+      l2_tag_row_q <= ram_tag_rd;
+    end
+    l2_bias_bits_q <= l2_bias_bits;
+  end
+
+  // Lines in the lookup at a return to host bias, and released lines that re-enter after
+  // it, are marked until they leave L4
+  always_ff @(posedge clk) begin
+    if (l1_take) begin
+      l2_mark_q <= reissue_accept & reissue_mark;
+    end else if (clear_write) begin
+      l2_mark_q <= 1'b1;
+    end
+    if (l2_advance) begin
+      l3_mark_q <= l2_mark_q | clear_write;
+    end else if (clear_write) begin
+      l3_mark_q <= 1'b1;
+    end
+    if (l3_advance) begin
+      l4_mark_q <= l3_mark_q | clear_write;
+    end else if (clear_write) begin
+      l4_mark_q <= 1'b1;
     end
   end
+
+  assign lookup_marked     = (l2_valid_q & l2_mark_q) | (l3_valid_q & l3_mark_q) | (l4_valid_q & l4_mark_q);
+  assign lookup_drain_mark = clear_write;
 
   // ----------------------------------------------------------------------
   // L3: tag compare, bias bit, flip and fill compare
@@ -346,6 +393,8 @@ module rrq_bias_cache (
   logic [2:0]   l3_kind;
   logic [22:0]  l4_vector;
   logic         l4_fill_alloc;
+  logic         fill_alloc_any;
+  logic [22:0]  fill_alloc_vector;
   logic         fill_free_any;
   logic [1:0]   fill_free_index;
 
@@ -359,7 +408,7 @@ module rrq_bias_cache (
   end
 
   assign l3_hit    = |l3_hit_ways;
-  assign l3_device = |(l3_hit_ways & l3_bias_bits_q);
+  assign l3_device = |(l3_hit_ways & l3_bias_bits_q) & !l3_cleared;
 
   always_comb begin
     l3_way = 2'd0;
@@ -383,7 +432,7 @@ module rrq_bias_cache (
   always_comb begin
     l3_fill_match = 1'b0;
     l3_fill_index = 2'd0;
-    if (l4_fill_alloc && (l4_vector == l3_vector)) begin
+    if ((l4_fill_alloc && (l4_vector == l3_vector)) || (return_fill_alloc && (return_fill_vector_q == l3_vector))) begin
       l3_fill_match = 1'b1;
       l3_fill_index = fill_free_index;
     end else begin
@@ -457,6 +506,9 @@ module rrq_bias_cache (
       l3_bias_bits_q <= l2_bias_bits;
     end else begin
       l3_stale_q     <= l3_stale;
+      if (l3_cleared) begin
+        l3_bias_bits_q <= 4'd0;
+      end
     end
   end
 
@@ -548,7 +600,7 @@ module rrq_bias_cache (
   // Fill buffers
   // ----------------------------------------------------------------------
 
-  logic [28:0]  l4_table_sum;
+  logic [28:0]  fill_alloc_sum;
   logic         fill_offer_load;
   logic         fill_pick_valid;
   logic [1:0]   fill_pick_index;
@@ -560,8 +612,79 @@ module rrq_bias_cache (
   logic         fill_failed_send;
   logic [2:0]   fill_rsp_word;
 
-  // Table line address of the L4 vector
-  assign l4_table_sum = table_base + {15'd0, l4_vector[22:9]};
+  // A return to host bias whose vector is not cached joins a fill of that vector or takes a
+  // free fill buffer. It acts only in a cycle without a new fill at L4, or one in the cycle
+  // before, so the registered join compare is current and the adder input is ready early.
+  logic         return_fill_wait_q;
+  logic         return_fill_joined_q;
+  logic [1:0]   return_fill_index_q;
+  logic [22:0]  return_fill_vector_q;
+  logic [3:0]   return_fill_matches;
+  logic         return_fill_join;
+  logic [1:0]   return_fill_join_index;
+  logic         return_fill_join_q;
+  logic [1:0]   return_fill_join_index_q;
+  logic         return_fill_alloc;
+  logic         return_fill_turn;
+  logic         fill_alloc_last_q;
+
+  always_comb begin
+    return_fill_join       = 1'b0;
+    return_fill_join_index = 2'd0;
+    for (int fill = 3; fill >= 0; fill--) begin
+      return_fill_matches[fill] = (fill_state_q[fill] != FILL_FREE) & (fill_vector_q[fill] == return_fill_vector_q);
+      if (return_fill_matches[fill]) begin
+        return_fill_join       = 1'b1;
+        return_fill_join_index = 2'(fill);
+      end
+    end
+  end
+
+  assign return_fill_turn  = return_fill_wait_q & !return_fill_joined_q & !(l4_valid_q & l4_new_fill) &
+                             !fill_alloc_last_q;
+  assign return_fill_alloc = return_fill_turn & !return_fill_join_q & fill_free_any;
+
+  // A joined fill that ends in the cycle of the join is seen at once
+  assign bias_update_fill_done = return_fill_wait_q &
+                                 (return_fill_joined_q ? fill_done_now[return_fill_index_q] :
+                                                         (|(return_fill_matches & fill_done_now)));
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      return_fill_wait_q <= 1'b0;
+    end else if (clear_write && !bias_update_hit) begin
+      return_fill_wait_q   <= 1'b1;
+      return_fill_joined_q <= 1'b0;
+    end else if (bias_update_fill_done) begin
+      return_fill_wait_q <= 1'b0;
+    end else if (return_fill_turn && (return_fill_join_q || fill_free_any)) begin
+      return_fill_joined_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      fill_alloc_last_q <= 1'b0;
+    end else begin
+      fill_alloc_last_q <= l4_fill_alloc;
+    end
+    return_fill_join_q       <= return_fill_join;
+    return_fill_join_index_q <= return_fill_join_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_write) begin
+      return_fill_vector_q <= {update_tag_q, update_set_q};
+    end
+    if (!return_fill_joined_q) begin
+      return_fill_index_q <= return_fill_join_q ? return_fill_join_index_q : fill_free_index;
+    end
+  end
+
+  // Table line address of the vector that takes a fill buffer
+  assign fill_alloc_any    = l4_fill_alloc | return_fill_alloc;
+  assign fill_alloc_vector = return_fill_turn ? return_fill_vector_q : l4_vector;
+  assign fill_alloc_sum    = table_base + {15'd0, fill_alloc_vector[22:9]};
 
   always_comb begin
     fill_free_any   = 1'b0;
@@ -648,7 +771,7 @@ module rrq_bias_cache (
     for (int fill = 0; fill < 4; fill++) begin
       if (rst_core || cfg_load) begin
         fill_state_q[fill] <= FILL_FREE;
-      end else if (l4_fill_alloc && (fill_free_index == 2'(fill))) begin
+      end else if (fill_alloc_any && (fill_free_index == 2'(fill))) begin
         fill_state_q[fill] <= FILL_REQUEST;
       end else if (fill_done_now[fill]) begin
         fill_state_q[fill] <= FILL_FREE;
@@ -664,9 +787,9 @@ module rrq_bias_cache (
 
   always_ff @(posedge clk) begin
     for (int fill = 0; fill < 4; fill++) begin
-      if (l4_fill_alloc && (fill_free_index == 2'(fill))) begin
-        fill_vector_q[fill] <= l4_vector;
-        fill_line_q[fill]   <= {l4_table_sum, l4_vector[8:3]};
+      if (fill_alloc_any && (fill_free_index == 2'(fill))) begin
+        fill_vector_q[fill] <= fill_alloc_vector;
+        fill_line_q[fill]   <= {fill_alloc_sum, fill_alloc_vector[8:3]};
       end
       if (fill_rsp_valid && (fill_rsp_index == 2'(fill))) begin
         fill_data_q[fill] <= fill_rsp_data[64 * int'(fill_rsp_word) +: 64];
@@ -711,7 +834,7 @@ module rrq_bias_cache (
   logic [1:0]   victim_index;
   logic [63:0]  flip_page_mask;
 
-  // Flip completions go first, fills follow in the order of their returns
+  // Flip completions and returns to host bias go first, fills follow in the order of their returns
   assign update_idle = !clear_active_q & !update_first_q & !update_second_q & (update_spacing_q == 3'd0);
   assign grant_flip  = update_idle & bias_update_valid;
   assign grant_fill  = update_idle & fill_write_any & !bias_update_valid;
@@ -763,12 +886,16 @@ module rrq_bias_cache (
 
   always_ff @(posedge clk) begin
     if (grant_flip) begin
-      update_is_fill_q <= 1'b0;
-      update_set_q     <= bias_update_set;
-      update_way_q     <= bias_update_way;
-      update_data_q    <= flip_page_mask;
+      update_is_fill_q  <= 1'b0;
+      update_is_clear_q <= bias_update_clear;
+      update_set_q      <= bias_update_set;
+      update_way_q      <= bias_update_way;
+      update_page_q     <= bias_update_page;
+      update_tag_q      <= bias_update_tag;
+      update_data_q     <= flip_page_mask;
     end else if (grant_fill) begin
-      update_is_fill_q <= 1'b1;
+      update_is_fill_q  <= 1'b1;
+      update_is_clear_q <= 1'b0;
       update_fill_q    <= fill_write_index;
       update_set_q     <= fill_vector_q[fill_write_index][7:0];
       update_tag_q     <= fill_vector_q[fill_write_index][22:8];
@@ -814,8 +941,27 @@ module rrq_bias_cache (
       end
     end
   end
-  // A flip update is dropped when a snoop took one of its lines after the grant
-  assign update_write  = update_is_fill_q ? !(&update_excluded_q) : !bias_update_cancel;
+  // A return to host bias writes the row back whether or not it finds the vector
+  assign update_write = !update_is_fill_q | !(&update_excluded_q);
+
+  logic [3:0]   clear_hit_ways;
+  logic [3:0]   clear_device_ways;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      clear_hit_ways[way]    = ram_tag_rd[16 * way + 15] & (ram_tag_rd[16 * way +: 15] == update_tag_q);
+      clear_device_ways[way] = clear_hit_ways[way] & (|(ram_bias_rd[64 * way +: 64] & update_data_q));
+    end
+    bias_update_hit_way = 2'd0;
+    for (int way = 3; way >= 0; way--) begin
+      if (clear_hit_ways[way]) begin
+        bias_update_hit_way = 2'(way);
+      end
+    end
+  end
+
+  assign bias_update_hit    = |clear_hit_ways;
+  assign bias_update_device = |clear_device_ways;
 
   always_comb begin
     merged_tag_row  = ram_tag_rd;
@@ -825,14 +971,27 @@ module rrq_bias_cache (
         merged_tag_row[16 * way +: 16]  = {1'b1, update_tag_q};
         merged_bias_row[64 * way +: 64] = update_data_q;
       end
-      if (!update_is_fill_q && (update_way_q == 2'(way))) begin
+      if (!update_is_fill_q && !update_is_clear_q && (update_way_q == 2'(way))) begin
         merged_bias_row[64 * way +: 64] = ram_bias_rd[64 * way +: 64] | update_data_q;
+      end
+      if (update_is_clear_q && clear_hit_ways[way]) begin
+        merged_bias_row[64 * way +: 64] = ram_bias_rd[64 * way +: 64] & ~update_data_q;
       end
     end
   end
 
-  assign bias_update_done   = update_second_q & !update_is_fill_q;
-  assign bias_update_vector = merged_bias_row[64 * update_way_q +: 64];
+  assign bias_update_done = update_second_q & !update_is_fill_q;
+
+  always_comb begin
+    if (update_is_clear_q) begin
+      bias_update_vector = 64'd0;
+      for (int way = 0; way < 4; way++) begin
+        bias_update_vector = bias_update_vector | (clear_hit_ways[way] ? merged_bias_row[64 * way +: 64] : 64'd0);
+      end
+    end else begin
+      bias_update_vector = merged_bias_row[64 * update_way_q +: 64];
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Tag clear

@@ -12,14 +12,18 @@ module rrq_flip_tracker (
   input  logic [3:0]     own_go_entry,
   input  logic [5:0]     own_go_line,
   input  logic           own_go_error,
+  input  logic           cfg_load,
   input  logic           snoop_valid,
   input  logic [51:6]    snoop_addr,
   input  logic [11:0]    snoop_uqid,
+  input  logic           snoop_in_window,
+  input  logic [12:0]    snoop_dpa_high,
   output logic           snoop_rsp_valid,
   output logic [4:0]     snoop_rsp_opcode,
   output logic [11:0]    snoop_rsp_uqid,
   input  logic           wb_ack_valid,
   input  logic [3:0]     wb_ack_entry,
+  input  logic           wb_ack_host,
   input  logic           wb_ack_error,
   output logic           ev_flip_done,
   output logic           ev_flip_abort,
@@ -41,10 +45,19 @@ module rrq_flip_tracker (
   output logic [7:0]     bias_update_set,
   output logic [1:0]     bias_update_way,
   output logic [5:0]     bias_update_page,
+  output logic [14:0]    bias_update_tag,
+  output logic           bias_update_clear,
   input  logic           bias_update_grant,
   input  logic           bias_update_done,
-  output logic           bias_update_cancel,
   input  logic [63:0]    bias_update_vector,
+  input  logic           bias_update_hit,
+  input  logic [1:0]     bias_update_hit_way,
+  input  logic           bias_update_device,
+  input  logic           bias_update_fill_done,
+  input  logic           lookup_marked,
+  input  logic           replay_marked,
+  input  logic [3:0]     local_waiting,
+  input  logic           local_issued,
   input  logic [7:0]     pinned_query_set,
   output logic [3:0]     pinned_ways,
 
@@ -59,7 +72,7 @@ module rrq_flip_tracker (
   input  logic           own_request_ready,
 
   output logic           writeback_request_valid,
-  output logic [3:0]     writeback_request_entry,
+  output logic [7:0]     writeback_request_tag,
   output logic [37:0]    writeback_request_address,
   output logic [63:0]    writeback_request_data,
   input  logic           writeback_request_ready,
@@ -99,18 +112,31 @@ module rrq_flip_tracker (
   logic [6:0]   next_line_q      [16];
   logic [6:0]   outstanding_q    [16];
   logic [15:0]  release_pending_q;
+  logic [15:0]  returned_q;
+  logic [15:0]  snoop_hold_q;
+  logic [15:0]  writeback_sent_q;
 
   logic [15:0]  entry_valid;
+  logic [15:0]  entry_active;
   logic [15:0]  entry_waiting;
   logic [15:0]  entry_pinned;
+  logic [15:0]  entry_claim;
+  logic [15:0]  entry_failed;
+  logic [15:0]  entry_done;
   logic [15:0]  entry_owned_full;
 
+  // Claim: the entry's write-back of its vector is granted, pending or outstanding
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
       entry_valid[entry]      = (state_q[entry] != STATE_FREE);
+      entry_active[entry]     = (state_q[entry] == STATE_ACTIVE);
+      entry_failed[entry]     = (state_q[entry] == STATE_ABORT);
       entry_waiting[entry]    = (state_q[entry] == STATE_ACTIVE) | (state_q[entry] == STATE_COMMIT) |
                                 (state_q[entry] == STATE_UPDATE);
+      entry_claim[entry]      = (state_q[entry] == STATE_UPDATE) | (state_q[entry] == STATE_WRITEBACK);
       entry_pinned[entry]     = entry_waiting[entry] | (state_q[entry] == STATE_WRITEBACK);
+      entry_done[entry]       = (state_q[entry] == STATE_COMMIT) | (state_q[entry] == STATE_UPDATE) |
+                                (state_q[entry] == STATE_WRITEBACK) | (state_q[entry] == STATE_RETIRE);
       entry_owned_full[entry] = &owned_q[entry];
     end
   end
@@ -190,7 +216,7 @@ module rrq_flip_tracker (
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
       entry_complete[entry] = (state_q[entry] == STATE_WRITEBACK) | (state_q[entry] == STATE_RETIRE);
-      entry_aborted[entry]  = (state_q[entry] == STATE_ABORT);
+      entry_aborted[entry]  = (state_q[entry] == STATE_ABORT) | returned_q[entry];
     end
   end
 
@@ -216,26 +242,43 @@ module rrq_flip_tracker (
   end
 
   // ----------------------------------------------------------------------
-  // Snoops: S1 compare, S2 response and take-back
+  // Snoops: S1 compare, S2 take-back and class
   // ----------------------------------------------------------------------
+
+  localparam int         SNOOP_DEPTH = 8;
+
+  localparam logic [1:0] CLASS_DIRECT    = 2'd0;
+  localparam logic [1:0] CLASS_REFERENCE = 2'd1;
+  localparam logic [1:0] CLASS_LOOKUP    = 2'd2;
 
   logic         s2_valid_q;
   logic [15:0]  s2_match_q;
   logic [15:0]  s2_owned_q;
   logic [5:0]   s2_line_q;
   logic [11:0]  s2_uqid_q;
+  logic         s2_in_window_q;
+  logic [28:0]  s2_page_q;
   logic [15:0]  s2_take;
+  logic [15:0]  s2_done_match;
+  logic [15:0]  s2_reference;
+  logic         s2_settled;
+  logic [1:0]   s2_class;
+  logic [3:0]   s2_entry;
+  logic         s2_host;
   logic [15:0]  s1_match;
   logic [15:0]  s1_owned;
   logic [5:0]   s1_line;
 
+  logic         alloc_valid_q;
+  logic [28:0]  alloc_page_q;
+
   assign s1_line = snoop_addr[11:6];
-  assign s2_take = s2_valid_q ? (s2_match_q & s2_owned_q) : 16'd0;
+  assign s2_take = s2_valid_q ? (s2_match_q & entry_active & s2_owned_q) : 16'd0;
 
   // A GO in the snoop's first cycle counts as earlier, a take in S2 of the same line as done
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
-      s1_match[entry] = (entry_valid[entry] & !entry_aborted[entry]) & (host_page_q[entry] == snoop_addr[51:12]);
+      s1_match[entry] = entry_valid[entry] & (host_page_q[entry] == snoop_addr[51:12]);
       s1_owned[entry] = (owned_q[entry][s1_line] |
                          (own_go_valid & !own_go_error & (own_go_entry == 4'(entry)) & (own_go_line == s1_line))) &
                         !(s2_take[entry] & (s2_line_q == s1_line));
@@ -244,22 +287,291 @@ module rrq_flip_tracker (
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      s2_valid_q <= 1'b0;
+      s2_valid_q    <= 1'b0;
+      alloc_valid_q <= 1'b0;
     end else begin
-      s2_valid_q <= snoop_valid;
+      s2_valid_q    <= snoop_valid;
+      alloc_valid_q <= flip_alloc_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_match_q <= s1_match;
-    s2_owned_q <= s1_owned;
-    s2_line_q  <= s1_line;
-    s2_uqid_q  <= snoop_uqid;
+    s2_match_q     <= s1_match;
+    s2_owned_q     <= s1_owned;
+    s2_line_q      <= s1_line;
+    s2_uqid_q      <= snoop_uqid;
+    s2_in_window_q <= snoop_in_window;
+    s2_page_q      <= {snoop_dpa_high, snoop_addr[27:12]};
+    alloc_page_q   <= flip_alloc_page;
   end
 
-  assign snoop_rsp_valid  = s2_valid_q;
-  assign snoop_rsp_opcode = (|s2_take) ? RSP_IHIT_SE : RSP_IHIT_I;
-  assign snoop_rsp_uqid   = s2_uqid_q;
+  // The state at S2 decides. A flip with all its lines owned is complete, so a later snoop
+  // returns its page to host bias. A page that an earlier snoop returns or has returned
+  // answers RspIHitI, and so does a page whose flip starts after the snoop.
+  always_comb begin
+    s2_done_match = s2_match_q & entry_done;
+    s2_reference  = s2_done_match & ~returned_q & ~snoop_hold_q;
+    s2_settled    = !s2_in_window_q | (|(s2_match_q & (entry_active | entry_failed))) |
+                    (|(s2_done_match & ~s2_reference));
+    s2_entry = 4'd0;
+    for (int entry = 15; entry >= 0; entry--) begin
+      if (s2_reference[entry]) begin
+        s2_entry = 4'(entry);
+      end
+    end
+    if (s2_settled) begin
+      s2_class = CLASS_DIRECT;
+    end else if (|s2_reference) begin
+      s2_class = CLASS_REFERENCE;
+    end else begin
+      s2_class = CLASS_LOOKUP;
+    end
+  end
+
+  assign s2_host = (alloc_valid_q & (alloc_page_q == s2_page_q)) | (flip_alloc_valid & (flip_alloc_page == s2_page_q));
+
+  // ----------------------------------------------------------------------
+  // Snoop response queue
+  // ----------------------------------------------------------------------
+
+  logic [1:0]   queue_class_q  [SNOOP_DEPTH];
+  logic         queue_taken_q  [SNOOP_DEPTH];
+  logic [11:0]  queue_uqid_q   [SNOOP_DEPTH];
+  logic [3:0]   queue_entry_q  [SNOOP_DEPTH];
+  logic [28:0]  queue_page_q   [SNOOP_DEPTH];
+  logic [SNOOP_DEPTH-1:0] queue_host_q;
+  logic [2:0]   queue_read_q;
+  logic [2:0]   queue_write_q;
+  logic [3:0]   queue_count_q;
+  logic         queue_empty;
+  logic         queue_push;
+  logic         queue_pop;
+  logic         bypass;
+
+  logic [1:0]   head_class;
+  logic         head_taken;
+  logic [11:0]  head_uqid;
+  logic [3:0]   head_entry;
+  logic [28:0]  head_page;
+  logic         head_host;
+
+  assign queue_empty = (queue_count_q == 4'd0);
+  assign bypass      = s2_valid_q & (s2_class == CLASS_DIRECT) & queue_empty;
+  assign queue_push  = s2_valid_q & !bypass;
+
+  assign head_class = queue_class_q[queue_read_q];
+  assign head_taken = queue_taken_q[queue_read_q];
+  assign head_uqid  = queue_uqid_q[queue_read_q];
+  assign head_entry = queue_entry_q[queue_read_q];
+  assign head_page  = queue_page_q[queue_read_q];
+  assign head_host  = queue_host_q[queue_read_q];
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      queue_read_q  <= 3'd0;
+      queue_write_q <= 3'd0;
+      queue_count_q <= 4'd0;
+    end else begin
+      if (queue_push) begin
+        queue_write_q <= queue_write_q + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_read_q <= queue_read_q + 3'd1;
+      end
+      queue_count_q <= queue_count_q + {3'd0, queue_push} - {3'd0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core && queue_push && !queue_pop) begin
+      assert (queue_count_q != 4'(SNOOP_DEPTH)) else $error("snoop response queue overflow");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_class_q[queue_write_q] <= s2_class;
+      queue_taken_q[queue_write_q] <= |s2_take;
+      queue_uqid_q[queue_write_q]  <= s2_uqid_q;
+      queue_entry_q[queue_write_q] <= s2_entry;
+      queue_page_q[queue_write_q]  <= s2_page_q;
+    end
+  end
+
+  // A flip that starts on a queued snoop's page started after the snoop
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < SNOOP_DEPTH; position++) begin
+      if (queue_push && (queue_write_q == 3'(position))) begin
+        queue_host_q[position] <= s2_host;
+      end else if (flip_alloc_valid && (flip_alloc_page == queue_page_q[position])) begin
+        queue_host_q[position] <= 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Return to host bias, one at a time
+  // ----------------------------------------------------------------------
+
+  localparam logic [2:0] RETURN_IDLE    = 3'd0;
+  localparam logic [2:0] RETURN_WAIT    = 3'd1;
+  localparam logic [2:0] RETURN_REQUEST = 3'd2;
+  localparam logic [2:0] RETURN_UPDATE  = 3'd3;
+  localparam logic [2:0] RETURN_FILL    = 3'd4;
+  localparam logic [2:0] RETURN_DRAIN   = 3'd5;
+  localparam logic [2:0] RETURN_FENCE   = 3'd6;
+
+  logic [2:0]   return_state_q;
+  logic [28:0]  return_page_q;
+  logic         return_reference_q;
+  logic [3:0]   return_entry_q;
+  logic [3:0]   fence_count_q;
+  logic         return_cleared;
+  logic         head_direct;
+  logic         head_found_host;
+  logic         head_returned;
+  logic         return_ready;
+
+  logic         return_wb_pending_q;
+  logic         return_wb_sent_q;
+  logic         return_wb_checked_q;
+  logic [15:0]  return_wb_wait_q;
+  logic [63:0]  return_wb_data_q;
+  logic [22:0]  return_wb_vector_q;
+  logic [1:0]   return_wb_way_q;
+  logic         return_wb_acked;
+
+  assign head_direct = !queue_empty & (return_state_q == RETURN_IDLE) &
+                       ((head_class == CLASS_DIRECT) | ((head_class == CLASS_LOOKUP) & head_host));
+  assign return_cleared  = (return_state_q == RETURN_UPDATE) & bias_update_done & bias_update_hit & bias_update_device;
+  assign head_found_host = (return_state_q == RETURN_UPDATE) & bias_update_done & bias_update_hit & !bias_update_device;
+  assign head_returned   = (return_state_q == RETURN_FENCE) & (fence_count_q == 4'd0);
+  assign queue_pop       = head_direct | head_found_host | head_returned;
+
+  // The previous return's write-back, and for a completed flip its row write and release, come first
+  assign return_ready = !return_wb_pending_q &
+                        (!return_reference_q ||
+                         (((state_q[return_entry_q] == STATE_WRITEBACK) || (state_q[return_entry_q] == STATE_RETIRE)) &&
+                          !release_pending_q[return_entry_q]));
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      return_state_q <= RETURN_IDLE;
+    end else begin
+      case (return_state_q)
+        RETURN_IDLE: begin
+          if (!queue_empty && !head_direct) begin
+            return_state_q <= RETURN_WAIT;
+          end
+        end
+        RETURN_WAIT: begin
+          if (return_ready) begin
+            return_state_q <= RETURN_REQUEST;
+          end
+        end
+        RETURN_REQUEST: begin
+          if (bias_update_grant && !cfg_load) begin
+            return_state_q <= RETURN_UPDATE;
+          end
+        end
+        RETURN_UPDATE: begin
+          if (bias_update_done) begin
+            if (!bias_update_hit) begin
+              return_state_q <= RETURN_FILL;
+            end else if (bias_update_device) begin
+              return_state_q <= RETURN_DRAIN;
+            end else begin
+              return_state_q <= RETURN_IDLE;
+            end
+          end else if (cfg_load) begin
+            // The tag clear drops the operation, so it is asked for again
+            return_state_q <= RETURN_REQUEST;
+          end
+        end
+        RETURN_FILL: begin
+          if (bias_update_fill_done || cfg_load) begin
+            return_state_q <= RETURN_REQUEST;
+          end
+        end
+        RETURN_DRAIN: begin
+          if (!lookup_marked && !replay_marked) begin
+            return_state_q <= RETURN_FENCE;
+          end
+        end
+        default: begin
+          if (fence_count_q == 4'd0) begin
+            return_state_q <= RETURN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Lines that may still read the page locally drain before the response. The marked lines
+  // leave the lookup and the replay queue, then the local reads queued by then are taken.
+  always_ff @(posedge clk) begin
+    if ((return_state_q == RETURN_IDLE) && !queue_empty) begin
+      return_page_q      <= head_page;
+      return_reference_q <= (head_class == CLASS_REFERENCE);
+      return_entry_q     <= head_entry;
+    end
+    if (rst_core) begin
+      fence_count_q <= 4'd0;
+    end else if (return_state_q == RETURN_DRAIN) begin
+      fence_count_q <= local_waiting;
+    end else if ((fence_count_q != 4'd0) && local_issued) begin
+      fence_count_q <= fence_count_q - 4'd1;
+    end
+  end
+
+  assign snoop_rsp_valid  = bypass | queue_pop;
+  assign snoop_rsp_opcode = bypass ? ((|s2_take) ? RSP_IHIT_SE : RSP_IHIT_I) :
+                            ((head_returned | (head_direct & (head_class == CLASS_DIRECT) & head_taken)) ?
+                             RSP_IHIT_SE : RSP_IHIT_I);
+  assign snoop_rsp_uqid   = bypass ? s2_uqid_q : head_uqid;
+
+  // Write-back of the returned vector, after any write-back of the same vector
+  assign return_wb_acked = wb_ack_valid & wb_ack_host & !wb_ack_error;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      return_wb_pending_q <= 1'b0;
+      return_wb_sent_q    <= 1'b0;
+      return_wb_checked_q <= 1'b0;
+    end else begin
+      if (return_cleared) begin
+        return_wb_pending_q <= 1'b1;
+        return_wb_sent_q    <= 1'b0;
+        return_wb_checked_q <= 1'b0;
+      end else begin
+        return_wb_checked_q <= return_wb_pending_q;
+        if (return_wb_acked) begin
+          return_wb_pending_q <= 1'b0;
+        end else if (wb_ack_valid && wb_ack_host) begin
+          // A failed write is sent again with the same vector
+          return_wb_sent_q <= 1'b0;
+        end else if (writeback_load && writeback_select_return_q) begin
+          return_wb_sent_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_cleared) begin
+      return_wb_data_q <= bias_update_vector;
+      return_wb_vector_q <= return_page_q[28:6];
+      return_wb_way_q  <= bias_update_hit_way;
+    end
+    for (int entry = 0; entry < 16; entry++) begin
+      if (return_wb_pending_q && !return_wb_checked_q) begin
+        return_wb_wait_q[entry] <= entry_claim[entry] & (dpa_page_q[entry][13:6] == return_wb_vector_q[7:0]) &
+                                   (way_q[entry] == return_wb_way_q);
+      end else if (!entry_claim[entry]) begin
+        return_wb_wait_q[entry] <= 1'b0;
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Ownership request offer
@@ -438,19 +750,14 @@ module rrq_flip_tracker (
   logic         ready_pop;
   logic [3:0]   update_candidate;
   logic         update_candidate_valid;
-  logic         update_candidate_commit;
   logic [3:0]   update_entry_q;
-  logic [37:0]  update_address_q;
+  logic         update_return_q;
+  logic         update_committed;
+  logic         return_request;
+  logic         flip_request;
+  logic         flip_grant;
 
-  logic         writeback_busy_q;
-  logic         writeback_offer_q;
-  logic [3:0]   writeback_entry_q;
-  logic [37:0]  writeback_address_q;
-  logic [63:0]  writeback_data_q;
-  logic         writeback_acked;
-
-  // Completed entries queue for the update port in the order they became ready. An entry
-  // that a snoop sends back to ACTIVE leaves the queue when it reaches the head.
+  // Completed entries queue for the update port in the order they became ready
   always_comb begin
     ready_push       = 1'b0;
     ready_push_entry = 4'd0;
@@ -463,10 +770,9 @@ module rrq_flip_tracker (
     end
   end
 
-  assign update_candidate        = ready_queue_q[0];
-  assign update_candidate_valid  = (ready_count_q != 5'd0);
-  assign update_candidate_commit = (state_q[update_candidate] == STATE_COMMIT);
-  assign ready_pop               = update_candidate_valid & (bias_update_grant | !update_candidate_commit);
+  assign update_candidate       = ready_queue_q[0];
+  assign update_candidate_valid = (ready_count_q != 5'd0);
+  assign ready_pop              = flip_grant;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -494,37 +800,60 @@ module rrq_flip_tracker (
     end
   end
 
+  // One write-back per vector: a completion waits only while another write-back of its own
+  // vector is granted, pending or outstanding. The compare is registered and a candidate
+  // waits two cycles at the head, which the five-cycle spacing of update-port writes covers.
+  logic [1:0]   candidate_age_q;
+  logic [9:0]   candidate_vector_q;
+  logic         candidate_conflict_q;
+  logic         candidate_checked;
+
   always_ff @(posedge clk) begin
-    if (bias_update_grant) begin
-      update_entry_q   <= update_candidate;
-      update_address_q <= {table_base + {15'd0, dpa_page_q[update_candidate][28:15]}, dpa_page_q[update_candidate][14:6]};
+    if (rst_core || !update_candidate_valid || ready_pop) begin
+      candidate_age_q <= 2'd0;
+    end else if (candidate_age_q != 2'd2) begin
+      candidate_age_q <= candidate_age_q + 2'd1;
     end
   end
 
-  // Only one write-back is in flight, which keeps one per vector. A snoop in S2 holds off the grant.
-  assign bias_update_valid = update_candidate_valid & update_candidate_commit & !writeback_busy_q &
-                             !(s2_valid_q & s2_match_q[update_candidate]);
-  assign bias_update_set   = dpa_page_q[update_candidate][13:6];
+  always_ff @(posedge clk) begin
+    candidate_vector_q <= {dpa_page_q[update_candidate][13:6], way_q[update_candidate]};
+    candidate_conflict_q <= return_wb_pending_q &
+                            ({return_wb_vector_q[7:0], return_wb_way_q} == candidate_vector_q);
+    for (int entry = 0; entry < 16; entry++) begin
+      if (entry_claim[entry] && ({dpa_page_q[entry][13:6], way_q[entry]} == candidate_vector_q)) begin
+        candidate_conflict_q <= 1'b1;
+      end
+    end
+  end
+
+  assign candidate_checked = (candidate_age_q == 2'd2) & !candidate_conflict_q;
+
+  // A return to host bias goes ahead of flip completions
+  assign return_request = (return_state_q == RETURN_REQUEST);
+  assign flip_request   = update_candidate_valid & candidate_checked;
+  assign flip_grant     = bias_update_grant & !return_request;
+
+  assign bias_update_valid = return_request | flip_request;
+  assign bias_update_clear = return_request;
+  assign bias_update_set   = return_request ? return_page_q[13:6]  : dpa_page_q[update_candidate][13:6];
+  assign bias_update_page  = return_request ? return_page_q[5:0]   : dpa_page_q[update_candidate][5:0];
+  assign bias_update_tag   = return_page_q[28:14];
   assign bias_update_way   = way_q[update_candidate];
-  assign bias_update_page  = dpa_page_q[update_candidate][5:0];
 
-  // The row write at U2 is the completion point. A snoop that takes a line of the entry in S2
-  // between the grant and that write cancels it, and the entry goes back to ACTIVE.
-  logic update_cancel_q;
-  logic update_committed;
+  always_ff @(posedge clk) begin
+    if (bias_update_grant) begin
+      update_entry_q  <= update_candidate;
+      update_return_q <= return_request;
+    end
+  end
 
-  assign bias_update_cancel = (state_q[update_entry_q] == STATE_UPDATE) &
-                              (update_cancel_q | s2_take[update_entry_q]);
-  assign update_committed   = bias_update_done & !bias_update_cancel;
+  // Flip row write at U2. The entry completed when all its lines were owned.
+  assign update_committed = bias_update_done & !update_return_q;
 
   always_ff @(posedge clk) begin
     if (!rst_core && update_committed) begin
       assert (&owned_q[update_entry_q]) else $error("flip completed without every line owned");
-    end
-    if (rst_core || bias_update_grant) begin
-      update_cancel_q <= 1'b0;
-    end else if ((state_q[update_entry_q] == STATE_UPDATE) && s2_take[update_entry_q]) begin
-      update_cancel_q <= 1'b1;
     end
   end
 
@@ -532,36 +861,106 @@ module rrq_flip_tracker (
   // Write-back
   // ----------------------------------------------------------------------
 
-  assign writeback_acked = wb_ack_valid & writeback_busy_q & (wb_ack_entry == writeback_entry_q) & !wb_ack_error;
+  // A completed entry keeps its vector in its owned map, which it no longer needs
+  localparam logic [1:0] WRITEBACK_IDLE    = 2'd0;
+  localparam logic [1:0] WRITEBACK_LOAD    = 2'd1;
+  localparam logic [1:0] WRITEBACK_ADDRESS = 2'd2;
+  localparam logic [1:0] WRITEBACK_OFFER   = 2'd3;
+
+  logic [1:0]   writeback_stage_q;
+  logic         writeback_select_return_q;
+  logic [3:0]   writeback_select_entry_q;
+  logic [22:0]  writeback_vector_q;
+  logic [63:0]  writeback_data_q;
+  logic [7:0]   writeback_tag_q;
+  logic [37:0]  writeback_address_q;
+  logic [15:0]  writeback_needed;
+  logic         writeback_pick_valid;
+  logic [3:0]   writeback_pick_entry;
+  logic         return_wb_needed;
+  logic         writeback_load;
+  logic [15:0]  writeback_acked;
+
+  assign return_wb_needed = return_wb_pending_q & !return_wb_sent_q & return_wb_checked_q &
+                            !(|(return_wb_wait_q & entry_claim));
+
+  always_comb begin
+    writeback_pick_valid = 1'b0;
+    writeback_pick_entry = 4'd0;
+    for (int entry = 15; entry >= 0; entry--) begin
+      writeback_needed[entry] = (state_q[entry] == STATE_WRITEBACK) & !writeback_sent_q[entry];
+      if (writeback_needed[entry]) begin
+        writeback_pick_valid = 1'b1;
+        writeback_pick_entry = 4'(entry);
+      end
+      writeback_acked[entry] = wb_ack_valid & !wb_ack_host & !wb_ack_error & (wb_ack_entry == 4'(entry)) &
+                               (state_q[entry] == STATE_WRITEBACK);
+    end
+  end
+
+  assign writeback_load = (writeback_stage_q == WRITEBACK_LOAD);
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      writeback_busy_q  <= 1'b0;
-      writeback_offer_q <= 1'b0;
+      writeback_stage_q <= WRITEBACK_IDLE;
     end else begin
-      if (update_committed) begin
-        writeback_busy_q  <= 1'b1;
-        writeback_offer_q <= 1'b1;
-      end else if (writeback_offer_q && writeback_request_ready) begin
-        writeback_offer_q <= 1'b0;
-      end else if (wb_ack_valid && writeback_busy_q && (wb_ack_entry == writeback_entry_q)) begin
+      case (writeback_stage_q)
+        WRITEBACK_IDLE: begin
+          if (return_wb_needed || writeback_pick_valid) begin
+            writeback_stage_q <= WRITEBACK_LOAD;
+          end
+        end
+        WRITEBACK_LOAD: begin
+          writeback_stage_q <= WRITEBACK_ADDRESS;
+        end
+        WRITEBACK_ADDRESS: begin
+          writeback_stage_q <= WRITEBACK_OFFER;
+        end
+        default: begin
+          if (writeback_request_ready) begin
+            writeback_stage_q <= WRITEBACK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_stage_q == WRITEBACK_IDLE) begin
+      writeback_select_return_q <= return_wb_needed;
+      writeback_select_entry_q  <= writeback_pick_entry;
+    end
+    if (writeback_load) begin
+      if (writeback_select_return_q) begin
+        writeback_vector_q <= return_wb_vector_q;
+        writeback_data_q <= return_wb_data_q;
+        writeback_tag_q  <= 8'b1010_0000;
+      end else begin
+        writeback_vector_q <= dpa_page_q[writeback_select_entry_q][28:6];
+        writeback_data_q <= owned_q[writeback_select_entry_q];
+        writeback_tag_q  <= {4'b1001, writeback_select_entry_q};
+      end
+    end
+    if (writeback_stage_q == WRITEBACK_ADDRESS) begin
+      writeback_address_q <= {table_base + {15'd0, writeback_vector_q[22:9]}, writeback_vector_q[8:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (rst_core || (update_committed && (update_entry_q == 4'(entry)))) begin
+        writeback_sent_q[entry] <= 1'b0;
+      end else if (wb_ack_valid && !wb_ack_host && (wb_ack_entry == 4'(entry))) begin
         // A failed write is sent again with the same vector
-        writeback_busy_q  <= wb_ack_error;
-        writeback_offer_q <= wb_ack_error;
+        writeback_sent_q[entry] <= 1'b0;
+      end else if (writeback_load && !writeback_select_return_q && (writeback_select_entry_q == 4'(entry))) begin
+        writeback_sent_q[entry] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_committed) begin
-      writeback_entry_q   <= update_entry_q;
-      writeback_address_q <= update_address_q;
-      writeback_data_q    <= bias_update_vector;
-    end
-  end
-
-  assign writeback_request_valid   = writeback_offer_q;
-  assign writeback_request_entry   = writeback_entry_q;
+  assign writeback_request_valid   = (writeback_stage_q == WRITEBACK_OFFER);
+  assign writeback_request_tag     = writeback_tag_q;
   assign writeback_request_address = writeback_address_q;
   assign writeback_request_data    = writeback_data_q;
 
@@ -663,9 +1062,7 @@ module rrq_flip_tracker (
             end
           end
           STATE_COMMIT: begin
-            if (s2_take[entry]) begin
-              state_q[entry] <= STATE_ACTIVE;
-            end else if (bias_update_grant && (update_candidate == 4'(entry))) begin
+            if (flip_grant && (update_candidate == 4'(entry)) && !cfg_load) begin
               state_q[entry] <= STATE_UPDATE;
             end
           end
@@ -673,17 +1070,20 @@ module rrq_flip_tracker (
             if (update_committed) begin
               state_q[entry]           <= STATE_WRITEBACK;
               release_pending_q[entry] <= 1'b1;
-            end else if (bias_update_done) begin
-              state_q[entry] <= STATE_ACTIVE;
+            end else if (cfg_load) begin
+              // The tag clear drops the row write, which is asked for again
+              state_q[entry] <= STATE_COMMIT;
             end
           end
           STATE_WRITEBACK: begin
-            if (writeback_acked && (writeback_entry_q == 4'(entry))) begin
+            if (writeback_acked[entry]) begin
               state_q[entry] <= STATE_RETIRE;
             end
           end
           STATE_RETIRE: begin
-            if (!release_pending_q[entry] && (outstanding_q[entry] == 7'd0)) begin
+            // A queued snoop that returns the page keeps the entry
+            if (!release_pending_q[entry] && (outstanding_q[entry] == 7'd0) && !snoop_hold_q[entry] &&
+                !(queue_push && (s2_class == CLASS_REFERENCE) && (s2_entry == 4'(entry)))) begin
               state_q[entry] <= STATE_FREE;
             end
           end
@@ -717,7 +1117,7 @@ module rrq_flip_tracker (
     for (int entry = 0; entry < 16; entry++) begin
       owned_set[entry]       = (go_hit[entry] & !own_go_error) ? go_line_select : 64'd0;
       take_clear[entry]      = s2_take[entry] ? take_line_select : 64'd0;
-      rerequest_set[entry]   = (s2_take[entry] & entry_waiting[entry]) ? take_line_select : 64'd0;
+      rerequest_set[entry]   = s2_take[entry] ? take_line_select : 64'd0;
       rerequest_clear[entry] = rerequest_hit[entry] ? offer_line_select : 64'd0;
     end
   end
@@ -744,8 +1144,30 @@ module rrq_flip_tracker (
         end else if (go_hit[entry] && !request_hit[entry]) begin
           outstanding_q[entry] <= outstanding_q[entry] - 7'd1;
         end
-        owned_q[entry]     <= (owned_q[entry] | owned_set[entry]) & ~take_clear[entry];
+        if (update_committed && (update_entry_q == 4'(entry))) begin
+          owned_q[entry] <= bias_update_vector;
+        end else begin
+          owned_q[entry] <= (owned_q[entry] | owned_set[entry]) & ~take_clear[entry];
+        end
         rerequest_q[entry] <= (rerequest_q[entry] | rerequest_set[entry]) & ~rerequest_clear[entry];
+      end
+    end
+  end
+
+  // Return and hold flags
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (rst_core || (flip_alloc_valid && (free_entry_q == 4'(entry)))) begin
+        returned_q[entry] <= 1'b0;
+      end else if (return_cleared && return_reference_q && (return_entry_q == 4'(entry))) begin
+        returned_q[entry] <= 1'b1;
+      end
+      if (rst_core) begin
+        snoop_hold_q[entry] <= 1'b0;
+      end else if (queue_push && (s2_class == CLASS_REFERENCE) && (s2_entry == 4'(entry))) begin
+        snoop_hold_q[entry] <= 1'b1;
+      end else if (queue_pop && (head_class == CLASS_REFERENCE) && (head_entry == 4'(entry))) begin
+        snoop_hold_q[entry] <= 1'b0;
       end
     end
   end
@@ -761,8 +1183,12 @@ module rrq_flip_tracker (
         pinned_ways[way_q[entry]] = 1'b1;
       end
     end
+    if (return_wb_pending_q && (return_wb_vector_q[7:0] == pinned_query_set)) begin
+      pinned_ways[return_wb_way_q] = 1'b1;
+    end
   end
 
-  assign flip_busy = (|entry_valid) | writeback_busy_q | s2_valid_q | release_valid_q;
+  assign flip_busy = (|entry_valid) | s2_valid_q | release_valid_q | !queue_empty | return_wb_pending_q |
+                     (writeback_stage_q != WRITEBACK_IDLE);
 
 endmodule

@@ -28,6 +28,8 @@ module rrq_issue (
   input  logic           mem_data_ready,
   input  logic [6:0]     mem_data_slot,
   output logic           core_busy,
+  output logic [3:0]     local_waiting,
+  output logic           local_issued,
 
   input  logic           dispatch_local,
   input  logic           dispatch_host,
@@ -50,7 +52,7 @@ module rrq_issue (
   output logic           own_request_ready,
 
   input  logic           writeback_request_valid,
-  input  logic [3:0]     writeback_request_entry,
+  input  logic [7:0]     writeback_request_tag,
   input  logic [37:0]    writeback_request_address,
   input  logic [63:0]    writeback_request_data,
   output logic           writeback_request_ready,
@@ -227,7 +229,7 @@ module rrq_issue (
         mem_req_write <= 1'b1;
         mem_req_addr  <= writeback_request_address;
         mem_req_wdata <= writeback_request_data;
-        mem_req_tag   <= {4'b1001, writeback_request_entry};
+        mem_req_tag   <= writeback_request_tag;
       end else if (local_head_valid) begin
         mem_req_write <= 1'b0;
         mem_req_addr  <= {local_address_q[local_read_q], 3'b000};
@@ -241,6 +243,20 @@ module rrq_issue (
   end
 
   assign mem_req_valid = mem_req_valid_q;
+
+  // Local line reads not yet taken by the port, and those taken, for the snoop drain
+  logic local_issued_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      local_issued_q <= 1'b0;
+    end else begin
+      local_issued_q <= mem_req_valid_q & mem_req_ready & !mem_req_write & !mem_req_tag[7];
+    end
+  end
+
+  assign local_waiting = local_count_q + {3'd0, mem_req_valid_q & !mem_req_write & !mem_req_tag[7]};
+  assign local_issued  = local_issued_q;
 
   // ----------------------------------------------------------------------
   // Local read limit

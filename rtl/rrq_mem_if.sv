@@ -31,6 +31,7 @@ module rrq_mem_if (
   // write-back acknowledgement to the flip tracker
   output logic         wb_ack_valid,
   output logic [3:0]   wb_ack_entry,
+  output logic         wb_ack_host,
   output logic         wb_ack_error
 );
 
@@ -52,7 +53,7 @@ module rrq_mem_if (
 
   assign port_is_slot = port_valid_q && !port_tag_q[7];
   assign port_is_fill = port_valid_q && (port_tag_q[7:2] == 6'b100000);
-  assign port_is_ack  = port_valid_q && (port_tag_q[7:4] == 4'b1001);
+  assign port_is_ack  = port_valid_q && ((port_tag_q[7:4] == 4'b1001) || (port_tag_q == 8'b1010_0000));
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -83,6 +84,7 @@ module rrq_mem_if (
 
   assign wb_ack_valid = port_is_ack;
   assign wb_ack_entry = port_tag_q[3:0];
+  assign wb_ack_host  = port_tag_q[5];
   assign wb_ack_error = port_error_q;
 
   // ====================================================================

@@ -33,9 +33,11 @@ module rrq_replay_queue #(
   input  logic           release_valid,
   input  logic [3:0]     release_entry,
   input  logic           release_complete,
+  input  logic           drain_mark,
 
   output logic           reissue_valid,
   output logic [4:0]     reissue_entry,
+  output logic           reissue_mark,
   output logic [6:0]     reissue_slot,
   output logic [51:6]    reissue_address,
   output logic [12:0]    reissue_dpa_high,
@@ -44,6 +46,7 @@ module rrq_replay_queue #(
   output logic [1:0]     reissue_outcome,
   input  logic           reissue_accept,
 
+  output logic           replay_marked,
   output logic           replay_busy
 );
 
@@ -78,6 +81,7 @@ module rrq_replay_queue #(
   logic [12:0]  dpa_high_q  [REPLAY_DEPTH];
   logic         in_window_q [REPLAY_DEPTH];
   logic         hint_q      [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0] mark_q;
 
   logic         free_valid_q;
   logic [4:0]   free_entry_q;
@@ -147,6 +151,19 @@ module rrq_replay_queue #(
       end
     end
   end
+
+  // Released lines that will read locally are followed until they re-enter the lookup
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      if (rst_core || (state_q[entry] != ENTRY_READY)) begin
+        mark_q[entry] <= 1'b0;
+      end else if (drain_mark && (outcome_q[entry] == OUTCOME_LOCAL)) begin
+        mark_q[entry] <= 1'b1;
+      end
+    end
+  end
+
+  assign replay_marked = |mark_q;
 
   // ----------------------------------------------------------------------
   // Reservation candidate
@@ -234,6 +251,13 @@ module rrq_replay_queue #(
 
   assign reissue_valid = reissue_valid_q;
   assign reissue_entry = reissue_entry_q;
+
+  always_comb begin
+    reissue_mark = 1'b0;
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      reissue_mark = reissue_mark | (mark_q[entry] & (reissue_entry_q == 5'(entry)));
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Status
