@@ -414,13 +414,25 @@ module rrq_issue (
   // Busy
   // ----------------------------------------------------------------------
 
+  // Credits still with the link keep the core busy, so that a reload at the
+  // next enable never counts a late credit twice.
+  logic credits_out_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      credits_out_q <= 1'b0;
+    end else begin
+      credits_out_q <= (credit_count_q < credit_reload);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
       core_busy <= 1'b0;
     end else begin
       core_busy <= split_busy | lookup_busy | flip_busy | replay_busy | local_head_valid | host_head_valid |
                    mem_req_valid_q | cxl_d2h_req_valid | slot_expect_valid | fill_request_valid |
-                   own_request_valid | writeback_request_valid;
+                   own_request_valid | writeback_request_valid | credits_out_q;
     end
   end
 

@@ -347,16 +347,30 @@ module rrq_regs (
   // Static copies in clk
   // ====================================================================
 
-  logic load_event;
+  // An enable rise acts only once the core has drained for four cycles. A
+  // quick disable and enable would otherwise clear the tag rows under lines,
+  // fills and flips still in flight.
+  logic       load_event;
+  logic [2:0] drain_count_q;
+  logic       drained;
 
-  assign load_event = enable_sync && !core_enable;
+  assign drained    = !core_busy && !rb_busy;
+  assign load_event = enable_sync && !core_enable && (drain_count_q == 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (rst_core || core_enable || !drained) begin
+      drain_count_q <= 3'd0;
+    end else if (drain_count_q != 3'd4) begin
+      drain_count_q <= drain_count_q + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       core_enable <= 1'b0;
       cfg_load    <= 1'b0;
     end else begin
-      core_enable <= enable_sync;
+      core_enable <= core_enable ? enable_sync : load_event;
       cfg_load    <= load_event;
     end
   end
