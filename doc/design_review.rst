@@ -4,15 +4,20 @@ Proxima-RRQ design review
 
 The architecture of Proxima-RRQ was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R14 come from that review, and R15 to
-R20 were found later by reading the same architecture. Every finding below was shown with a
-failing case, and its fix stands in the Proxima-RRQ specification (cited by section) or the
-Proxima-RRQ interface. Testbench runs are named by their ``+test`` argument. The pipeline model
-(``protocol/pipeline.m``) and the message model (``protocol/message.m``) run under ``make
-model``.
+R20 were found later by reading the same architecture. M1, P1 and P10 were found by the
+protocol models. Every finding below was shown with a failing case, and its fix stands in the
+Proxima-RRQ specification (cited by section) or the Proxima-RRQ interface.
+
+Testbench runs are named by their ``+test`` argument. The message and pipeline models
+(``protocol/message.m``, ``protocol/pipeline.m``) run under ``make model``, and each model
+check is named by the constant that switches its rule off (Proxima-RRQ protocol models,
+section 4). A run is named only where it contains the case. The results below come from two
+runs. All twelve testbench runs pass on the RTL at ``REPLAY_DEPTH`` 8 (Verilator, commit
+ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 30 18 8
+   :widths: 5 29 8 28 20 10
 
    * - ID
      - Failing case
@@ -25,26 +30,27 @@ model``.
        The line enters the queue after the release, waits for ever and blocks the in-order R
        channel.
      - serious
-     - Every release is compared with the line from L3 until it is queued, and an entry is not
-       reused while a line refers to it (section 7.4, rules 3 and 7).
-     - pipeline model, ``test=flip``
-     - not yet run
+     - The page compare gives the outcome of a released entry, a parking line never waits at
+       L4, a release in the cycle of parking is applied, and an entry is freed only after its
+       release (section 7.4, rules 3 and 7).
+     - pipeline model (``RELEASE_TO_L4``), ``test=flip``
+     - fixed, pass
    * - R2
      - A snoop takes back an owned line in mid-flip. The flip still counts 64 GOs and sets
        device bias while the host holds the line modified.
      - serious
      - Owned map per entry, snoops compared with all 16 entries, the line requested again, and
        completion only while all 64 lines are owned (section 7.2, rule 6).
-     - message model, ``test=snoop``
-     - not yet run
+     - message model (``OWNED_MAP``), ``test=flip``, ``test=snoop``, ``test=errors``
+     - fixed, pass
    * - R3
      - A blocking miss holds every later line, host lines and hits included. Random reads over
        a large table run at about 0.01 line per cycle, and hits behind a miss exceed 7 cycles.
      - serious
      - Misses park in the replay queue, up to four fills run, later misses join a fill, and
        parked lines re-enter at L1 (section 6.3).
-     - ``test=miss``
-     - not yet run
+     - pipeline model (``MISS_PARKS``), ``test=miss``
+     - fixed, pass
    * - R4
      - A slot is held for the round trip plus 8 cycles, so the rate is at most 128 / (R + 8).
        A 300 ns host read gives 0.46 line per cycle.
@@ -52,69 +58,73 @@ model``.
      - No change to the buffer, whose 128 lines are set for the block. The limit of 115 cycles
        is specified (section 8.4).
      - ``test=workload``, ``test=roundtrip``
-     - not yet run
+     - pass
    * - R5
      - Two copies of the block cache one vector. One sets page 3 and writes back, and the other
        writes back its stale copy without bit 3.
      - serious
      - Each copy owns a disjoint DPA range and is the only writer of its bias bits. Table
        changes go through disable and enable (section 4, interface section 7).
-     - none in the block, a chip configuration rule
+     - message model (``PRIVATE_TABLE``) shows the failure. A chip configuration rule, not
+       testable in the block.
      - not applicable
    * - R6
      - The write-back is an 8-byte write and a refill reads the 64-byte line, so ordering by
        address protects one vector in eight. A refill can reload the old bit.
      - minor
      - The flip's way stays pinned until the write-back is acknowledged (rule 5).
-     - pipeline model, ``test=flip``
-     - not yet run
+     - message and pipeline models (``PIN_UNTIL_ACK``), ``test=miss``
+     - fixed, pass
    * - R7
      - The host forwards a host-bias read of device memory to the memory, and the data arrives
        on the memory response. The slot waits for ever.
      - minor
      - A host slot accepts its data from either port with the same tag (interface section 5.3).
-     - ``test=miss``
-     - not yet run
+     - ``test=miss``, ``test=errors``, ``test=random``
+     - fixed, pass
    * - R8
      - Tag valid bits survive a core reset or a new table base, so a page hits a stale vector.
        Four-state simulation reads unknown tags after reset.
      - serious
      - All 256 tag rows are cleared after every core reset and every enable rise, with
        ``axi_arready`` low (section 2.2).
-     - four-state reset simulation, ``test=reset``, ``test=regs``
-     - not yet run
+     - ``test=regs``, ``test=reset_core``, ``test=reset_both``. Four-state runs are not part
+       of this result.
+     - fixed, pass
    * - R9
      - A core reset alone lets an old host return land in a reallocated slot as OKAY, and
        credits reload while the link still holds old requests.
      - serious
      - ``rst_n`` resets the whole CXL port with the link and the memory port, and returns in
        reset are dropped (section 2.2).
-     - ``test=reset``
-     - not yet run
+     - ``test=reset_core``, ``test=reset_both``
+     - fixed, pass
    * - R10
      - The busy report takes 25 to 65 ns to cross, so a window write 20 to 40 ns after the
        enable is accepted. A later core reset copies it in mid-traffic.
      - serious
      - Static writes are refused while enabled and until the core reports disabled and idle for
        the latest disable, with a sequence bit echoed (sections 9.1 and 9.2).
-     - ``test=regs``, ``test=reset``
-     - not yet run
+     - ``test=regs``, ``test=reset_core``, ``test=reset_cfg``
+     - fixed, pass
    * - R11
      - An error GO counts towards the 64, a failed fill writes an all-ones row, and a slot
        completes on its data before its error GO.
      - serious
      - GO states are decoded, an error aborts the flip, a failed fill writes no row, a slot
        waits for all its messages, and each error is counted (sections 7.3, 8.1 and 8.3).
-     - ``test=errors``
-     - not yet run
+     - message model (``GO_ERROR_ABORTS``, ``FILL_ERROR_NO_ROW``, ``SLOT_WAITS_ALL``),
+       ``test=errors``, ``test=random``
+     - fixed, pass
    * - R12
      - A bias update holds the lookup macros while a hit is in L1, and its memory handshake
        moves from edge 6 to edge 8.
      - serious
-     - L4 loads the memory request registers directly (edge 5), and update writes are at least
-       five cycles apart, so the worst case is edge 7 (sections 6.6 and 6.7).
-     - ``test=workload`` latency figure, ``test=miss``
-     - not yet run
+     - L4 loads the memory request registers directly (edge 5), and update operations start at
+       least five cycles apart, so the worst case is edge 7 (sections 6.6 and 6.7).
+     - pipeline model (``UPDATE_SPACING``), ``test=workload`` latency figure, ``test=flip``,
+       ``test=miss``
+     - fixed, pass
    * - R13
      - An LVT trunk with a clock gate and three levels reaches the east edge in 335 to 375 ps at
        SS against 350 ps, and the kit update adds about 10 ps.
@@ -122,62 +132,95 @@ model``.
      - SLVT trunk on M6 and M7 with a non-default rule, ungated east-edge registers and data
        macro clocks, frozen targets of 320 ps and 70 ps (section 11.1).
      - clock report after clock tree synthesis, routing and the ECO
-     - clock report after clock tree synthesis, not yet run
+     - see the run table in runs/
    * - R14
      - The memory response skid alone is 1,042 flip-flops, so the interface row is about 1,860
        flip-flops against 600, and the cell area about 8,100 um2.
      - minor
-     - Counts and outline recomputed to about 233 x 116 um (sections 6.1 and 10.1).
+     - Counts and outline recomputed, and replaced by the synthesis figures (sections 6.1, 10.1
+       and 10.2).
      - cell and area report of the first synthesis
-     - not yet run
+     - see the run table in runs/
    * - R15
      - A flip completes and its entry is freed. A host core then writes line 5, and its snoop
        matches no entry. The page stays in device bias, and the next read of line 5 returns
        stale local data.
      - serious
-     - A snoop to a device-bias page returns it to host bias before it is answered, also while
-       the write-back is outstanding (section 7.5, rule 11).
-     - message model, ``test=snoop``
-     - not yet run
+     - A snoop inside a window to a completed flip's page, or to a page with no entry, returns
+       the page to host bias before it is answered, also while the write-back is outstanding
+       (section 7.5, rule 11).
+     - message model (``SNOOP_RETURNS_PAGE``), ``test=snoop``, ``test=random``
+     - fixed, pass
    * - R16
      - Sixteen lines waiting on fill A fill the replay queue. A miss to vector B holds L4 for
        queue space, so fill A's lines can never re-enter L1.
      - serious
-     - A new line enters L1 only with a replay entry reserved, re-entering lines go first, and
+     - A new line leaves L1 only with a replay entry reserved, re-entering lines go first, and
        L4 never waits for replay space (section 6.5, rule 9).
-     - pipeline model, ``test=miss``
-     - not yet run
+     - pipeline model (``RESERVE_AT_L1``), ``test=flip``
+     - fixed, pass
    * - R17
      - A miss chooses way 2 as its victim. Before the fill returns, a flip starts on a page in
        way 2, and the fill then overwrites it. The flip sets its bit in the wrong vector and
        writes it to the old vector's address.
      - serious
-     - The victim is chosen when the row is written, excluding pinned ways and ways hit by
-       lines in L2 to L4. With none allowed, the fill waits (rule 5).
-     - pipeline model, ``test=flip``
-     - not yet run
+     - The victim is chosen when the row is written, excluding pinned ways and the ways hit by
+       the lines in L3 and L4. Lines in L2 and L3 that missed or would start a flip look up
+       again. With no way allowed, the fill waits (rules 2 and 5).
+     - pipeline model (``VICTIM_AT_WRITE``), ``test=miss``
+     - fixed, pass
    * - R18
      - A flip aborts with a GO still outstanding, and its entry is reused for another page. The
        late GO sets a bit of the new page, which completes without owning that line.
      - serious
      - An entry is freed only when every ownership request that it sent has been answered
        (rule 7).
-     - message model, ``test=errors``
-     - not yet run
+     - message model (``FREE_AFTER_ALL_GO``), ``test=errors``
+     - fixed, pass
    * - R19
      - Two flips in one vector complete close together. Their write-backs are both outstanding
        and the memory performs them out of order, or the second is built before the first
        updates the row, and one bit is lost once the way is evicted.
      - serious
-     - One write-back per vector at a time, each built from the updated row after the previous
-       acknowledgement (rule 8).
-     - message model, ``test=flip``
-     - not yet run
+     - One write-back per vector at a time. A completion writes its row only when no
+       write-back of its vector is outstanding, so each write-back is built from the updated
+       row after the previous acknowledgement (rule 8).
+     - message model (``ONE_WRITE_BACK``), ``test=flip``, ``test=snoop``
+     - fixed, pass
    * - R20
      - A line held at L4 by a full replay queue matches a flip that then aborts. As a release
        the abort sends the line to local memory, and otherwise the line waits for ever.
      - serious
      - Completion and abort are both releases with their outcome. Complete goes local, abort
        goes to the host (rule 3).
-     - pipeline model, ``test=errors``
-     - not yet run
+     - pipeline model (``RELEASE_OUTCOME``), ``test=errors``
+     - fixed, pass
+   * - M1
+     - A flip completes and a waiting line is released to local memory. A snoop to another line
+       of the page returns the page and is answered before that line's memory read, which then
+       reads a line the host may hold modified.
+     - serious
+     - The response leaves only after the lines in the lookup and the released lines have left
+       L4 and the local reads queued by then have been taken by the memory port (section 7.5).
+     - message model (``SNOOP_WAITS_LOCAL``). ``test=snoop`` reaches the case but accepts a
+       local read up to 40 cycles after the response, so the testbench has not covered it
+       yet.
+     - fixed, model passes
+   * - P1
+     - A released flip waiter takes the memory port one cycle ahead of a hit that also meets an
+       update hold, so the hit's handshake is at edge 8.
+     - minor
+     - Released flip waiters are listed among the requesters that can win ahead of a hit. The
+       7-cycle limit is defined for an unloaded hit (sections 6.6 and 6.7).
+     - pipeline model (latency probe). Not covered yet in the testbench.
+     - specification changed
+   * - P10
+     - With one way, a fill waits for a victim that a line in L2 or L3 uses, while L4 holds on
+       a miss with every fill buffer busy. The pipeline deadlocks.
+     - minor
+     - None needed at four ways, where at most two ways are excluded for lines and pinned ways
+       free because flips complete without the lookup pipeline. This rests on an argument, not
+       on the models.
+     - ``pipeline_narrow`` (deadlock at one way) and ``pipeline_wide`` (two ways). The case at
+       four ways is not covered yet.
+     - open at four ways, argued safe

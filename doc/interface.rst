@@ -41,7 +41,8 @@ Port           Dir  Bits  In reset    Description
 ``scan_en``    in   1     none        scan shift enable, 0 in ``func``, also the clock-gate test
                                       enable
 ``scan_in``    in   8     none        scan chain inputs, chain k on bit k
-``scan_out``   out  8     0           scan chain outputs, chain k on bit k, tied 0 in the RTL
+``scan_out``   out  8     0           scan chain outputs, chain k on bit k, tied 0 in the RTL and
+                                      gated by ``scan_en`` in the layout
 =============  ===  ====  ==========  =============================================================
 
 Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``cfg_clk``. In ``shift``, both clocks run
@@ -61,9 +62,9 @@ Port               Dir  Bits  In reset      Description
 =================  ===  ====  ============  ==================================================================
 ``axi_arvalid``    in   1     ignored       AR valid
 ``axi_arready``    out  1     0             AR ready (section 3.2)
-``axi_araddr``     in   52                  byte address, 64-byte aligned
+``axi_araddr``     in   52                  byte address of the first beat (section 3.2)
 ``axi_arid``       in   8                   AR ID
-``axi_arlen``      in   8                   beats minus 1, so one AR carries 1 to 256 lines
+``axi_arlen``      in   8                   beats minus 1 (1 to 256 beats)
 ``axi_arsize``     in   3                   3'b110 (64 bytes) is supported
 ``axi_arburst``    in   2                   2'b01 (INCR) is supported
 ``axi_aruser``     in   1                   flip hint for every line of the AR
@@ -72,7 +73,7 @@ Port               Dir  Bits  In reset      Description
 ``axi_rdata``      out  512   held          line data, all zero on an SLVERR beat
 ``axi_rid``        out  8     held          ``axi_arid`` of the beat's AR
 ``axi_rresp``      out  2     held          2'b00 OKAY, 2'b10 SLVERR
-``axi_rlast``      out  1     held          1 on the last beat of each AR
+``axi_rlast``      out  1     0             1 on the last beat of each AR
 =================  ===  ====  ============  ==================================================================
 
 3.2 Behaviour
@@ -86,14 +87,15 @@ beat of each AR.
 An AR is unsupported when ``axi_arburst`` is not 2'b01 (INCR), ``axi_arsize`` is not 3'b110,
 ``axi_araddr[5:0]`` is not 0, or the burst crosses a 4 KB boundary. It is accepted and
 answered with ``axi_arlen`` + 1 SLVERR beats, without any request on the other ports, and it
-counts once in ``UNSUPPORTED``. The other error outcomes are in the Proxima-RRQ specification,
-section 8.3.
+counts once in ``UNSUPPORTED``. A supported AR therefore carries at most 64 lines. The other
+error outcomes are in the Proxima-RRQ specification, section 8.3.
 
 ``axi_arready`` is 0 in reset, while ``CTRL.enable`` is 0, until the core has acted on the
 latest enable rise, and during each tag clear (256 cycles). At other times it can also be low
-while the line splitter is busy, so a testbench must not assume it high. With ``axi_rready`` at
-1 and a round trip within the limit of the Proxima-RRQ specification, section 8.4, the port
-sustains one line request and one R beat per cycle for ARs of many lines.
+while the line splitter holds an AR in waiting or while no return slot or replay entry is free,
+so a testbench must not assume it high. With ``axi_rready`` at 1 and a round trip within the
+limit of the Proxima-RRQ specification, section 8.4, the port sustains one line request and one
+R beat per cycle for ARs of many lines.
 
 4 CXL.cache port
 ================
@@ -125,8 +127,8 @@ Port                        Dir  Bits  In reset      Description
 ``cxl_h2d_req_addr``        in   46                  host physical line address [51:6]
 ``cxl_h2d_req_uqid``        in   12                  snoop ID
 ``cxl_d2h_rsp_valid``       out  1     0             snoop response, never blocked
-``cxl_d2h_rsp_opcode``      out  5     held          5'b00100 RspIHitI, 5'b00101 RspIHitSE
-``cxl_d2h_rsp_uqid``        out  12    held          ``cxl_h2d_req_uqid`` of the snoop
+``cxl_d2h_rsp_opcode``      out  5     0             5'b00100 RspIHitI, 5'b00101 RspIHitSE
+``cxl_d2h_rsp_uqid``        out  12    0             ``cxl_h2d_req_uqid`` of the snoop
 ==========================  ===  ====  ============  ===================================================
 
 4.2 Encodings
@@ -156,10 +158,11 @@ M           4'b0110   OKAY                                line owned
 Error       4'b0100   SLVERR, counts ``GO_ERROR``         flip aborts
 ==========  ========  ==================================  ==================================
 
-The host sends no other state code. An aborted flip counts once in ``FLIP_ABORT``. The snoop response is RspIHitSE when the snoop
-takes a line that the block counts as owned, that is an owned line of a flip that has not
-aborted, or any line of a device-bias page. Every other snoop is answered with RspIHitI. The
-block holds no line data, so it answers every snoop opcode in the same way.
+The host sends no other state code. An aborted flip counts once in ``FLIP_ABORT``. The snoop
+response is RspIHitSE when the snoop takes a line that the block counts as owned, that is an
+owned line of a flip in flight, or a line of a device-bias page, which the snoop returns to
+host bias. Every other snoop is answered with RspIHitI. The block holds no line data, so it
+answers every snoop opcode in the same way.
 
 4.3 Behaviour
 -------------
@@ -170,9 +173,13 @@ whenever the core acts on an enable rise, falls by one with each request and ris
 each cycle in which ``cxl_d2h_req_credit`` is high. A request is sent only while the count is at
 least 1, so the requests outstanding never exceed the credits given.
 
-Every snoop gets exactly one response, in snoop order. A snoop that returns a page to host bias
-delays its response, and those behind it, until the bias row is written (Proxima-RRQ
-specification, section 7.5). Snoops are answered while the block is disabled as well.
+Every snoop gets exactly one response, in snoop order. A snoop that needs no return to host
+bias, with no earlier response waiting, is answered two cycles after it is registered. A
+snoop inside a window to a page whose flip has completed, or that has no flip entry, is checked
+through a return to host bias. Its response, and those behind it, wait until the bias row has
+been read and written, after a fill when the vector is not cached, and until the local reads
+already sent for the page have left for memory (Proxima-RRQ specification, section 7.5).
+Snoops are answered while the block is disabled as well.
 
 The block relies on the host for the points below.
 
@@ -183,6 +190,8 @@ The block relies on the host for the points below.
 * The host sends no snoop to a line ahead of a GO that it has already sent for that line.
 * The host answers the block's requests without waiting for the response to a snoop of another
   line.
+* The host leaves at most eight snoops unanswered at a time. The snoop response queue has eight
+  entries and no credit of its own.
 * The host sends no message for a cqid that is not outstanding, no H2D opcode other than GO,
   and no more credits than the block has used.
 * The link layer, the host's view of the block and the credits are reset together with
@@ -265,8 +274,8 @@ Port             Dir  Bits  In reset      Description
 ``reg_write``    in   1                   1 write, 0 read
 ``reg_addr``     in   8                   32-bit word address
 ``reg_wdata``    in   32                  write data
-``reg_rdata``    out  32    held          read data, valid while ``reg_ack`` is 1
-``reg_err``      out  1     held          error, valid while ``reg_ack`` is 1
+``reg_rdata``    out  32    0             read data, valid while ``reg_ack`` is 1
+``reg_err``      out  1     0             error, valid while ``reg_ack`` is 1
 ===============  ===  ====  ============  ===============================================================
 
 6.2 Handshake
@@ -324,13 +333,15 @@ Address                Name                    Access  Reset       Bits
 
 Each write that changes ``CTRL.enable`` from 1 to 0 toggles an internal sequence bit. The
 register port resets the sequence bit to 0. ``STATUS[1]`` is 1 when ``CTRL.enable`` is 0 and the
-core has reported that it is disabled and idle for the current sequence value. It reads 0 for
-up to 5 ``cfg_clk`` cycles after a core reset ends. After a register-port reset it rises once
-the core's report for sequence value 0 is seen.
+core has reported that it is disabled and idle for the current sequence value. It reads 0
+during a core reset and for up to 5 ``cfg_clk`` cycles after it ends. After a register-port
+reset it rises once the core's report for sequence value 0 is seen. Software sets the enable
+again only after ``STATUS[1]`` has risen for the latest disable (Proxima-RRQ specification,
+section 13).
 
 The counters are 16 bits wide, saturate at 65,535 and are cleared only by ``rst_n``. A read
-returns the latest snapshot taken from the core, which is at most 10 ``cfg_clk`` cycles old, or
-0 after a register-port reset until the first snapshot arrives. What each counter counts is in
+returns the latest snapshot taken from the core, which is up to about 6 ``cfg_clk`` cycles old,
+or 0 after a register-port reset until the first snapshot arrives. What each counter counts is in
 the Proxima-RRQ specification, section 9.3.
 
 A window must have ``WIN_BASE_w`` no greater than ``WIN_LIMIT_w``. No two host pages may map to
@@ -360,24 +371,29 @@ section 7.4.
        same cycle (rule 1), and parks. One flip per page (rule 4).
    * - A line and a starting flip of its page
      - A line at L3 or earlier parks on the flip. A line that left L4 before the allocation keeps
-       its dispatch (a host read, ordered before the flip).
+       its dispatch. If that is a host read, it can reach the D2H channel after the flip's first
+       RdOwnNoData (specification, section 13).
    * - A line and a release of its flip
-     - The line compares every release from L3 until it is in the replay queue (rule 3). On
-       completion it reads locally, on abort it reads from the host. A release in the cycle in
-       which the line is written into the replay queue is seen by the line.
+     - The page compare at L3 gives the outcome of a released entry, a parking line never waits
+       at L4, and a release in the cycle in which the line parks is applied to it (rule 3). On
+       completion the line re-enters L1 and reads locally, on abort it re-enters L1 and reads
+       from the host.
    * - Lines in L2 or L3 and an update-port write to their set
-     - The lines use the written row (rule 2).
+     - After a fill write, a line that missed or would start a flip looks up again, and other
+       lines keep the row that they read. A flip write changes only its own page, whose lines
+       wait on the flip. A return to host bias clears the bit that lines of its page use (rule
+       2).
    * - Two misses to one vector
      - The younger joins the older's fill. Both re-enter at L1 after the row is written.
-   * - A new line and a line re-entering after a fill
+   * - A new line and a line re-entering after a fill or a flip release
      - The re-entering line takes L1 first. The new line waits before L1.
    * - A fill and a flip in one set
      - The fill chooses its victim when it writes its row and never takes a way pinned by a flip
-       in flight until its write-back is acknowledged, nor a way hit by a line in L2 to L4 (rule
-       5). With no way allowed, the fill waits.
-   * - A fill and a flip completion waiting for the update port
-     - The flip completion writes first (specification, section 6.4). Writes are at least five
-       cycles apart.
+       in flight until its write-back is acknowledged, nor the way hit by the line in L3 or L4
+       (rule 5). With no way allowed, the fill waits and tries again.
+   * - A fill, a flip completion and a return to host bias waiting for the update port
+     - The return goes first, then the flip completion, then the fill (specification, section
+       6.4). Operations start at least five cycles apart.
    * - A snoop and a flip in flight, owned line
      - The owned bit is cleared, the response is RspIHitSE, and the line is requested again. The
        flip can complete only when all 64 lines are owned at once again (rule 6).
@@ -385,16 +401,23 @@ section 7.4.
      - RspIHitI at once. The later GO grants the line.
    * - A snoop and a GO for one line in one cycle
      - The GO is applied first, then the snoop takes the line (RspIHitSE, requested again).
-   * - A snoop in the cycle in which a flip would complete
-     - The snoop is applied first, so the flip does not complete in that cycle.
+   * - A snoop and the last GO of a flip
+     - A snoop to an owned line that reaches the port in the cycle of the 64th GO, or earlier,
+       takes the line back (a GO in the same cycle counts as earlier), and the flip does not
+       complete. A later snoop finds the flip complete and returns the page to host bias after
+       the flip's row write.
    * - A snoop to a page whose flip has completed
      - The page returns to host bias before the response (RspIHitSE). This holds while the flip's
        write-back is outstanding and after its entry is freed, with or without the vector cached
-       (specification, section 7.5).
+       (specification, section 7.5). Lines of the page that match the entry go to the host until
+       it is freed.
+   * - A snoop and a local read of its page already sent
+     - The response waits until the read has left for memory (specification, section 7.5).
+   * - Two snoops to one device-bias page
+     - The first returns the page (RspIHitSE), and the second is answered with RspIHitI after it.
    * - Two flips in one bias vector
-     - Each sets its bit in the row through the update port. Write-backs of the vector go one at
-       a time, each built from the updated row after the previous acknowledgement, so both bits
-       reach the table (rule 8).
+     - The second completion writes its row only after the first write-back is acknowledged, and
+       its write-back, built from the updated row, carries both bits (rule 8).
    * - An ownership GO error and later GOs of the same entry
      - The flip aborts at the first error. The entry is freed only after every request that it
        sent has been answered (rule 7), so a late GO never reaches a new page.
@@ -414,14 +437,16 @@ section 7.4.
    * - A credit return and a request in one cycle
      - The order is free. The requests outstanding never exceed the credits given.
    * - Two snoops
-     - Responses in snoop order, one each.
+     - Responses in snoop order, one each. At most eight may be unanswered.
    * - A static register write and ``CTRL.enable`` at 1
      - The write gets ``reg_err`` and changes nothing.
    * - A static register write after a disable, before the core is idle
      - The write gets ``reg_err`` until ``STATUS[1]`` is 1 for the latest disable.
    * - An enable write while the core still drains an earlier disable
-     - Accepted. The core acts on the rise when it is idle, copies the static registers, clears
-       the tags and then raises ``axi_arready``.
+     - Accepted. The core must act on the rise only when it is idle, then copy the static
+       registers, clear the tags and raise ``axi_arready``. The RTL acts at once and can drop
+       lines in flight (specification, section 13), so software waits for ``STATUS[1]`` before
+       it sets the enable.
    * - A disable with traffic in flight
      - ``axi_arready`` falls within a few cycles. Every accepted AR completes on R, and every
        flip in flight completes or aborts.

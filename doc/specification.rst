@@ -17,13 +17,13 @@ the flip completes. Returned lines are held with SEC-DED in a 128-line return bu
 on the R channel in request order.
 
 The block sustains one line request and one 512-bit return per cycle at 900 MHz. It is flat,
-with one sign-off level (``rrq``) on ASAP7, eleven SRAM macros and about 50,000 standard
+with one sign-off level (``rrq``) on ASAP7, eleven SRAM macros and about 66,000 standard
 cells. The kit-update ECO of section 12 has its own sign-off level, ``rrq_eco``, with the same
 limits.
 
-The only parameter is ``REPLAY_DEPTH``, the number of replay queue entries (default 16, legal 8
-to 32). It moves the cell count more than any other choice and has no effect on conflict-free
-throughput.
+The only parameter is ``REPLAY_DEPTH``, the number of replay queue entries (default 8, legal 8
+to 32). It has no effect on conflict-free throughput. The default was set from the first
+synthesis, which gave 60,278 cells at 8 entries and 65,977 at 32 (section 10.2).
 
 2 Clocks, resets and modes
 ==========================
@@ -54,8 +54,8 @@ Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``cfg_
 pin passes a two-flop synchronizer without reset (``rrq_sync``) in its own clock. The
 synchronizer output is the active-high synchronous reset of the domain's flip-flops
 (``rst_core`` and ``rst_cfg``). Data registers that are used only with a valid flag may go
-without reset. Every clock gate is enabled while its domain is in reset, so that the
-flip-flops behind it receive the reset.
+without reset. Only such registers sit behind clock gates, so no reset depends on a clock
+gate's enable.
 
 While a domain is in reset, no port of that domain accepts a transfer and every valid output
 of the domain is low. The state of each port in reset is listed in the Proxima-RRQ interface,
@@ -75,9 +75,8 @@ After every core reset, and at every rise of the enable bit that the core acts o
 -------------------------
 
 A synchronizer can lose one cycle at either end of a reset, so a reset held for L cycles gives
-at least L - 1 cycles of synchronized reset. Two edges of the synchronized reset reach every
-flip-flop, the second one covering flip-flops behind a clock gate whose enable is itself a
-register. The register-port reset must in addition outlast the crossing of the core's idle
+at least L - 1 cycles of synchronized reset. Two edges of the synchronized reset are counted
+for every flip-flop, one of them as margin. The register-port reset must in addition outlast the crossing of the core's idle
 report (section 9.2), so that the register port restarts from a report that the core made
 after the last register write. The core reset needs no such wait, because the idle report and
 the counter handshake recover from any state of the ``clk`` side. The table below derives both
@@ -88,7 +87,7 @@ Step                                                                 ``rst_n``  
 ===================================================================  =========  =============
 cycle lost in the synchronizer                                       1          1
 edges of synchronized reset that reach every flip-flop               2          2
-idle report updated in ``clk`` (at most 4 ``clk`` cycles)            0          1
+idle report updated in ``clk`` (after 4 quiet ``clk`` cycles)        0          1
 idle report through the ``cfg_clk`` synchronizer, one cycle late     0          3
 required                                                             3          7
 specified minimum                                                    8          8
@@ -115,9 +114,9 @@ A core reset alone leaves the register port running. Its effects are listed belo
 * Every line, flip, fill and write-back in flight is dropped, together with its returns.
 * The status counters return to 0. A read shows the latest completed snapshot until the first
   snapshot after the reset arrives (section 9.3).
-* ``STATUS[1]`` reads 0, and a static write gets ``reg_err``, from the assertion of ``rst_n``
-  until 5 ``cfg_clk`` cycles after its release. After that it reads 1 again if ``CTRL.enable``
-  is 0.
+* ``STATUS[1]`` falls to 0 within 4 ``cfg_clk`` cycles of the assertion of ``rst_n`` and stays 0
+  until 5 ``cfg_clk`` cycles after its release, and a static write gets ``reg_err`` meanwhile.
+  After that it reads 1 again if ``CTRL.enable`` is 0.
 * If ``CTRL.enable`` is 1, the core copies the static registers again after the reset,
   reloads the D2H credit count, clears the tags and then accepts ARs. The registers cannot
   have changed, because static writes are refused while the enable is set.
@@ -158,7 +157,7 @@ The ready inputs ``axi_rready`` and ``mem_req_ready`` act on the port registers 
 qualify. The H2D channels and the memory response need no backpressure into the link, because
 each request reserves its return slot before it issues. The memory response has a registered
 ``mem_rsp_ready`` in front of a two-entry skid. The D2H response channel is never blocked by
-the link layer, so snoop responses never back up.
+the link layer, so snoop responses never wait for the link.
 
 4 Address map and bias table
 ============================
@@ -231,6 +230,10 @@ bias        256 bits, 4 ways      bits [64k +: 64] = bias vector, bit p for page
 data        576 bits over 9       macro k holds bits [64k +: 64] of the line's ECC word
 ==========  ====================  =====================================================
 
+In the ECC word, bits [64k +: 64] hold the data of lane k (k = 0 to 7) and bits [512 + 8k +: 8]
+its check bits, so ``u_data_ram_0`` to ``u_data_ram_7`` hold the data and ``u_data_ram_8`` the
+check bits of all eight lanes.
+
 The bias macro has no write mask, and both lookup macros have one port. Every write to them is
 therefore a full-row read-modify-write through one update port (section 6.4). The data macros
 take one write and one read per cycle.
@@ -241,8 +244,9 @@ take one write and one read per cycle.
 6.1 Units
 ---------
 
-The RTL has one module per file. The units are listed below with their planned size at a
-replay depth of 16. The totals are rounded, and the first synthesis fixes them (section 10.2).
+The RTL has one module per file. The units are listed below with the sizes estimated before
+the RTL was written, at a replay depth of 16. The synthesized totals are in section 10.2, and
+no figures per unit were taken.
 
 ==============================  =====================================================  ==========  =======
 Module                          Function                                               Flip-flops  Cells
@@ -252,9 +256,10 @@ Module                          Function                                        
 ``rrq_bias_cache``              lookup, tag compare, four fills, update port, victim,  1,200       5,000
                                 tag clear
 ``rrq_flip_tracker``            16 flips, page compare, ownership requests, owned      2,500       8,000
-                                maps, snoops, bias update and write-back
+                                maps, snoop queue, returns to host bias, bias update
+                                and write-back
 ``rrq_replay_queue``            lines waiting on a flip or a fill, reissue             1,000       4,500
-``rrq_issue``                   local and D2H queues, arbitration, credits             1,000       4,500
+``rrq_issue``                   local and host queues, arbitration, credits            1,000       4,500
 ``rrq_cxl_if``, ``rrq_mem_if``  port registers, snoop responder, memory skid           1,900       5,000
 ``rrq_return_buffer``           staging, ECC, slot state, drain, R skid                6,000       21,000
 ``rrq_regs``                    register file, crossings                               600         2,500
@@ -275,12 +280,14 @@ cycle that ends at edge k.
 =====  ===========================================================================
 Stage  Work
 =====  ===========================================================================
-L1     line split, slot allocation, replay reservation, window compare, lookup address
-L2     tag and bias macro read, outputs registered
+L1     line split, slot allocation, replay reservation, window compare, macro
+       read, with a line re-entering from the replay queue taking L1 first
+L2     tag and bias rows from the macros, of which the tag row and the four bias
+       bits of the line's page are kept, and the first half of the page compare
 L3     tag compare, bias bit, page compare against the 16 flips and the flip
-       allocated in this cycle
-L4     dispatch to the local path, the host queue or the replay queue, flip
-       allocation, fill on a miss
+       allocated in this cycle, compare with the fills in flight
+L4     dispatch to the local path, the host queue or an error, or park in the
+       replay queue, with flip allocation and fill allocation on a miss
 L5     local arbitration into the ``mem_req_*`` output registers
 =====  ===========================================================================
 
@@ -288,8 +295,14 @@ A line goes local when it hits a device-bias page. It goes to the host queue whe
 line, when it hits a host-bias page without the hint, or when it is hinted and no flip entry is
 free. A hinted host-bias line that finds no flip of its page allocates one and parks in the
 replay queue. A line whose page has a flip in flight parks in the replay queue, hinted or not.
-A miss parks in the replay queue, waiting on a fill. With an empty local queue, L4 loads the
-memory request registers directly, and L5 is skipped.
+A miss parks in the replay queue, waiting on a fill. A line that re-enters from the replay
+queue either looks up again (after a fill) or carries its outcome (local, host or error), and
+L4 dispatches it like any other line, so L4 is the only point of dispatch. With an empty local
+queue, L4 loads the memory request registers directly, and L5 is skipped.
+
+L4 holds a line only while the local queue or the host queue (eight entries each) is full, or
+while a miss to a new vector finds all four fill buffers busy. A line that parks never waits at
+L4.
 
 6.3 Misses and fills
 --------------------
@@ -303,59 +316,68 @@ it writes its row (rule 5 of section 7.4).
 * The victim is the lowest-numbered invalid way that is not excluded.
 * If every allowed way is valid, the victim is the first allowed way at or after a two-bit
   round-robin pointer shared by all sets, which then moves to the way after the victim.
-* If no way is allowed, the fill waits, and the pipeline does not.
+* If no way is allowed, the fill writes nothing and tries again at its next turn on the update
+  port. The pipeline goes on.
 
 When a fill has written its row, its parked lines enter the lookup again at L1. A fill that
 returns an error writes no row, and every line waiting on it completes with SLVERR. A later
-miss to the same vector starts a new fill.
+miss to the same vector starts a new fill. A fill started for a return to host bias is retried
+until it succeeds (section 7.5).
 
 6.4 Update port
 ---------------
 
 Fills, flip completions and returns to host bias write the lookup macros through one update
-port. Each write reads the row in one cycle and writes it in the next, and the lookup pipeline
-holds for those two cycles. Writes are spaced at least five cycles apart, so a line meets at
-most one hold. When several writes wait, flip completions and returns to host bias go first in
-the order in which they became ready, then fills in the order of their returns. A line in L2
-or L3 of the set being written uses the written row (rule 2 of section 7.4).
+port. Each operation reads the row in one cycle and writes it in the next, and no line enters
+L2 in those two cycles, while L2 to L4 go on. Operations start at least five cycles apart, so a
+line meets at most one hold. When several wait, a return to host bias goes first, then flip
+completions in the order in which they became ready, then fills in the order of their returns.
+Rule 2 of section 7.4 gives the effect of a row write on the lines in L2 and L3.
 
 6.5 Replay queue
 ----------------
 
-The replay queue holds lines that wait on a flip release or on a fill. A new line enters L1
-only with a replay entry reserved for it. Lines that re-enter after a fill keep their entry
-and take L1 ahead of new lines. L4 therefore never waits for replay space. A line that does
-not park gives its entry back when it leaves L4, so conflict-free traffic uses at most four
-entries, and the depth (8 to 32) sets only how many lines can wait on flips and fills at once.
-On a flip completion, the lines of that flip go to the local queue. On an abort, they go to
-the host queue.
+The replay queue holds lines that wait on a flip release or on a fill. A new line leaves L1
+only with a replay entry reserved for it, and it keeps the entry until it leaves L4. A line
+that is dispatched frees its entry, and a line that parks waits in it. L4 therefore never waits
+for replay space. Conflict-free traffic uses at most four entries (the lines in L2 to L4 and
+the next reservation), and the depth (8 to 32) sets how many lines can wait on flips and fills
+at once.
+
+A fill that has written its row makes its lines ready to look up again, and a failed fill
+makes them ready with the outcome error. A flip release makes the lines of its entry ready with
+the outcome local (complete) or host (abort). A line that parks in the cycle of its release or
+fill end is ready at once. Ready lines re-enter L1 ahead of new lines, lowest entry first, and
+keep their entry until they leave L4.
 
 6.6 Issue and the memory port
 -----------------------------
 
-Local line reads leave through the local queue in dispatch order. Host reads and flip
-ownership requests share the D2H request channel and its credits. When both are waiting and a
-credit is available, they alternate. The 16 flip entries take their turns round-robin. A D2H
-request is sent only with a credit. The credit count starts from ``D2H_CREDITS`` (0 counts as
-1) at each copy of the static registers, falls by one for each request and rises by one for
-each credit returned.
+Local line reads leave through the local queue in dispatch order. Host reads wait in the host
+queue and share the D2H request channel and its credits with the flip ownership requests. When
+both are waiting and a credit is available, they alternate. The 16 flip entries take their
+turns round-robin. A D2H request is sent only with a credit. The credit count starts from
+``D2H_CREDITS`` (0 counts as 1) at each copy of the static registers, falls by one for each
+request and rises by one for each credit returned.
 
 At most ``LOCAL_LIMIT`` line reads (0 counts as 128) are outstanding on the memory port. The
 limit counts only the block's own line reads, and a host read that returns on the memory
-response does not count. Fills, write-backs and returns to host bias share the memory port
-with the line reads. Local line reads go first, except that a fill or write-back that has
-waited 8 cycles goes first.
+response does not count. Fills and the write-backs of flips and returns to host bias share the
+memory port with the line reads. Local line reads go first, except that a fill or write-back
+that has waited 8 cycles goes first (a fill before a write-back).
 
 The requesters that can win the memory port or the lookup ahead of a device-bias hit are
 listed below. Only the update hold can occur in the unloaded case of section 6.7.
 
 * an older local line read in the local queue
-* a fill read, write-back or return-to-host write-back that has waited 8 cycles
-* a line re-entering after its fill, which takes L1 first
+* a fill read or write-back that has waited 8 cycles
+* a line re-entering L1 after its fill or after the release of its flip, which takes L1 first
+  (a released flip waiter can reach the memory port one cycle ahead of the hit)
 * one update-port hold of two cycles
 
 The hit also waits while ``mem_req_ready`` is low, while ``LOCAL_LIMIT`` line reads are
-outstanding, and before L1 while no return slot or replay entry is free.
+outstanding, while the local queue is full, and before L1 while no return slot or replay entry
+is free.
 
 6.7 Device-bias hit latency
 ---------------------------
@@ -379,37 +401,53 @@ spacing of section 6.4 allows. The limit is 7 cycles. The workload run reports t
 ----------------
 
 The flip tracker has 16 entries. Each holds the DPA page, the host page, the set and way of its
-vector, its state, a 64-bit map of owned lines and a 64-bit map of outstanding ownership
-requests. A hinted host-bias line at L4 whose page has no entry allocates the lowest-numbered
-free entry, and the way that holds the vector is pinned from then on. The page compare at L3
-matches only entries that have not yet released.
+vector, its state, a 64-bit map of owned lines, a map of lines to request again and a count of
+outstanding ownership requests. A hinted host-bias line at L4 whose page has no entry allocates
+the lowest-numbered free entry, and the way that holds the vector is pinned from then on. The
+page compare at L3 matches every entry that is not free and gives its outcome: wait while the
+flip is in flight, local once it has completed, and host once it has aborted or its page has
+been returned to host bias (section 7.5). An entry keeps its outcome until it is freed, so a
+hinted line of a page whose aborted entry is still held goes to the host without a flip.
 
 7.2 Ownership requests and snoops
 ---------------------------------
 
 An entry sends one ownership request (RdOwnNoData) for each of the page's 64 lines, in line
-order, on the D2H request channel. A GO in state E or M grants the line, which sets its owned
-bit. A GO in any other state aborts the flip. At most one ownership request per line is
-outstanding.
+order, on the D2H request channel. Entries with first requests left take turns, one request
+each. A GO in state E or M grants the line, which sets its owned bit. A GO in state I, S or
+Error aborts the flip. At most one ownership request per line is outstanding.
 
-Each snoop's host page is compared with the 16 entries. A snoop to an owned line of an entry
-that has neither completed nor aborted takes the line back. The owned bit is cleared, the response is RspIHitSE,
-and the entry requests the line again after its pending first requests. A snoop to a line whose
-request is outstanding is answered with RspIHitI, and the later GO grants the line, because the
-host sends no snoop ahead of a GO that it has already sent for that line. A GO and a snoop for
-the same line in one cycle are applied GO first. Every other snoop is answered with RspIHitI,
-except a snoop to a device-bias page (section 7.5). The block holds no line data, so every
-snoop leaves the line invalid in the block. Responses leave in snoop order, one per snoop.
+Each snoop is compared at stage S1 with the host pages of the 16 entries and with the windows,
+and it is classified at stage S2. A snoop to an owned line of an entry whose flip is in flight
+takes the line back. The owned bit is cleared, the response is RspIHitSE, and the entry requests
+the line again after its first requests. Re-requests go one at a time and ahead of first
+requests. A snoop to a line whose request is outstanding is answered with RspIHitI, and the
+later GO grants the line, because the host sends no snoop ahead of a GO that it has already
+sent for that line. A GO that arrives in the cycle of a snoop to the same line counts as
+earlier. The block holds no line data, so every snoop leaves the line invalid in the block, and
+every snoop opcode is treated alike.
+
+Snoops outside every window, and snoops to a page with an entry in flight or aborted, need no
+return. A snoop to a page whose flip has completed, or to a page inside a window with no entry,
+goes through a return to host bias (section 7.5), which answers RspIHitSE if it clears the
+page's bit and RspIHitI if the page was already in host bias. A snoop to a page that an earlier
+snoop returns or has returned is answered with RspIHitI, and so is a snoop to a page whose flip
+starts after the snoop. Responses leave in snoop order from a queue of eight. A snoop that
+needs no return and finds no earlier response waiting is answered two cycles after it is
+registered. The host must leave at most eight snoops unanswered, because the queue has no
+credit of its own (section 13).
 
 7.3 Completion and abort
 ------------------------
 
-An entry completes when all 64 lines are owned at once. It writes the bias row with the page's
-bit set through the update port and releases its lines with the outcome complete in the cycle
-of that write. The release counts ``FLIP_DONE``. The entry then writes the 64-bit vector back
-to the table over the memory port. The way stays pinned until the write-back is acknowledged,
-so no refill can read the old bit. A write-back that returns an error is sent again until it succeeds. Such
-an error is not counted.
+An entry completes when all 64 lines are owned at once. A snoop that takes a line in that
+cycle is applied first, and a later snoop to the page returns it to host bias (section 7.5).
+The completed entry waits for the update port, behind any return to host bias and while a
+write-back of its own vector is granted or outstanding (rule 8). It then writes the bias row
+with the page's bit set, counts ``FLIP_DONE`` and releases its lines with the outcome complete.
+The entry writes the updated 64-bit vector back to the table over the memory port, and the way
+stays pinned until the write-back is acknowledged, so no refill can read the old bit. A
+write-back that returns an error is sent again until it succeeds. Such an error is not counted.
 
 A GO in a state other than E or M aborts the flip. The entry sends no further ownership
 request, releases its lines with the outcome abort, and counts ``FLIP_ABORT``. The bias is
@@ -420,31 +458,39 @@ and later snoops to them are answered with RspIHitI.
 ---------
 
 The rules below hold for every flip. The Proxima-RRQ design review lists the model or
-testbench run that covers each.
+testbench run that covers each, and the Proxima-RRQ protocol models give what the models check.
 
 1. No line passes a starting flip. The page compare at L3 includes the flip allocated at L4 in
-   the same cycle.
-2. A line never reads a bias row older than an update written before its dispatch. A row write
-   is compared with the lines in L2 and L3 of the same set, and those lines use the written
-   row.
-3. Completion and abort are both releases and carry their outcome. A line's flip reference is
-   compared with every release from L3 until the line is in the replay queue, a held L4
-   included. A line whose flip has completed goes local, and one whose flip has aborted goes to
-   the host.
+   the same cycle and the flip allocated while the line was in L2.
+2. A line never acts on a bias row older than an update written before its dispatch. A fill
+   row write marks the lines in L2 and L3 of its set as stale, and a stale line that missed or
+   would start a flip parks and looks up again. Other lines keep the row that they read,
+   because a fill changes no page's bias. A flip row write changes only its own page, whose
+   lines wait on the entry (rule 3), and a return to host bias clears the bit that lines of its
+   page in L2 and L3 use.
+3. Completion and abort are both releases and carry their outcome. The page compare at L3 gives
+   the outcome of an entry that has already released. A line parks at L4 in the cycle after L3
+   without waiting, and a release in the cycle in which it parks is applied to it. A line whose
+   flip has completed goes local, and one whose flip has aborted goes to the host.
 4. No two flip entries hold the same page.
 5. A fill chooses its victim way when it writes its row. It excludes ways pinned by a flip in
-   flight or a return to host bias until the write-back is acknowledged, and ways hit by lines
-   in L2 to L4, a held L4 included. With no way allowed, the fill waits. Flips complete without
-   the lookup pipeline, so the wait ends.
+   flight or a return to host bias until the write-back is acknowledged, the way hit by the
+   line in L3 when the row is read and the way hit by the line in L4, a held L4 included. With
+   no way allowed, the fill waits. Flips complete without the lookup pipeline, so the wait
+   ends.
 6. A flip completes only while the device owns all 64 lines of the page at once.
-7. A flip entry is freed only when every ownership request that it issued has been answered,
-   after an abort as well as after completion, its write-back (if any) is acknowledged, and no
-   line refers to it.
-8. One write-back per bias vector is outstanding at a time. The next is built from the updated
-   row after the previous one is acknowledged, and write-backs are never merged.
-9. A new line enters L1 only with a replay entry reserved for it, and L4 never waits for
-   replay space (section 6.5).
-10. Update-port writes are at least five cycles apart (section 6.4).
+7. A flip entry is freed only after its release, when every ownership request that it issued
+   has been answered, after an abort as well as after completion, its write-back (if any) is
+   acknowledged, and no queued snoop refers to it.
+8. One write-back per bias vector is outstanding at a time. A flip completion writes its row
+   only while no write-back of its vector is granted or outstanding, so its write-back is built
+   from the updated row after the previous acknowledgement. A return to host bias sends its
+   write-back only after every earlier write-back of the vector is acknowledged, and no row
+   write of the vector comes between its clear and its write-back. Write-backs are never
+   merged, and write-backs of different vectors can be outstanding together.
+9. A new line leaves L1 only with a replay entry reserved for it, and L4 never waits for replay
+   space (section 6.5).
+10. Update-port operations start at least five cycles apart (section 6.4).
 11. A snoop that takes a line of a device-bias page returns the page to host bias before it is
     answered (section 7.5).
 
@@ -453,22 +499,32 @@ testbench run that covers each.
 
 A completed flip leaves the host recording the block as the owner of the page's lines. A later
 snoop to such a line gives the line to the host, which may then modify it, so the page must
-stop being read locally. The points below apply to every snoop inside an enabled window whose
-page is in device bias, whether or not the flip's entry is still waiting for its write-back.
+stop being read locally. Every snoop inside an enabled window whose page has a completed entry
+or no entry at all is therefore checked against the cached bias row, whether or not a
+completed flip's write-back is still outstanding. One return is in progress at a time, and
+snoops behind it wait in the response queue. The steps are listed below.
 
-* The block clears the page's bit in the cached row through the update port, fetching the
-  vector first with a fill if it is not cached, and answers the snoop with RspIHitSE in the
-  cycle after the row write or later.
-* The vector is written back to the table with tag ``{4'b1010, 4'b0000}``, after any
-  write-back of the same vector still outstanding (rule 8). The way stays pinned until the
-  write-back is acknowledged.
-* One return to host bias is in progress at a time. It waits on no host message, so snoop
-  responses keep moving while flips wait for GOs.
-* Lines that read the row before the clear are ordered before the snoop and still read
-  locally. Memory then holds the line's data as of the snoop, because the host has not yet
-  written it back.
+1. For a completed flip, the return waits for the flip's row write and release. Every return
+   waits until the write-back of the previous return is acknowledged.
+2. The return reads and writes the row through the update port, ahead of flip completions, and
+   clears the page's bit in the way that holds the vector. Lines of the page in L2 and L3 take
+   the cleared bit.
+3. If the vector is not cached, the return joins a fill of the vector or starts one, and tries
+   again when the fill ends. A failed fill is retried in this way.
+4. If the page was already in host bias, the snoop is answered with RspIHitI.
+5. Otherwise every line in L2 to L4 at the row write, and every line ready in the replay queue
+   with the outcome local, is marked. The response (RspIHitSE) leaves once the marked lines
+   have left L4 and every local read queued by then has been taken by the memory port.
+6. The cleared vector is written back with tag ``8'b1010_0000``, after any write-back of the
+   same vector still outstanding (rule 8). The way stays pinned until the write-back is
+   acknowledged.
 
-Snoop responses keep snoop order, so a return to host bias delays the responses behind it.
+Lines of a returned page that match the flip's entry go to the host until the entry is freed,
+and later lines read the cleared row. A return waits on no host message, so snoop responses
+keep moving while flips wait for GOs. Lines that read the row before the clear are ordered
+before the snoop and still read locally. Memory then holds the line's data as of the snoop,
+because the host has not yet written it back, and the response waits until those reads have
+left for memory.
 
 8 Return path
 =============
@@ -491,17 +547,21 @@ host                      one data (H2D data or memory response) and one GO have
 error                     at once (unsupported AR, failed fill)
 ========================  =================================================================
 
-Host data (east) has priority on the single write port of the data macros. Memory responses
-(north) wait in a two-entry skid behind ``mem_rsp_ready``. Every line that arrives with data is
-written, erroneous or poisoned ones included. The drain reads the head slot, decodes it and
-feeds an R skid deep enough to sustain one beat per cycle with ``axi_rready`` toggling.
+Host data (east) passes a staging register and has priority on the single write port of the
+data macros. Memory responses (north) wait in a two-entry skid behind ``mem_rsp_ready``. Every
+line that arrives with data is written, erroneous or poisoned ones included. The drain reads
+the head slot, decodes it and feeds a four-entry R skid in front of the R output register. It
+reads a slot only while it holds one of five credits, one for each skid entry and one for the
+output register, and a credit returns one cycle after each R transfer. A credit comes back five
+cycles after its read at the earliest, so the five credits sustain one beat per cycle, also with
+``axi_rready`` toggling.
 
 8.2 ECC
 -------
 
 Each line is encoded into eight (72,64) SEC-DED lanes before it is written, one lane per 64
 data bits, and corrected after it is read. The 576-bit word is spread over the nine data
-macros. ``ERR_INJECT`` inverts one data bit (bit 0 of the line, value 1) or two data bits
+macros (section 5). A line that arrived with an error flag is not decoded. ``ERR_INJECT`` inverts one data bit (bit 0 of the line, value 1) or two data bits
 (bits 0 and 1, value 2) of the first line written after each copy of the static registers. A
 value of 3 injects nothing. Injection lets the testbench reach both decode outcomes.
 
@@ -509,7 +569,8 @@ value of 3 injects nothing. Injection lets the testbench reach both decode outco
 ------------------
 
 Every error ends in the outcome listed below. An SLVERR beat carries all-zero data. A beat
-with several errors counts in each of their counters and is one SLVERR.
+with several errors counts in each of their counters and is one SLVERR, except that a line
+with poison or a memory error is not decoded and counts no ECC error.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +604,8 @@ with several errors counts in each of their counters and is one SLVERR.
      - SLVERR for every line waiting on the fill
      - ``FILL_ERROR``
      - no row is written, one count per fill
-   * - AR with ``axi_arsize`` other than 64 bytes or ``axi_arburst`` other than INCR
+   * - unsupported AR: ``axi_arburst`` other than INCR, ``axi_arsize`` other than 3'b110,
+       ``axi_araddr[5:0]`` other than 0, or a burst that crosses a 4 KB boundary
      - SLVERR for every beat
      - ``UNSUPPORTED``
      - no request issues, one count per AR
@@ -554,15 +616,15 @@ with several errors counts in each of their counters and is one SLVERR.
    * - memory error on a write-back
      - none
      - none
-     - the write-back is sent again
+     - the write-back is sent again, without limit (section 13)
 
 8.4 Round-trip limit
 --------------------
 
 Let R be the port round trip in cycles, from the request handshake to the response at the
-port. A slot is held for R + 8 cycles. Four of the eight lie between allocation at L1 and the
-request handshake at edge 5, and four after the response (port register, data write, drain
-read, decode and R register). With 128 slots the rate is therefore at most 128 / (R + 8) lines
+port. A slot is held for about R + 8 cycles. Four of the eight lie between allocation at L1
+and the request handshake at edge 5, and about four after the response, for the port register,
+the skid or staging register and the data write, until the drain reads the slot. With 128 slots the rate is therefore at most 128 / (R + 8) lines
 per cycle, and one line per cycle needs R <= 120. The specified limit is 115 cycles (128 ns),
 which leaves 5 cycles for one update hold, the memory response skid and the R skid under a
 toggling ``axi_rready``. The 128-line buffer is the size set for the block, so longer round
@@ -577,8 +639,8 @@ up to 115 cycles     1.00
 270 cycles (300 ns)  0.46
 ===================  =====================
 
-The sustained workload runs within the limit. The round-trip run checks the rate above it
-against 128 / (R + 8).
+The sustained workload runs within the limit. The round-trip run checks the rate at round
+trips of 100, 200 and 300 cycles against 128 / (R + 8), within -12% and +6%.
 
 9 Register port and crossings
 =============================
@@ -589,19 +651,21 @@ against 128 / (R + 8).
 The register file is in the ``cfg_clk`` domain. It holds the enable bit, the four windows, the
 table base, the D2H credit count, the local request limit and the error-injection control. The
 status counters are read back from the core. Every writable register other than ``CTRL`` is
-static. The
-register map is in the Proxima-RRQ interface, section 7.
+static. The register map is in the Proxima-RRQ interface, section 7.
 
 The core acts on a rise of the enable only when it is idle. It then copies the static
 registers, reloads the D2H credit count, arms the error injection and clears the tags, and it
 accepts ARs after the clear. A rise seen while the core is still busy from an earlier disable
-takes effect when it becomes idle. After a core reset while the enable is high, the core does
-the same. With the enable low, ``axi_arready`` is low. ARs accepted before the disable are
+takes effect when it becomes idle. The RTL does not yet hold a rise back in this way
+(section 13). After a core reset while the enable is high, the core does the same. With the
+enable low, ``axi_arready`` is low. ARs accepted before the disable are
 split and completed, flips in flight complete or abort, and snoops are answered as usual.
 
 The core is idle when no AR is being split, no line is in the pipeline, the replay queue or an
 issue queue, no fill, flip, write-back or return to host bias is in progress, every D2H credit
-has been returned, and the return buffer holds no slot.
+has been returned, and the return buffer holds no slot. It reports idle once it has been idle
+and disabled for 4 ``clk`` cycles. The RTL's report does not yet wait for the D2H credits
+(section 13).
 
 A write to a static register is refused with ``reg_err`` while ``CTRL.enable`` is 1, and until
 the core has reported disabled and idle for the latest disable. Each write that changes
@@ -632,17 +696,19 @@ an old report. The report reaches the register port within 4 ``cfg_clk`` cycles 
 the core. A disable, an enable and a second disable take at least three register accesses
 (60 ns), so a one-bit sequence value is enough.
 
-The core runs the counter handshake without pause. It captures all nine counters into a hold
-register that no reset clears, raises the request, and starts the next capture after it has
-seen the acknowledge fall. The core raises the request only while the synchronized acknowledge
-is low, so the handshake recovers from a reset of either side.
+The counter handshake runs without pause. The register port raises the request, and the core
+captures all nine counters into a hold register when it sees the request and raises the
+acknowledge. The register port copies the hold register when it sees the acknowledge and then
+lowers the request, so the hold register is stable while it is copied. The register port raises
+the next request only while the synchronized acknowledge is low. The core's acknowledge and hold
+register have no reset, so the handshake recovers from a reset of either side.
 
 9.3 Status counters
 -------------------
 
 Nine event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
 reset clears them, and nothing else does. A read returns the latest completed snapshot, which
-is at most 10 ``cfg_clk`` cycles old. The counters are listed below.
+is up to about 6 ``cfg_clk`` cycles old. The counters are listed below.
 
 =====================  ============================================================
 Counter                Counts
@@ -653,7 +719,7 @@ Counter                Counts
 ``GO_ERROR``           host reads whose GO has the Error state
 ``MEM_ERROR``          line reads that returned a memory error
 ``FILL_ERROR``         fills that returned a memory error
-``UNSUPPORTED``        ARs with an unsupported burst, size, alignment or 4 KB crossing
+``UNSUPPORTED``        unsupported ARs (section 8.3)
 ``FLIP_DONE``          flips completed
 ``FLIP_ABORT``         flips aborted
 =====================  ============================================================
@@ -664,31 +730,35 @@ Counter                Counts
 10.1 Outline
 ------------
 
-The core is a rectangle twice as wide as it is tall, at 53% starting utilization over standard
-cells and macros. The cell area rests on the estimate of section 6.1, with 15,000 scan
-flip-flops at 0.36 um2 (5,400 um2) and about 38,000 other cells averaging 0.076 um2 (2,900
-um2). The core area is (6,023 + 8,300) / 0.53 = 27,000 um2. With width = 2 x height, the
-height is the square root of 13,500 um2, so the core is 233 um wide and 116 um tall.
-The outline is fixed at RTL freeze from the first synthesis, and the rows snap it to the
-0.27 um row height.
+The core is a rectangle twice as wide as it is tall. The floorplan step sizes it from the
+synthesized standard-cell area and the macro area at a starting utilization of 53%, and the
+rows snap its height to the 0.27 um row height. The latest flow run gives a core of 238.5 x
+119.1 um. Before synthesis, the estimate of section 6.1 (8,300 um2 of cells) gave 233 x 116 um.
 
 10.2 Sizes at the first synthesis
 ---------------------------------
 
-The figures below are planned, and every one except the macro area is an estimate. The first
-synthesis replaces them and sets ``REPLAY_DEPTH`` within 8 to 32 to come nearest 50,000 cells.
+``REPLAY_DEPTH`` was to be set within 8 to 32 to come nearest 50,000 cells, and the estimate
+before synthesis, 53,000 cells at a depth of 16, was too low. The first synthesis, made before
+the return to host bias was built, gave the cell counts below for three depths, and
+``REPLAY_DEPTH`` was set to 8. The figures are synthesis figures, except the standard-cell area
+and the outline, which come from the floorplan step of the latest flow run.
 
-=============================  =====================  ======================
-Figure                         Planned                First synthesis
-=============================  =====================  ======================
-``REPLAY_DEPTH``               16                     not yet run
-flip-flops                     15,000                 not yet run
-standard cells                 53,000                 not yet run
-standard-cell area             8,300 um2              not yet run
-macro area                     6,023 um2 (LEF)        not yet run
-utilization                    53%                    not yet run
-core outline                   233 x 116 um           not yet run
-=============================  =====================  ======================
+=================================  ===================  ======================================
+Figure                             Planned              Synthesis
+=================================  ===================  ======================================
+``REPLAY_DEPTH``                   16                   8
+standard cells, depth 8            not planned          60,278, and 65,974 with the return to
+                                                        host bias
+standard cells, depth 16           53,000               61,952
+standard cells, depth 32           not planned          65,977
+flip-flops                         15,000 (depth 16)    18,041 at depth 16, 17,401 at depth 8
+                                                        with the return to host bias
+standard-cell area                 8,300 um2            9,026 um2 (depth 8, floorplan step)
+macro area                         6,023 um2 (LEF)      6,023 um2 (LEF)
+starting utilization               53%                  53%
+core outline                       233 x 116 um         238.5 x 119.1 um
+=================================  ===================  ======================================
 
 10.3 Regions
 ------------
@@ -712,9 +782,9 @@ south-west corner           clock and reset entry, register port and its ``cfg_c
 ==========================  ====================================================================
 
 Every macro has all its signal pins on its west edge (x = 0) in the LEF, on M4, so the data
-macros stand in R0 to face west. A column of three data macros is 100.8 um tall, which leaves 15 um of the 116 um
-height for halos and the channels at the ends. The bias macro is 84 um tall and leaves 32 um
-above it for lookup logic. Macros stand on the placement grid with halos, and a macro edge that
+macros stand in R0 to face west. A column of three data macros is 100.8 um tall, which leaves
+18.3 um of the 119.1 um height for halos and the channels at the ends. The bias macro is 84 um
+tall and leaves 35.1 um above it for lookup logic. Macros stand on the placement grid with halos, and a macro edge that
 faces a channel leaves at least the pin depth that its fan-out needs. The 512-bit H2D data bus
 from the east edge crosses the lookup region to the data macros, and the 512-bit memory
 response drops onto them from the north. A pipeline register on either bus is placed by the
@@ -729,9 +799,9 @@ pitch). The table below sets the pin count of each edge against its tracks.
 ============  ========  ==============  =======  ==========================
 Edge          Length    Tracks          Pins     Length at every 2nd track
 ============  ========  ==============  =======  ==========================
-west          116 um    2,416 (M4)      601      58 um used
-east          116 um    2,416 (M4)      692      66 um used
-north         233 um    4,854 (M5)      636      61 um used
+west          119.1 um  2,480 (M4)      601      58 um used
+east          119.1 um  2,480 (M4)      692      66 um used
+north         238.5 um  4,967 (M5)      636      61 um used
 south-west    corner    M5 and M4       97       9 um used
 ============  ========  ==============  =======  ==========================
 
@@ -795,9 +865,11 @@ total                                 3.0%       18.9 mV
 --------------------------
 
 Full scan uses mux-D scan flip-flops in eight chains. Chains 0 to 6 hold the ``clk`` domain,
-about 2,100 flip-flops each, and chain 7 the ``cfg_clk`` domain, so no chain crosses clocks. A
-load takes about 2,100 shift cycles (21 us at 100 MHz). The chains are stitched after placement,
-so ``scan_out`` is tied to 0 in the RTL. No chain ends on the first stage of a synchronizer.
+and chain 7 the ``cfg_clk`` domain, so no chain crosses clocks. In the latest flow run chains 0
+to 6 hold 2,411 or 2,412 flip-flops each and chain 7 holds 523, so a load takes 2,412 shift
+cycles (24.1 us at 100 MHz). The chains are stitched after placement, so ``scan_out`` is tied to
+0 in the RTL. In the layout each ``scan_out`` bit is gated by ``scan_en``, so it is 0 in
+``func`` as in the RTL. No chain ends on the first stage of a synchronizer.
 Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind ``rrq_clock_gate``,
 with the test enable on ``scan_en``. SLVT cells stay at or below 35% of all cells, and LVT is
 unrestricted.
@@ -819,3 +891,33 @@ routed database. It replaces every banned instance, including every clock gate, 
 ``ICGx2_ASAP7_75t_R``, and repairs timing under the new capacitance. It must show no banned
 instance left, every target met at the same limits, and macro placement, pins and outline
 unchanged. The frozen RTL and scripts stay as they are, so the frozen database still rebuilds.
+
+13 Known limits
+===============
+
+The block has the limits listed below. The first two are points where the RTL does not yet meet
+section 9.1.
+
+* The core acts on every enable rise at once, not only when it is idle. A rise while lines are
+  in L2 to L4 or fills are in flight drops them, so their R beats never come. A rise while a
+  flip is in flight clears the tag rows, including the flip's pinned way. The flip's row write
+  then acts on the cleared way, and its write-back can clear the bits of the vector's other
+  pages in the table. Software must disable the block, wait for ``STATUS[1]`` and only then set
+  the enable. The register port enforces this wait only for static writes.
+* The idle report does not wait for the D2H credits to come back. An enable rise reloads the
+  credit count, so a credit that the link returns after it is counted twice.
+* The snoop response queue holds eight snoops and has no credit. The host must leave at most
+  eight snoops unanswered, and an overflow is caught only by an assertion in simulation.
+* Every snoop inside a window to a page without a flip entry takes an update-port operation,
+  and a fill when its vector is not cached, one return at a time. Responses behind it wait.
+* A return to host bias takes a fill buffer only in a cycle in which L4 starts no new fill, nor
+  did in the cycle before, so a continuous stream of new fills can hold off its fill.
+* A write-back that returns an error is sent again without limit and is not counted. While it
+  fails, its way stays pinned, and a failing write-back of a return holds off every later return
+  and the snoop responses behind it.
+* Lines that an aborted flip already owns are not given back to the host. Later snoops to them
+  are answered with RspIHitI.
+* A host read (RdShared) queued before a flip of its page starts can reach the D2H channel after
+  that flip's first RdOwnNoData, because host reads and ownership requests alternate.
+* A fill that finds no allowed way tries again at its next turn on the update port, and each
+  try holds L1 for two cycles.
