@@ -335,9 +335,8 @@ Each write that changes ``CTRL.enable`` from 1 to 0 toggles an internal sequence
 register port resets the sequence bit to 0. ``STATUS[1]`` is 1 when ``CTRL.enable`` is 0 and the
 core has reported that it is disabled and idle for the current sequence value. It reads 0
 during a core reset and for up to 5 ``cfg_clk`` cycles after it ends. After a register-port
-reset it rises once the core's report for sequence value 0 is seen. Software sets the enable
-again only after ``STATUS[1]`` has risen for the latest disable (Proxima-RRQ specification,
-section 13).
+reset it rises once the core's report for sequence value 0 is seen. An enable written while the core
+still drains an earlier disable takes effect once the core is idle.
 
 The counters are 16 bits wide, saturate at 65,535 and are cleared only by ``rst_n``. A read
 returns the latest snapshot taken from the core, which is up to about 6 ``cfg_clk`` cycles old,
@@ -443,10 +442,8 @@ section 7.4.
    * - A static register write after a disable, before the core is idle
      - The write gets ``reg_err`` until ``STATUS[1]`` is 1 for the latest disable.
    * - An enable write while the core still drains an earlier disable
-     - Accepted. The core must act on the rise only when it is idle, then copy the static
-       registers, clear the tags and raise ``axi_arready``. The RTL acts at once and can drop
-       lines in flight (specification, section 13), so software waits for ``STATUS[1]`` before
-       it sets the enable.
+     - Accepted. The core acts on the rise only once it is idle, then copies the static
+       registers, clears the tags and raises ``axi_arready``.
    * - A disable with traffic in flight
      - ``axi_arready`` falls within a few cycles. Every accepted AR completes on R, and every
        flip in flight completes or aborts.

@@ -656,16 +656,14 @@ static. The register map is in the Proxima-RRQ interface, section 7.
 The core acts on a rise of the enable only when it is idle. It then copies the static
 registers, reloads the D2H credit count, arms the error injection and clears the tags, and it
 accepts ARs after the clear. A rise seen while the core is still busy from an earlier disable
-takes effect when it becomes idle. The RTL does not yet hold a rise back in this way
-(section 13). After a core reset while the enable is high, the core does the same. With the
+takes effect when it becomes idle. After a core reset while the enable is high, the core does the same. With the
 enable low, ``axi_arready`` is low. ARs accepted before the disable are
 split and completed, flips in flight complete or abort, and snoops are answered as usual.
 
 The core is idle when no AR is being split, no line is in the pipeline, the replay queue or an
 issue queue, no fill, flip, write-back or return to host bias is in progress, every D2H credit
 has been returned, and the return buffer holds no slot. It reports idle once it has been idle
-and disabled for 4 ``clk`` cycles. The RTL's report does not yet wait for the D2H credits
-(section 13).
+and disabled for 4 ``clk`` cycles.
 
 A write to a static register is refused with ``reg_err`` while ``CTRL.enable`` is 1, and until
 the core has reported disabled and idle for the latest disable. Each write that changes
@@ -895,17 +893,8 @@ unchanged. The frozen RTL and scripts stay as they are, so the frozen database s
 13 Known limits
 ===============
 
-The block has the limits listed below. The first two are points where the RTL does not yet meet
-section 9.1.
+The block has the limits listed below.
 
-* The core acts on every enable rise at once, not only when it is idle. A rise while lines are
-  in L2 to L4 or fills are in flight drops them, so their R beats never come. A rise while a
-  flip is in flight clears the tag rows, including the flip's pinned way. The flip's row write
-  then acts on the cleared way, and its write-back can clear the bits of the vector's other
-  pages in the table. Software must disable the block, wait for ``STATUS[1]`` and only then set
-  the enable. The register port enforces this wait only for static writes.
-* The idle report does not wait for the D2H credits to come back. An enable rise reloads the
-  credit count, so a credit that the link returns after it is counted twice.
 * The snoop response queue holds eight snoops and has no credit. The host must leave at most
   eight snoops unanswered, and an overflow is caught only by an assertion in simulation.
 * Every snoop inside a window to a page without a flip entry takes an update-port operation,
