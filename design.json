@@ -37,7 +37,7 @@
                          "+test=reset_core +seed=6",
                          "+test=reset_cfg +seed=7",
                          "+test=reset_both +seed=8",
-                         "+test=registers +seed=9",
+                         "+test=regs +seed=9",
                          "+test=backpressure +seed=10",
                          "+test=snoop +seed=11",
                          "+test=random +seed=12"]},
