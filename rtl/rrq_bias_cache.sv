@@ -197,6 +197,19 @@ module rrq_bias_cache (
   logic [1:0]   fill_request_index_q;
   logic [37:0]  fill_request_address_q;
 
+  // Assertions judge nothing before the first reset edge, because a random start leaves the
+  // reset synchronizer undefined. Only an assertion's pass action sets the flag, so synthesis
+  // builds no logic for it.
+  bit           checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      assert (rst_core) checks_on <= 1'b1;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // L1: source select and lookup read
   // ----------------------------------------------------------------------
@@ -238,13 +251,14 @@ module rrq_bias_cache (
   logic [63:0]  ram_tag_rd;
   logic [255:0] ram_bias_rd;
   logic         update_write;
+  logic         fill_cached;
   logic [63:0]  merged_tag_row;
   logic [255:0] merged_bias_row;
 
   // The lookup reads whenever a line waits at L1, even if it cannot move.
   // A line held in L2 keeps its row in the side registers, so the read is harmless.
   assign ram_ce = clear_active_q | update_first_q | update_second_q | reissue_valid | new_line_valid;
-  assign ram_we = clear_active_q | (update_second_q & update_write);
+  assign ram_we = clear_active_q | (update_second_q & update_write & !fill_cached);
 
   always_comb begin
     if (clear_active_q) begin
@@ -615,6 +629,8 @@ module rrq_bias_cache (
   // A return to host bias whose vector is not cached joins a fill of that vector or takes a
   // free fill buffer. It acts only in a cycle without a new fill at L4, or one in the cycle
   // before, so the registered join compare is current and the adder input is ready early.
+  // For the same reason it skips the first cycle after its row write, whose compare still
+  // held the previous vector and would start a second fill of a vector already in flight.
   logic         return_fill_wait_q;
   logic         return_fill_joined_q;
   logic [1:0]   return_fill_index_q;
@@ -626,6 +642,7 @@ module rrq_bias_cache (
   logic [1:0]   return_fill_join_index_q;
   logic         return_fill_alloc;
   logic         return_fill_turn;
+  logic         return_fill_fresh_q;
   logic         fill_alloc_last_q;
 
   always_comb begin
@@ -640,8 +657,8 @@ module rrq_bias_cache (
     end
   end
 
-  assign return_fill_turn  = return_fill_wait_q & !return_fill_joined_q & !(l4_valid_q & l4_new_fill) &
-                             !fill_alloc_last_q;
+  assign return_fill_turn  = return_fill_wait_q & !return_fill_joined_q & !return_fill_fresh_q &
+                             !(l4_valid_q & l4_new_fill) & !fill_alloc_last_q;
   assign return_fill_alloc = return_fill_turn & !return_fill_join_q & fill_free_any;
 
   // A joined fill that ends in the cycle of the join is seen at once
@@ -664,9 +681,11 @@ module rrq_bias_cache (
 
   always_ff @(posedge clk) begin
     if (rst_core || cfg_load) begin
-      fill_alloc_last_q <= 1'b0;
+      fill_alloc_last_q   <= 1'b0;
+      return_fill_fresh_q <= 1'b0;
     end else begin
-      fill_alloc_last_q <= l4_fill_alloc;
+      fill_alloc_last_q   <= l4_fill_alloc;
+      return_fill_fresh_q <= clear_write;
     end
     return_fill_join_q       <= return_fill_join;
     return_fill_join_index_q <= return_fill_join_index;
@@ -787,6 +806,14 @@ module rrq_bias_cache (
 
   always_ff @(posedge clk) begin
     for (int fill = 0; fill < 4; fill++) begin
+      if (checks_on && !rst_core && !cfg_load && fill_alloc_any && (fill_state_q[fill] != FILL_FREE)) begin
+        assert (fill_vector_q[fill] != fill_alloc_vector) else $error("second fill of one vector");
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int fill = 0; fill < 4; fill++) begin
       if (fill_alloc_any && (fill_free_index == 2'(fill))) begin
         fill_vector_q[fill] <= fill_alloc_vector;
         fill_line_q[fill]   <= {fill_alloc_sum, fill_alloc_vector[8:3]};
@@ -875,8 +902,10 @@ module rrq_bias_cache (
       end else if (update_spacing_q != 3'd0) begin
         update_spacing_q <= update_spacing_q - 3'd1;
       end
-      if (fill_success) begin
-        assert (!(|(victim_onehot & update_excluded_q))) else $error("fill replaced a pinned or used way");
+      if (fill_success && !fill_cached) begin
+        if (checks_on) begin
+          assert (!(|(victim_onehot & update_excluded_q))) else $error("fill replaced a pinned or used way");
+        end
         if (!(|victim_free)) begin
           victim_rotate_q <= victim_index + 2'd1;
         end
@@ -944,24 +973,29 @@ module rrq_bias_cache (
   // A return to host bias writes the row back whether or not it finds the vector
   assign update_write = !update_is_fill_q | !(&update_excluded_q);
 
-  logic [3:0]   clear_hit_ways;
-  logic [3:0]   clear_device_ways;
+  logic [3:0]   row_hit_ways;
+  logic [3:0]   row_device_ways;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      clear_hit_ways[way]    = ram_tag_rd[16 * way + 15] & (ram_tag_rd[16 * way +: 15] == update_tag_q);
-      clear_device_ways[way] = clear_hit_ways[way] & (|(ram_bias_rd[64 * way +: 64] & update_data_q));
+      row_hit_ways[way]    = ram_tag_rd[16 * way + 15] & (ram_tag_rd[16 * way +: 15] == update_tag_q);
+      row_device_ways[way] = row_hit_ways[way] & (|(ram_bias_rd[64 * way +: 64] & update_data_q));
     end
     bias_update_hit_way = 2'd0;
     for (int way = 3; way >= 0; way--) begin
-      if (clear_hit_ways[way]) begin
+      if (row_hit_ways[way]) begin
         bias_update_hit_way = 2'(way);
       end
     end
   end
 
-  assign bias_update_hit    = |clear_hit_ways;
-  assign bias_update_device = |clear_device_ways;
+  assign bias_update_hit    = |row_hit_ways;
+  assign bias_update_device = |row_device_ways;
+
+  // A fill whose vector is already in the set writes nothing and still ends, so its lines
+  // look up again. The cached row is never older than the table, while the fill data can be
+  // (read before a write-back of the vector).
+  assign fill_cached = update_is_fill_q & bias_update_hit;
 
   always_comb begin
     merged_tag_row  = ram_tag_rd;
@@ -974,7 +1008,7 @@ module rrq_bias_cache (
       if (!update_is_fill_q && !update_is_clear_q && (update_way_q == 2'(way))) begin
         merged_bias_row[64 * way +: 64] = ram_bias_rd[64 * way +: 64] | update_data_q;
       end
-      if (update_is_clear_q && clear_hit_ways[way]) begin
+      if (update_is_clear_q && row_hit_ways[way]) begin
         merged_bias_row[64 * way +: 64] = ram_bias_rd[64 * way +: 64] & ~update_data_q;
       end
     end
@@ -986,7 +1020,7 @@ module rrq_bias_cache (
     if (update_is_clear_q) begin
       bias_update_vector = 64'd0;
       for (int way = 0; way < 4; way++) begin
-        bias_update_vector = bias_update_vector | (clear_hit_ways[way] ? merged_bias_row[64 * way +: 64] : 64'd0);
+        bias_update_vector = bias_update_vector | (row_hit_ways[way] ? merged_bias_row[64 * way +: 64] : 64'd0);
       end
     end else begin
       bias_update_vector = merged_bias_row[64 * update_way_q +: 64];

@@ -116,6 +116,19 @@ module rrq_flip_tracker (
   logic [15:0]  snoop_hold_q;
   logic [15:0]  writeback_sent_q;
 
+  // Assertions judge nothing before the first reset edge, because a random start leaves the
+  // reset synchronizer undefined. Only an assertion's pass action sets the flag, so synthesis
+  // builds no logic for it.
+  bit           checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      assert (rst_core) checks_on <= 1'b1;
+    end
+  end
+
   logic [15:0]  entry_valid;
   logic [15:0]  entry_active;
   logic [15:0]  entry_waiting;
@@ -383,7 +396,7 @@ module rrq_flip_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core && queue_push && !queue_pop) begin
+    if (checks_on && !rst_core && queue_push && !queue_pop) begin
       assert (queue_count_q != 4'(SNOOP_DEPTH)) else $error("snoop response queue overflow");
     end
   end
@@ -852,7 +865,7 @@ module rrq_flip_tracker (
   assign update_committed = bias_update_done & !update_return_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_core && update_committed) begin
+    if (checks_on && !rst_core && update_committed) begin
       assert (&owned_q[update_entry_q]) else $error("flip completed without every line owned");
     end
   end
@@ -1124,7 +1137,7 @@ module rrq_flip_tracker (
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
-      if (!rst_core && flip_alloc_valid && entry_valid[entry]) begin
+      if (checks_on && !rst_core && flip_alloc_valid && entry_valid[entry]) begin
         assert (dpa_page_q[entry] != flip_alloc_page) else $error("second entry for one page");
       end
       if (flip_alloc_valid && (free_entry_q == 4'(entry)) && !entry_valid[entry]) begin

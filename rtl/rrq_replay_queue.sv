@@ -92,6 +92,19 @@ module rrq_replay_queue #(
   logic [2:0]   park_state;
   logic [1:0]   park_outcome;
 
+  // Assertions judge nothing before the first reset edge, because a random start leaves the
+  // reset synchronizer undefined. Only an assertion's pass action sets the flag, so synthesis
+  // builds no logic for it.
+  bit           checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      assert (rst_core) checks_on <= 1'b1;
+    end
+  end
+
   assign dispatch_leave = dispatch_local | dispatch_host | dispatch_error;
 
   // A line that parks in the cycle of its release or fill finish is ready at once
@@ -122,11 +135,13 @@ module rrq_replay_queue #(
       end else if (reissue_accept && reissue_valid_q && (reissue_entry_q == 5'(entry))) begin
         state_q[entry] <= ENTRY_PIPELINE;
       end else if (dispatch_park && (dispatch_entry == 5'(entry))) begin
-        assert (state_q[entry] == ENTRY_PIPELINE) else $error("line parked without a reserved entry");
+        assert (!checks_on || (state_q[entry] == ENTRY_PIPELINE))
+          else $error("line parked without a reserved entry");
         state_q[entry]   <= park_state;
         outcome_q[entry] <= park_outcome;
       end else if (dispatch_leave && (dispatch_entry == 5'(entry))) begin
-        assert (state_q[entry] == ENTRY_PIPELINE) else $error("line left without a reserved entry");
+        assert (!checks_on || (state_q[entry] == ENTRY_PIPELINE))
+          else $error("line left without a reserved entry");
         state_q[entry] <= ENTRY_FREE;
       end else if ((state_q[entry] == ENTRY_WAIT_FILL) && fill_done_valid && (fill_done_index == fill_q[entry])) begin
         state_q[entry]   <= ENTRY_READY;
