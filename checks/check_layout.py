@@ -324,6 +324,9 @@ def check_chains(faults, settings, design):
                     flops_found.append(inst)
                 elif pin == "A" and components[inst][0].startswith(buffers):
                     nets.append(drivers.get((inst, "Y")))
+                elif pin == "A" and inst.startswith("scan_out_gate"):
+                    # output gate, open while scan_en is high
+                    nets.append(drivers.get((inst, "Y")))
         return flops_found, ports_found
 
     flops = {name for name, c in components.items() if c[0].startswith("SDF")}

@@ -139,4 +139,4 @@ reason = "counter snapshot, held from the acknowledge rise until the request fal
 # ======================================================================
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
