@@ -105,7 +105,9 @@ module rrq_flip_tracker (
 
   logic [2:0]   state_q          [16];
   logic [28:0]  dpa_page_q       [16];
-  logic [51:12] host_page_q      [16];
+  // Host page [51:12] per entry, stored zero-based so that the register
+  // names of the RTL and the netlist agree bit for bit
+  logic [39:0]  host_page_q      [16];
   logic [1:0]   way_q            [16];
   logic [63:0]  owned_q          [16];
   logic [63:0]  rerequest_q      [16];

@@ -100,7 +100,9 @@ module rrq_issue (
   // ----------------------------------------------------------------------
 
   logic [6:0]   local_slot_q    [QUEUE_DEPTH];
-  logic [40:6]  local_address_q [QUEUE_DEPTH];
+  // Line address [40:6], stored zero-based so that the register names of
+  // the RTL and the netlist agree bit for bit
+  logic [34:0]  local_address_q [QUEUE_DEPTH];
   logic [2:0]   local_read_q;
   logic [2:0]   local_write_q;
   logic [3:0]   local_count_q;
@@ -315,7 +317,9 @@ module rrq_issue (
   // ----------------------------------------------------------------------
 
   logic [6:0]   host_slot_q    [QUEUE_DEPTH];
-  logic [51:6]  host_address_q [QUEUE_DEPTH];
+  // Line address [51:6], stored zero-based so that the register names of
+  // the RTL and the netlist agree bit for bit
+  logic [45:0]  host_address_q [QUEUE_DEPTH];
   logic [2:0]   host_read_q;
   logic [2:0]   host_write_q;
   logic [3:0]   host_count_q;

@@ -77,7 +77,9 @@ module rrq_replay_queue #(
   logic [3:0]   flip_q      [REPLAY_DEPTH];
   logic [1:0]   outcome_q   [REPLAY_DEPTH];
   logic [6:0]   slot_q      [REPLAY_DEPTH];
-  logic [51:6]  address_q   [REPLAY_DEPTH];
+  // Line address [51:6], stored zero-based so that the register names of
+  // the RTL and the netlist agree bit for bit
+  logic [45:0]  address_q   [REPLAY_DEPTH];
   logic [12:0]  dpa_high_q  [REPLAY_DEPTH];
   logic         in_window_q [REPLAY_DEPTH];
   logic         hint_q      [REPLAY_DEPTH];

@@ -135,6 +135,36 @@ from   = ["u_regs.snapshot_q"]
 reason = "counter snapshot, held from the acknowledge rise until the request falls, taken into the shadow while the synchronized acknowledge is high"
 
 # ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rresp[0]"]
+reason = "the block answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of RRESP is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cxl_h2d_data_cqid[7]", "cxl_h2d_data_cqid[8]", "cxl_h2d_data_cqid[9]",
+          "cxl_h2d_data_cqid[10]", "cxl_h2d_data_cqid[11]"]
+reason = "H2D data answers only host reads, whose cqid is the 7-bit slot with the upper bits 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cxl_h2d_rsp_cqid[10]"]
+reason = "bit 10 is 0 in every cqid that the block sends, read or ownership request"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits above 28; the widest, TABLE_BASE, holds DPA[40:12] in bits 28 to 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cxl_h2d_req_opcode[0]", "cxl_h2d_req_opcode[1]", "cxl_h2d_req_opcode[2]"]
+reason = "every snoop is answered as one that takes the line (specification, section 7.2), so its opcode is not needed"
+
+# ======================================================================
 # Power
 # ======================================================================
 
