@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # Makefile
-# Implementation flow of rrq, RTL to detailed placement
+# Implementation flow of rrq, RTL to GDS
 # ----------------------------------------------------------------------
 
 SHELL      := /bin/bash
@@ -23,6 +23,7 @@ include protocol/model.mk
 
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC   ?= constraints/func.sdc
+PYTHON_EXE ?= python3
 
 export RESULTS         = $(BUILD)
 export REPORTS
@@ -30,7 +31,8 @@ export SDC_FUNC
 export SIGNOFF_SDC_DIR = /opt/signoff
 
 .PHONY: all synth floorplan pdn scan place report picture equivalence early \
-        check-layout check-cases ci-flow ci ci-function versions clean FORCE
+        check-layout check-cases ci-flow ci ci-function signoff signoff-full signoff-slack \
+        cts global-route route final gds routed-picture versions clean FORCE
 
 all: report
 
@@ -115,6 +117,77 @@ $(REPORTS)/8_timing.rpt: $(BUILD)/8_report.stamp
 	echo "stage 8_report took $$((SECONDS - start)) s"
 
 # ======================================================================
+# 9..12 Clock tree to final views
+# ======================================================================
+
+# From the clock tree on, each stage reads both corners and the SLVT cells.
+CORNER_COMMON = flow/read_corners.tcl $(SDC_FUNC) constraints/ports.tcl constraints/crossings.tcl \
+                $(LAYOUT_EXTRA_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+
+$(eval $(call layout_stage,9_cts,$(BUILD)/7_detail_place.odb,$(CORNER_COMMON),$(CORNER_VARS) $(CTS_VARS) DONT_USE))
+$(eval $(call layout_stage,10_global_route,$(BUILD)/9_cts.odb,$(CORNER_COMMON),$(CORNER_VARS) $(GRT_VARS) DONT_USE))
+$(eval $(call layout_stage,11_detail_route,$(BUILD)/10_global_route.odb,$(CORNER_COMMON),$(CORNER_VARS) $(DRT_VARS)))
+$(eval $(call layout_stage,12_final,$(BUILD)/11_detail_route.odb,$(CORNER_COMMON),$(CORNER_VARS) $(FILL_VARS) FP_TAP_CELL))
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/12_final.odb ;
+
+cts:          $(BUILD)/9_cts.odb
+global-route: $(BUILD)/10_global_route.odb
+route:        $(BUILD)/11_detail_route.odb
+final:        $(BUILD)/12_final.odb
+
+# ======================================================================
+# 13 GDS
+# ======================================================================
+
+$(BUILD)/13_gds.stamp: $(BUILD)/12_final.odb FORCE
+	$(call stamp,flow/13_gds.py $(BUILD)/final.def $(GDS_FILES) $(TECH_LEF) $(CELL_LEFS) \
+	    $(LAYOUT_EXTRA_LEFS) $(MACRO_LEFS),$(GDS_VARS))
+
+$(BUILD)/final.gds: $(BUILD)/13_gds.stamp
+	@echo "stage 13_gds"
+	@start=$$SECONDS; \
+	$(PYTHON_EXE) flow/13_gds.py > $(LOGS)/13_gds.log 2>&1 \
+	    || { grep -h "^flow:" $(LOGS)/13_gds.log; tail -n 20 $(LOGS)/13_gds.log; exit 1; }; \
+	grep -h "^flow:" $(LOGS)/13_gds.log; \
+	echo "stage 13_gds took $$((SECONDS - start)) s"
+
+gds: $(BUILD)/final.gds
+
+routed-picture: $(BUILD)/routed.png
+
+$(BUILD)/routed.png: $(BUILD)/12_final.odb flow/routed_picture.tcl
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_picture.tcl \
+	    > $(LOGS)/routed_picture.log 2>&1 || { tail -n 20 $(LOGS)/routed_picture.log; exit 1; }
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+SIGNOFF_OUT ?= build/signoff
+
+# Between layouts: timing, design rules and clocks alone
+signoff-slack: $(BUILD)/final.gds
+	signoff run signoff/rrq.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)/slack
+
+# Every check; about 20 minutes and up to 36 GB
+signoff-full: $(BUILD)/final.gds
+	signoff run signoff/rrq.toml --out $(SIGNOFF_OUT)/full -j 4
+
+# The release run: a clean build to GDS, every sign-off check, then the own
+# checks on the final netlist, layout and sign-off's extracted parasitics.
+# Each step runs even when an earlier one failed, so that every miss shows.
+FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def \
+               CHECK_CLOCK_DESIGN=$(BUILD)/final.def CHECK_RECORD= \
+               CHECK_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds routed-picture
+	-$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory -k own-checks $(FINAL_CHECKS)
+
+# ======================================================================
 # Picture, equivalence, early sign-off
 # ======================================================================
 
@@ -159,7 +232,7 @@ clean:
 CI_STEPS = ci-function ci-flow early
 
 ci-function:
-	signoff run -j $(THREADS) signoff/rrq.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run -j $(THREADS) signoff/rrq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci:
 	@passed=0; failed=0; \

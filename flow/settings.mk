@@ -252,8 +252,8 @@ export GRT_LOWER_ADJUSTMENT = 0.25
 export GRT_UPPER_LAYERS     = M4-M7
 export GRT_UPPER_ADJUSTMENT = 0.10
 
-# Repair on the routed guides runs only below these slacks; they are
-# smaller than after the tree because the guides already carry the wires.
+# Margins of the repair on the routed guides; smaller than after the tree,
+# since the guides already carry the wires.
 export GRT_SETUP_MARGIN = 5
 export GRT_HOLD_MARGIN  = 10
 
@@ -268,9 +268,30 @@ GRT_VARS = ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS GRT_LOWER_ADJUS
 # is left with its violations and the stage fails.
 export DRT_END_ITERATION = 64
 
+DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION
 
-# Macro pins closer than this to an end of the macro's own supply bar on
-# their layer get no via straight up during the route.
-export DRT_PIN_BAR_GAP = 0.05
+# ======================================================================
+# Fill
+# ======================================================================
 
-DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION DRT_PIN_BAR_GAP
+# Plain fillers in every Vt, since a filler takes the implant of the cells
+# beside it; decap cells placed after routing can break spacing to the
+# wires.
+export FILL_CELLS = $(foreach vt,$(LAYOUT_VTS),FILLERxp5_ASAP7_75t_$(VT_SUFFIX_$(vt)) FILLER_ASAP7_75t_$(VT_SUFFIX_$(vt)))
+
+FILL_VARS = FILL_CELLS
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+# The kit's cell layouts in every Vt. The fakeram and fakeregfile macros
+# ship no layout and stay empty cells, which sign-off takes as black boxes.
+export GDS_FILES       = $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_220121a.gds)
+export GDS_ALLOW_EMPTY = (fakeram|fakeregfile).*
+
+# The platform's layer map puts pin shapes on datatype 251 and drawn metal
+# on 0.
+export GDS_PIN_DATATYPE = 251
+
+GDS_VARS = GDS_FILES GDS_ALLOW_EMPTY GDS_PIN_DATATYPE

@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------
+# 11_detail_route.tcl
+# Detailed routing on M2 to M7 and its checks
+# ----------------------------------------------------------------------
+
+define_corners slow fast
+read_db $::env(RESULTS)/10_global_route.odb
+source flow/read_corners.tcl
+
+set ::clock_tree_built 1
+flow_read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# ======================================================================
+# Macro pins
+# ======================================================================
+
+# The fakeram pins are 24 nm stubs on M4, 76 nm ahead of the macro's own
+# M4 obstruction. A via straight up from a stub gets an M4 patch that
+# reaches the obstruction or the supply bar beside it, which happens on
+# every pin of a macro whose pins line up with the M5 tracks. An M5
+# blockage over each stub keeps the via off it for the route, so the wire
+# leaves on M4 first.
+set blockages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set transform [odb::dbTransform [$inst getOrient] [$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set pin [$box getBox]
+                $transform apply $pin
+                set above [[ord::get_db_tech] findRoutingLayer [expr {[[$box getTechLayer] getRoutingLevel] + 1}]]
+                lappend blockages [odb::dbObstruction_create $block $above \
+                    [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+            }
+        }
+    }
+}
+puts "flow: route: [llength $blockages] macro pins kept free of vias"
+
+# ======================================================================
+# Route
+# ======================================================================
+
+lassign [split $::env(ROUTE_SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $reports/11_route_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) \
+    -verbose 1
+
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
+write_db $results/11_detail_route.odb
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+# Violations left by the router
+set violations [llength [lsearch -all [split [read [set channel [open $reports/11_route_drc.rpt]]] "\n"] "violation type:*"]]
+close $channel
+puts "flow: route: $violations violations left"
+
+# Layers
+# No signal wire may lie above the top signal layer.
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set high 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+            incr high
+            break
+        }
+    }
+}
+if {$high} {
+    flow_fail "route: $high signal nets have wire above $top_layer"
+}
+flow_pass "route: every signal wire lies on $::env(ROUTE_SIGNAL_LAYERS)"
+
+set antennas [check_antennas -report_file $reports/11_antenna.rpt]
+puts "flow: route: $antennas antenna violations"
+
+if {$violations > 0} {
+    flow_fail "route: $violations violations, see $reports/11_route_drc.rpt"
+}
