@@ -28,4 +28,4 @@ foreach name {VDD VSS} {
         }
     }
 }
-save_image -width 1600 $::env(RESULTS)/routed.png
+save_image -width 800 $::env(RESULTS)/routed.png
