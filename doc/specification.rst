@@ -25,6 +25,11 @@ The only parameter is ``REPLAY_DEPTH``, the number of replay queue entries (defa
 to 32). It has no effect on conflict-free throughput. The default was set from the first
 synthesis, which gave 60,278 cells at 8 entries and 65,977 at 32 (section 10.2).
 
+The RTL is frozen at commit 60047a6, after the first full pass to GDS and sign-off. A later
+change to the RTL needs a reason from a report, a review or a failing test, given in its
+commit message. The outline is fixed with it: the die is 242.46 x 123.66 um (29,983 um2) and
+the core 238.14 x 119.34 um.
+
 2 Clocks, resets and modes
 ==========================
 

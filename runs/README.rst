@@ -1,0 +1,44 @@
+=================
+Proxima-RRQ runs
+=================
+
+1 Run table
+===========
+
+The table below lists the runs that decided something, in order. Timing is at SS (0.63 V,
+100 C) with 5% derates and the specification's uncertainty, from the flow's own timer unless the
+stage says sign-off. Hold is the worst of SS and FF. Area is the standard-cell area without
+macros. A dash marks a figure that the stage does not give.
+
+====  ========  ======================  ========  ========  =======  ========  ======  ==========
+Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC     Area (um2)
+====  ========  ======================  ========  ========  =======  ========  ======  ==========
+1     a4245ad   detailed placement      -1.7      -1.7      +11.1    --        --      10,657
+2     (a)       detailed route          +5.8      0         --       554, 27   2, 0    --
+3     (b)       detailed route          +73.8     0         +3.8     27        774, 0  --
+4     (b)       sign-off: slack, slew   --        --        --       --        0       --
+5     3e120f9   detailed placement      -19.1     -19.1     --       --        --      --
+6     60047a6   GDS, whole sign-off     +86.9     0         +2.4     7 (c)     0       11,591
+====  ========  ======================  ========  ========  =======  ========  ======  ==========
+
+Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
+ran on RTL that was still being completed and was committed later: (a) the RTL of a4245ad with
+the core units of 583df3b in progress (61,952 cells), (b) the RTL of ee91356 before
+``REPLAY_DEPTH`` was set to 8 (67,681 cells). Run 6 is the current design, timed by the
+sign-off command; (c) gcell edges over the 10% capacity cut after repair, none over the real
+capacity.
+
+2 Records
+=========
+
+Each run above has a short record:
+
+* ``01_first_placement.rst``: size at the first synthesis, REPLAY_DEPTH, placed timing.
+* ``02_route_congestion.rst``: global-route overflow over the data macros and pin shorts.
+* ``03_macro_pin_access.rst``: 774 router violations at the third data-macro column.
+* ``04_scan_enable_slew.rst``: slew on the scan enable tree, seen only at sign-off.
+* ``06_first_signoff.rst``: the whole sign-off runs and the fixes between them.
+* ``07_mutants.rst``: the mutant runs of the testbench and the four survivors.
+
+Report excerpts of the latest sign-off run are in ``signoff_excerpts.txt``, and the layout
+picture of the routed block is ``rrq_layout.png``.
