@@ -29,8 +29,9 @@ the workload is named as the bench names its run.
 
 Run 6 passed 28 checks. Its only failure was the check of the open-items list itself, whose
 row for the record had become stale once the run recorded its figures; the row was then
-removed. A repeat whole run, which would end in SIGNOFF PASS if nothing else moved, was not
-made in this session.
+removed. A repeat whole run on the same build passed every check that it reached (24, drc and
+gate-level simulation included) and was stopped before the mutant and timing-group checks, so
+SIGNOFF PASS has not yet been shown.
 
 =============================  ===============  ===============
 Figure                         Second run       Run 6

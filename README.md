@@ -16,8 +16,8 @@ The full-size block (65,875 cells after synthesis, 82,314 placed with the clock 
 and repair, eleven macros, `REPLAY_DEPTH` 8) is routed to GDS, and a whole sign-off run has been
 made on it at commit 60047a6. That run passed all 28 checks that apply; it ended in SIGNOFF FAIL
 only because its open-items list still held a row for the record that the run itself wrote, and
-that row has since been removed. A repeat whole run, which is what signs the block off, has not
-been made yet, so the block is **not yet signed off**. The RTL is frozen at commit 60047a6; the kit-update ECO (`rrq_eco`)
+that row has since been removed. A repeat whole run passed every check that it reached and was
+stopped before the last ones, so the block is **not yet signed off**. The RTL is frozen at commit 60047a6; the kit-update ECO (`rrq_eco`)
 has not been started.
 
 Closed in that run: the testbench (twelve runs), coverage, mutants, gate-level simulation,
