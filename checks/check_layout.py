@@ -13,6 +13,8 @@ import tomllib
 # Targets of the Proxima-RRQ statement of work
 UTILIZATION = 0.53
 ASPECT = 2.0
+CORE = (238.14, 119.34)
+DIE_AREA = 29983.0
 CHAINS = 8
 CONFIG_CHAIN = 7
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -142,10 +144,10 @@ def read_def(path):
 # ======================================================================
 
 def check_outline(faults, settings, design, floorplan):
-    if abs(float(settings["FP_UTILIZATION"]) - UTILIZATION) > 1e-6:
-        fail(faults, f"FP_UTILIZATION is {settings['FP_UTILIZATION']}, the target is {UTILIZATION}")
-    if abs(float(settings["FP_ASPECT"]) - ASPECT) > 1e-6:
-        fail(faults, f"FP_ASPECT is {settings['FP_ASPECT']}, the target is {ASPECT}")
+    # Outline fixed at RTL freeze
+    for variable, size in zip(["FP_CORE_WIDTH", "FP_CORE_HEIGHT"], CORE):
+        if abs(float(settings[variable]) - size) > 1e-6:
+            fail(faults, f"{variable} is {settings[variable]}, the frozen core is {CORE[0]} x {CORE[1]} um")
 
     x0 = min(row[0] for row in design["rows"])
     y0 = min(row[1] for row in design["rows"])
@@ -159,8 +161,16 @@ def check_outline(faults, settings, design, floorplan):
     aspect = width / height
     if abs(aspect - ASPECT) > 0.01 * ASPECT:
         fail(faults, f"core {width:.2f} x {height:.2f} um has aspect {aspect:.3f}, target {ASPECT}")
+    die = floorplan.get("die", [0, 0, 0, 0])
+    if die == [0, 0, 0, 0]:
+        fail(faults, "the floorplan record has no die")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    if die_area > DIE_AREA:
+        fail(faults, f"die area {die_area:.1f} um2 above the frozen {DIE_AREA} um2")
+
+    # A netlist change after the freeze moves the utilization a little
     utilization = (floorplan["cell_area"] + floorplan["macro_area"]) / (width * height)
-    if abs(utilization - UTILIZATION) > 0.005:
+    if abs(utilization - UTILIZATION) > 0.02:
         fail(faults, f"starting utilization {100 * utilization:.2f}%, target {100 * UTILIZATION:.0f}%")
     print(f"check_layout: core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, "
           f"starting utilization {100 * utilization:.2f}%")

@@ -108,11 +108,15 @@ check-clock:
 check-vt:
 	@python3 checks/vt_share.py $(CHECK_NETLIST) --max-slvt 0.35
 
-# The floorplan is held to the starting utilization, the placed or final
-# DEF is only reported. The floorplan's DEF is written at each run, so the
-# check never starts the flow.
+# The floorplan is held to the frozen core and reports the starting
+# utilization of the current netlist, which a change after the freeze may
+# move by up to 2 points; the placed or final DEF is only reported. The
+# floorplan's DEF is written at each run, so the check never starts the
+# flow.
+FROZEN_CORE = 238.14x119.34
+
 check-util: floorplan-def
-	@python3 checks/utilization.py $(CHECK_WORK)/floorplan.def --lef $(CHECK_LEFS) --target 0.53 --tolerance 0.01
+	@python3 checks/utilization.py $(CHECK_WORK)/floorplan.def --lef $(CHECK_LEFS) --core $(FROZEN_CORE) --target 0.53 --tolerance 0.02
 	@python3 checks/utilization.py $(CHECK_DEF) --lef $(CHECK_LEFS)
 
 floorplan-def:
@@ -150,5 +154,5 @@ check-own-cases: $(CELL_MODELS) floorplan-def
 	$(call own_case,clock_no_tree,clock_report: FAIL no clock tree,($(call clock_report,$(BUILD)/7_detail_place.odb,$(CASE_WORK)/clock_no_tree))); \
 	$(call own_case,vt_slvt_heavy,vt_share: FAIL,python3 checks/vt_share.py $(CASE_WORK)/vt_slvt_heavy.v); \
 	$(call own_case,utilization_core_cut,utilization: FAIL,python3 checks/utilization.py \
-	    $(CASE_WORK)/utilization_core_cut.def --lef $(CHECK_LEFS) --target 0.53 --tolerance 0.01); \
+	    $(CASE_WORK)/utilization_core_cut.def --lef $(CHECK_LEFS) --core $(FROZEN_CORE) --target 0.53 --tolerance 0.02); \
 	echo "own cases: $$((6 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]

@@ -17,6 +17,7 @@ parser.add_argument("def_file")
 parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
 parser.add_argument("--target", type=float, help="starting utilization, e.g. 0.53")
 parser.add_argument("--tolerance", type=float, default=0.01)
+parser.add_argument("--core", help="frozen core as WIDTHxHEIGHT in um, e.g. 238.14x119.34")
 args = parser.parse_args()
 
 
@@ -108,6 +109,10 @@ for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M):
 # ======================================================================
 
 utilization = (cell_area + macro_area) / core
+if args.core:
+    width, height = (float(size) for size in args.core.split("x"))
+    if abs(core_x1 - core_x0 - width) > 1e-3 or abs(core_y1 - core_y0 - height) > 1e-3:
+        fail(f"core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um is not the frozen {width} x {height} um")
 line = (f"{100 * utilization:.2f}% of core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um "
         f"({cells} cells {cell_area:.1f} um2, {macros} macros {macro_area:.1f} um2)")
 if args.target is None:

@@ -733,10 +733,12 @@ Counter                Counts
 10.1 Outline
 ------------
 
-The core is a rectangle twice as wide as it is tall. The floorplan step sizes it from the
-synthesized standard-cell area and the macro area at a starting utilization of 53%, and the
-rows snap its height to the 0.27 um row height. The latest flow run gives a core of 238.5 x
-119.1 um. Before synthesis, the estimate of section 6.1 (8,300 um2 of cells) gave 233 x 116 um.
+The core is a rectangle twice as wide as it is tall. It was sized at RTL freeze from the
+synthesized standard-cell area and the macro area at a starting utilization of 53%, and is
+fixed since then at 238.14 x 119.34 um (4410 sites by 442 rows), inside a die of 242.46 x
+123.66 um (29,982.6 um2). The floorplan step takes these dimensions as given, so that a later
+netlist keeps the outline, and reports the starting utilization of the current netlist. Before
+synthesis, the estimate of section 6.1 (8,300 um2 of cells) gave 233 x 116 um.
 
 10.2 Sizes at the first synthesis
 ---------------------------------

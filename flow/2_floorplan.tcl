@@ -29,17 +29,20 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# Height in rows and width in sites. The core starts on the common grid of
-# rows (0.27 um) and M4 tracks (0.048 um), every 2.16 um, and so do the
-# macros, which keeps their M4 pin stubs on track.
+# Fixed dimensions, so that a later netlist keeps the outline; both are
+# whole sites and rows.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(FP_SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set grid_y 2.16
 
-set core_target [expr {($cell_area + $macro_area) / $::env(FP_UTILIZATION)}]
-set core_height [expr {$row_height * round(sqrt($core_target / $::env(FP_ASPECT)) / $row_height)}]
-set core_width  [expr {$site_width * round($core_target / $core_height / $site_width)}]
+set core_width  $::env(FP_CORE_WIDTH)
+set core_height $::env(FP_CORE_HEIGHT)
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "flow: core size $size um is not a multiple of $step um"
+    }
+}
 set margin $::env(FP_CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
@@ -186,6 +189,7 @@ place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER
 # ======================================================================
 
 set fields [list \
+    "\"die\": \[0, 0, $die_x1, $die_y1\]" \
     "\"core\": \[$core_x0, $core_y0, $core_x1, $core_y1\]" \
     "\"cell_area\": $cell_area" \
     "\"macro_area\": $macro_area" \

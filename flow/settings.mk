@@ -61,11 +61,12 @@ SYNTH_VARS = VTS SYNTH_EFFORT DONT_USE
 # ======================================================================
 
 # Outline
-# Cells and macros of the synthesized netlist fill 53% of the core, which
-# is twice as wide as tall. The die keeps 2.16 um around the core for the
-# port pins, so the core starts on the common grid of rows and M4 tracks.
-export FP_UTILIZATION  = 0.53
-export FP_ASPECT       = 2.0
+# Fixed at RTL freeze, when the synthesized cells and macros filled 53% of
+# a core twice as wide as tall: 4410 sites by 442 rows. The die keeps
+# 2.16 um around the core for the port pins, so the core starts on the
+# common grid of rows and M4 tracks.
+export FP_CORE_WIDTH   = 238.14
+export FP_CORE_HEIGHT  = 119.34
 export FP_CORE_MARGIN  = 2.16
 export FP_SITE         = asap7sc7p5t
 
@@ -113,7 +114,7 @@ export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
 export PIN_CORNER_SHARE     = 0.20
 
-FLOORPLAN_VARS = FP_UTILIZATION FP_ASPECT FP_CORE_MARGIN FP_SITE FP_DATA_WEST \
+FLOORPLAN_VARS = FP_CORE_WIDTH FP_CORE_HEIGHT FP_CORE_MARGIN FP_SITE FP_DATA_WEST \
                  FP_DATA_CHANNEL FP_DATA_PATTERN FP_LOOKUP_WEST FP_LOOKUP_CHANNEL \
                  FP_BIAS_PATTERN FP_TAG_PATTERN FP_HALO FP_TAP_CELL \
                  FP_TAP_DISTANCE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS \

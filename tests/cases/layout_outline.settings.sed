@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# layout_aspect.settings.sed
-# Outline aspect changed from the 2:1 target
+# layout_outline.settings.sed
+# Core height changed from the frozen outline
 # ----------------------------------------------------------------------
-s/^export FP_ASPECT .*/export FP_ASPECT       = 1.5/
+s/^export FP_CORE_HEIGHT .*/export FP_CORE_HEIGHT  = 110.16/
