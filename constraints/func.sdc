@@ -22,10 +22,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM macros have a typical view alone, so they take 10%
+# The SRAM macros have a typical view alone, so their delays and checks take
+# the kit cells' widest ratios of SS and FF to TT (Proxima-RRQ constraints,
+# section 3.2). Hold checks take the early check derate, which is therefore
+# above 1 as well.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x256 */fakeregfile_128x64}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late  -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_delay 0.70 $sram_cells
+set_timing_derate -late  -cell_delay 1.50 $sram_cells
+set_timing_derate -early -cell_check 1.50 $sram_cells
+set_timing_derate -late  -cell_check 1.75 $sram_cells
 
 # ======================================================================
 # Mode

@@ -50,11 +50,80 @@ repair against ``func.sdc`` covers them.
 3 Derates
 =========
 
+3.1 Cells and nets
+------------------
+
 Every cell and net delay is derated by 5%, early (0.95) and late (1.05), for on-chip variation.
+
+3.2 Macros
+----------
+
 The three SRAM macros (``fakeram_256x64``, ``fakeram7_256x256`` and ``fakeregfile_128x64``) have
-only a typical timing view, which is used unchanged at the slow and the fast corner. Their cell
-delays are derated by 10% instead (0.90 and 1.10). Every slack through a macro pin rests on that
-view and is an estimate.
+only a typical view (0.7 V, 25 C), which is read unchanged at the slow and the fast corner. Each
+view gives a flat clock-to-output delay of 218 ps and a setup and hold time of 50 ps on every
+input. A data input is 5 fF and a clock pin 25 fF, inputs accept slews of 9 to 227 ps, and the
+outputs give 9 to 227 ps over loads of 5 to 500 fF.
+
+The macros' derates are taken from kit cells on the same kinds of arc, whose Liberty exists at
+SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The figures below are read from the
+LVT and RVT NLDM tables and interpolated at the given point, which is the input slew and load
+of a delay arc and the clock slew and data slew of a check. Each figure is the larger of the
+rise and the fall value. The flip-flops drive a macro data input, and the buffers drive a macro
+input (5 fF) or clock pin (25 fF) from slews within the macros' output range.
+
+=========================  ==================  ==================  ========  ========  ========  =======  =======
+Cell                       Arc                 Point               SS (ps)   TT (ps)   FF (ps)   SS/TT    FF/TT
+=========================  ==================  ==================  ========  ========  ========  =======  =======
+``DFFHQNx1_ASAP7_75t_L``   CLK to QN           5 ps, 0.72 fF       51.7      37.0      28.1      1.40     0.76
+``DFFHQNx1_ASAP7_75t_L``   CLK to QN           20 ps, 5 fF         83.7      59.0      43.9      1.42     0.74
+``DFFHQNx1_ASAP7_75t_R``   CLK to QN           20 ps, 5 fF         110.1     74.5      53.4      1.48     0.72
+``SDFHx1_ASAP7_75t_L``     CLK to QN           20 ps, 5 fF         85.3      60.1      44.7      1.42     0.74
+``SDFHx1_ASAP7_75t_R``     CLK to QN           20 ps, 5 fF         112.7     75.8      54.3      1.49     0.72
+``BUFx2_ASAP7_75t_L``      A to Y              10 ps, 5 fF         30.8      22.1      17.0      1.39     0.77
+``BUFx2_ASAP7_75t_R``      A to Y              10 ps, 5 fF         39.8      27.1      20.0      1.47     0.74
+``BUFx2_ASAP7_75t_L``      A to Y              227 ps, 5 fF        64.8      52.1      42.3      1.24     0.81
+``BUFx2_ASAP7_75t_R``      A to Y              227 ps, 5 fF        85.7      66.9      50.6      1.28     0.76
+``BUFx4_ASAP7_75t_L``      A to Y              20 ps, 25 fF        61.2      43.7      33.6      1.40     0.77
+``BUFx4_ASAP7_75t_R``      A to Y              20 ps, 25 fF        77.5      53.2      39.3      1.46     0.74
+``SDFHx1_ASAP7_75t_L``     setup D to CLK      20 ps, 10 ps        26.4      17.6      14.1      1.50     0.80
+``SDFHx1_ASAP7_75t_R``     setup D to CLK      10 ps, 10 ps        36.4      21.0      17.8      1.73     0.85
+``SDFHx1_ASAP7_75t_R``     setup D to CLK      20 ps, 40 ps        26.6      16.4      12.8      1.62     0.78
+``DFFHQNx1_ASAP7_75t_R``   setup D to CLK      40 ps, 10 ps        24.0      18.9      13.2      1.27     0.70
+``DFFHQNx1_ASAP7_75t_L``   hold D to CLK       10 ps, 40 ps        23.0      15.5      13.8      1.48     0.89
+``DFFHQNx1_ASAP7_75t_L``   hold D to CLK       40 ps, 227 ps       34.7      23.4      18.2      1.48     0.78
+``DFFHQNx1_ASAP7_75t_R``   hold D to CLK       20 ps, 80 ps        34.6      27.5      20.5      1.26     0.74
+``SDFHx1_ASAP7_75t_R``     hold D to CLK       20 ps, 227 ps       39.0      27.0      17.6      1.44     0.65
+=========================  ==================  ==================  ========  ========  ========  =======  =======
+
+The kit's setup and hold tables are uneven where their values are a few picoseconds, and the
+ratio of two such values means little. The checks are therefore judged only at points of at least
+15 ps at TT, on clock slews of 10 to 40 ps and data slews of 10 to 227 ps. Over those points the
+setup ratio reaches 1.73 at SS, and the hold ratio reaches 1.48 at SS and 0.89 at FF.
+
+A late derate is the largest SS/TT ratio of its arcs and an early derate the smallest FF/TT
+ratio, each rounded outwards to 0.05. The timer applies the early check derate to hold checks,
+and a larger hold time is the harder check, so the hold derate is the largest ratio at either
+corner instead. The derates and the macro figures that follow from them are listed below. The
+delay derates exceed the 10% that sign-off requires of a macro with a typical view alone.
+
+==================================  =====================  =======  ==========================
+Derate                              Measured               Value    Macro figure
+==================================  =====================  =======  ==========================
+``-late -cell_delay``               SS/TT at most 1.49     1.50     clock to output 327 ps
+``-early -cell_delay``              FF/TT at least 0.72    0.70     clock to output 153 ps
+``-late -cell_check`` (setup)       SS/TT at most 1.73     1.75     setup 87.5 ps
+``-early -cell_check`` (hold)       at most 1.48           1.50     hold 75 ps
+==================================  =====================  =======  ==========================
+
+A timing derate has no corner, so all four values apply in the SS and in the FF analysis alike.
+Each is the bound over both corners in the direction that makes its own check harder, so it is
+pessimistic wherever the kit's ratio falls short of it. At FF the late values only lengthen
+setup paths through the macros, where slack is ample. At SS the early clock-to-output of 153 ps,
+against about 325 ps expected there, only shortens hold paths from the macros, which already
+carry a whole macro delay. The cost is in hold. The 75 ps hold time stands at FF as well, where
+the kit's ratios give about 45 ps, so hold repair puts more delay on every path into a macro
+input, and at SS that delay is charged to setup. Every slack through a macro pin still rests on
+the typical view and is an estimate.
 
 4 Ports
 =======

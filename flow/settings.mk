@@ -33,7 +33,7 @@ export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS  = $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
 
 # Macros
-# Only typical views exist; sign-off derates them by 10%.
+# Only typical views exist; the SDC derates them by the kit's corner ratios.
 MACROS            = fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
 export MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
 export MACRO_LEFS = $(MACROS:%=$(LEF_DIR)/%.lef)
