@@ -19,6 +19,7 @@ SETTINGS  ?= flow/settings.mk
 include $(SETTINGS)
 include tools/tools.mk
 include checks/checks.mk
+include flow/kit_update.mk
 include protocol/model.mk
 
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
