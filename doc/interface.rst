@@ -168,7 +168,9 @@ answers every snoop opcode in the same way.
 -------------
 
 Host reads and ownership requests share the request channel. When both are waiting and a credit
-is available they alternate. The credit count starts from ``D2H_CREDITS`` (0 counts as 1)
+is available they alternate, except that no ownership request is sent while a host read that was
+queued before the latest flip started is still waiting (Proxima-RRQ specification, section 7.4,
+rule 12). The credit count starts from ``D2H_CREDITS`` (0 counts as 1)
 whenever the core acts on an enable rise, falls by one with each request and rises by one with
 each cycle in which ``cxl_d2h_req_credit`` is high. A request is sent only while the count is at
 least 1, so the requests outstanding never exceed the credits given.
@@ -179,7 +181,8 @@ snoop inside a window to a page whose flip has completed, or that has no flip en
 through a return to host bias. Its response, and those behind it, wait until the bias row has
 been read and written, after a fill when the vector is not cached, and until the local reads
 already sent for the page have left for memory (Proxima-RRQ specification, section 7.5).
-Snoops are answered while the block is disabled as well.
+Snoops are answered while the block is disabled as well. The Proxima-RRQ specification, section
+7.6, bounds the time to each response.
 
 The block relies on the host for the points below.
 
@@ -190,8 +193,10 @@ The block relies on the host for the points below.
 * The host sends no snoop to a line ahead of a GO that it has already sent for that line.
 * The host answers the block's requests without waiting for the response to a snoop of another
   line.
-* The host leaves at most eight snoops unanswered at a time. The snoop response queue has eight
-  entries and no credit of its own.
+* The link layer advertises 8 H2D request credits to the host, and returns one when the block
+  sends a snoop response, so at most eight snoops are unanswered at a time. The snoop response
+  queue has eight entries and no credit of its own, and its overflow is caught only by an
+  assertion in simulation.
 * The host sends no message for a cqid that is not outstanding, no H2D opcode other than GO,
   and no more credits than the block has used.
 * The link layer, the host's view of the block and the credits are reset together with
@@ -329,6 +334,7 @@ Address                Name                    Access  Reset       Bits
 0x26                   ``UNSUPPORTED``         RO      0           [15:0] count
 0x27                   ``FLIP_DONE``           RO      0           [15:0] count
 0x28                   ``FLIP_ABORT``          RO      0           [15:0] count
+0x29                   ``WB_ERROR``            RO      0           [15:0] count
 =====================  ======================  ======  ==========  ===============================================
 
 Each write that changes ``CTRL.enable`` from 1 to 0 toggles an internal sequence bit. The
@@ -370,8 +376,8 @@ section 7.4.
        same cycle (rule 1), and parks. One flip per page (rule 4).
    * - A line and a starting flip of its page
      - A line at L3 or earlier parks on the flip. A line that left L4 before the allocation keeps
-       its dispatch. If that is a host read, it can reach the D2H channel after the flip's first
-       RdOwnNoData (specification, section 13).
+       its dispatch. If that is a host read still in the host queue, it is sent before any
+       ownership request (specification, section 7.4, rule 12).
    * - A line and a release of its flip
      - The page compare at L3 gives the outcome of a released entry, a parking line never waits
        at L4, and a release in the cycle in which the line parks is applied to it (rule 3). On
@@ -384,6 +390,9 @@ section 7.4.
        2).
    * - Two misses to one vector
      - The younger joins the older's fill. Both re-enter at L1 after the row is written.
+   * - A return to host bias and a new miss waiting for a fill buffer
+     - The return takes the next free buffer, and the miss waits at L4 until the return has
+       joined a fill or taken a buffer.
    * - A new line and a line re-entering after a fill or a flip release
      - The re-entering line takes L1 first. The new line waits before L1.
    * - A fill and a flip in one set
@@ -421,7 +430,13 @@ section 7.4.
      - The flip aborts at the first error. The entry is freed only after every request that it
        sent has been answered (rule 7), so a late GO never reaches a new page.
    * - A flip's write-back and a fill of the same vector
-     - Cannot meet. The vector stays cached and pinned until the write-back is acknowledged.
+     - Cannot meet. The vector stays cached and pinned until the write-back is acknowledged or,
+       after four errors, dropped.
+   * - A write-back error and later returns to host bias
+     - The write-back is sent again, up to four tries in all. The next return waits for it, at
+       most four tries, then the write-back is dropped and counts in ``WB_ERROR``.
+   * - A snoop to a line that an aborted flip owns
+     - RspIHitI at once. The host then records the line as invalid in the device.
    * - Host data and a memory response in one cycle
      - Host data is written first. The memory response waits in the two-entry skid, and
        ``mem_rsp_ready`` falls while the skid is full. Both slots complete, and R order is

@@ -173,7 +173,10 @@ the check behind a rule can fail.
        a miss to a third vector with the only fill buffer busy.
      - The way exclusion is free of deadlock only with more ways than the lines whose hits it
        excludes. Four ways are taken as safe by argument (at most two such lines, and pinned
-       ways free because flips complete without the lookup pipeline), not by the model.
+       ways free because flips complete without the lookup pipeline), not by the model. Two
+       runs at four ways and five vectors (replay depth 2, no progress check, 2 and 1 flip
+       entries) were stopped at the 300 s limit after 12.4 M and 12.0 M states with no error
+       found, so they are not a proof.
 
 5 Differences from the RTL and what is left out
 ===============================================
@@ -198,7 +201,8 @@ The models leave out the points below to stay within the time limit.
   and request order, the memory port queue (a local read samples memory when it issues, so
   the race of M1 with lines waiting in the local queue is not explored), pipeline timing (a
   lookup is atomic), GO errors and poison on host reads, and write-back errors.
-* Pipeline model: four ways (1 and 2), four fill buffers (1), replay depths of 8 to 32 (3 and
+* Pipeline model: four ways (1 and 2, and at four ways no complete run within the limit),
+  four fill buffers (1), the return to host bias and its hold on new fills at L4, replay depths of 8 to 32 (3 and
   2), 16 flip entries (2), pages within a vector (one bias bit per vector), ownership messages
   and snoops (events only), memory port contention and the 8-cycle ageing, ``mem_req_ready``
   low, ``LOCAL_LIMIT``, the host queue and credits, the return buffer and slot order, errors

@@ -92,9 +92,9 @@ Step                                                                 ``rst_n``  
 ===================================================================  =========  =============
 cycle lost in the synchronizer                                       1          1
 edges of synchronized reset that reach every flip-flop               2          2
-idle report updated in ``clk`` (after 4 quiet ``clk`` cycles)        0          1
+idle report made again in ``clk`` for the new sequence (10 cycles)  0          2
 idle report through the ``cfg_clk`` synchronizer, one cycle late     0          3
-required                                                             3          7
+required                                                             3          8
 specified minimum                                                    8          8
 ===================================================================  =========  =============
 
@@ -306,8 +306,8 @@ L4 dispatches it like any other line, so L4 is the only point of dispatch. With 
 queue, L4 loads the memory request registers directly, and L5 is skipped.
 
 L4 holds a line only while the local queue or the host queue (eight entries each) is full, or
-while a miss to a new vector finds all four fill buffers busy. A line that parks never waits at
-L4.
+while a miss to a new vector finds all four fill buffers busy or a return to host bias waiting
+for a fill buffer (section 7.5). A line that parks never waits at L4.
 
 6.3 Misses and fills
 --------------------
@@ -326,8 +326,9 @@ it writes its row (rule 5 of section 7.4).
 
 When a fill has written its row, its parked lines enter the lookup again at L1. A fill that
 returns an error writes no row, and every line waiting on it completes with SLVERR. A later
-miss to the same vector starts a new fill. A fill started for a return to host bias is retried
-until it succeeds (section 7.5).
+miss to the same vector starts a new fill. A return to host bias whose vector is not cached
+takes the next free fill buffer ahead of new misses, and its fill is retried until it succeeds
+(section 7.5).
 
 6.4 Update port
 ---------------
@@ -360,10 +361,12 @@ keep their entry until they leave L4.
 
 Local line reads leave through the local queue in dispatch order. Host reads wait in the host
 queue and share the D2H request channel and its credits with the flip ownership requests. When
-both are waiting and a credit is available, they alternate. The 16 flip entries take their
-turns round-robin. A D2H request is sent only with a credit. The credit count starts from
-``D2H_CREDITS`` (0 counts as 1) at each copy of the static registers, falls by one for each
-request and rises by one for each credit returned.
+both are waiting and a credit is available, they alternate. An ownership request is held while
+a host read that was already in the host queue when the latest flip started is still waiting
+(rule 12 of section 7.4). The 16 flip entries take their turns round-robin. A D2H request is
+sent only with a credit. The credit count starts from ``D2H_CREDITS`` (0 counts as 1) at each
+copy of the static registers, falls by one for each request and rises by one for each credit
+returned.
 
 At most ``LOCAL_LIMIT`` line reads (0 counts as 128) are outstanding on the memory port. The
 limit counts only the block's own line reads, and a host read that returns on the memory
@@ -439,8 +442,9 @@ page's bit and RspIHitI if the page was already in host bias. A snoop to a page 
 snoop returns or has returned is answered with RspIHitI, and so is a snoop to a page whose flip
 starts after the snoop. Responses leave in snoop order from a queue of eight. A snoop that
 needs no return and finds no earlier response waiting is answered two cycles after it is
-registered. The host must leave at most eight snoops unanswered, because the queue has no
-credit of its own (section 13).
+registered. The queue has no credit of its own. The link layer advertises eight H2D request
+credits, so no more than eight snoops are unanswered at a time (Proxima-RRQ interface, section
+4.3), and an overflow is caught by an assertion in simulation.
 
 7.3 Completion and abort
 ------------------------
@@ -451,13 +455,27 @@ The completed entry waits for the update port, behind any return to host bias an
 write-back of its own vector is granted or outstanding (rule 8). It then writes the bias row
 with the page's bit set, counts ``FLIP_DONE`` and releases its lines with the outcome complete.
 The entry writes the updated 64-bit vector back to the table over the memory port, and the way
-stays pinned until the write-back is acknowledged, so no refill can read the old bit. A
-write-back that returns an error is sent again until it succeeds. Such an error is not counted.
+stays pinned until the write-back is acknowledged, so no refill can read the old bit.
+
+A write-back that returns an error is sent again with the same vector, up to four tries in all.
+After the fourth error it is dropped and counts once in ``WB_ERROR``. The entry then goes on as
+after an acknowledgement, so its way is unpinned and the entry can be freed. The bias row keeps
+the page in device bias, and lines of the page still read locally while the vector is cached.
+The table keeps the old bit, so a later refill of the vector reads the page as host bias, and
+its lines are then read from the host. A count in ``WB_ERROR`` therefore means that the table
+no longer matches the block for one vector. Software restores it by writing the vector while the
+block is disabled (section 4).
 
 A GO in a state other than E or M aborts the flip. The entry sends no further ownership
 request, releases its lines with the outcome abort, and counts ``FLIP_ABORT``. The bias is
-unchanged and nothing is written back. Lines that the entry already owns are not given back,
-and later snoops to them are answered with RspIHitI.
+unchanged and nothing is written back. Lines that the entry already owns are not given back by
+the block, because it holds no data for them and sends no message of its own. The host records
+them as held by the device in E and takes each one back with a snoop when it needs it. Any
+snoop opcode to such a line is answered with RspIHitI at once, while the aborted entry is held
+(the page is settled, section 7.2) and after it is freed (the page is in host bias, so the
+return to host bias of section 7.5 finds nothing to clear). After the response the host
+records the line as invalid in the device, and the block holds nothing for it. The data in
+memory is current, because a line owned without data is never written by the block.
 
 7.4 Rules
 ---------
@@ -498,6 +516,25 @@ testbench run that covers each, and the Proxima-RRQ protocol models give what th
 10. Update-port operations start at least five cycles apart (section 6.4).
 11. A snoop that takes a line of a device-bias page returns the page to host bias before it is
     answered (section 7.5).
+12. An ownership request never passes a host read that was in the host queue when its flip
+    started. When a flip is allocated, the host reads then in the host queue are marked, and
+    no ownership request is sent until every marked read has been sent. Reads dispatched after
+    the allocation are not marked, and no read of the flip's page is dispatched after it
+    (rule 1).
+
+Rule 12 closes the case of a host read (RdShared) that left L4 before the flip of its page was
+allocated and still waits in the host queue. Without it, the alternation of section 6.6 can
+send the flip's RdOwnNoData for the line first. The host then grants the line in E without
+data and records the device as its owner, and the RdShared that follows asks for a line that
+the device already owns, which the block is not built for. A host may snoop the line back first
+(the block answers RspIHitSE and requests it again) and then return the data with a GO, or it
+may answer with GO-S and leave the device recorded as a sharer while the flip counts the line
+as owned. The read itself returns current data either way, because the block never writes a
+line that it owns without data, but the host's view and the flip's owned map can disagree.
+With rule 12 the RdShared reaches the host first and returns the data that memory and the host
+hold at that time. The later RdOwnNoData then takes the line in E, and the lines of the page
+that read after the flip completes read it locally. The wait costs ownership requests at most
+the eight host reads ahead of them.
 
 7.5 Return to host bias
 -----------------------
@@ -514,15 +551,21 @@ snoops behind it wait in the response queue. The steps are listed below.
 2. The return reads and writes the row through the update port, ahead of flip completions, and
    clears the page's bit in the way that holds the vector. Lines of the page in L2 and L3 take
    the cleared bit.
-3. If the vector is not cached, the return joins a fill of the vector or starts one, and tries
-   again when the fill ends. A failed fill is retried in this way.
+3. If the vector is not cached, the return joins a fill of the vector or takes the next free
+   fill buffer, and tries again when the fill ends. From the cycle after its row write until it
+   has joined or taken a buffer, L4 starts no new fill, so a stream of misses cannot hold it
+   off. A failed fill is retried in this way.
 4. If the page was already in host bias, the snoop is answered with RspIHitI.
 5. Otherwise every line in L2 to L4 at the row write, and every line ready in the replay queue
    with the outcome local, is marked. The response (RspIHitSE) leaves once the marked lines
    have left L4 and every local read queued by then has been taken by the memory port.
 6. The cleared vector is written back with tag ``8'b1010_0000``, after any write-back of the
    same vector still outstanding (rule 8). The way stays pinned until the write-back is
-   acknowledged.
+   acknowledged. A write-back that returns an error is sent again, up to four tries in all, and
+   after the fourth error it is dropped and counts in ``WB_ERROR``. The way is then unpinned
+   and the next return can start. The row keeps the page in host bias, but the table keeps
+   the old bit, so a later refill of the vector would read the page as device bias again until
+   software restores the vector (section 7.3).
 
 Lines of a returned page that match the flip's entry go to the host until the entry is freed,
 and later lines read the cleared row. A return waits on no host message, so snoop responses
@@ -530,6 +573,65 @@ keep moving while flips wait for GOs. Lines that read the row before the clear a
 before the snoop and still read locally. Memory then holds the line's data as of the snoop,
 because the host has not yet written it back, and the response waits until those reads have
 left for memory.
+
+7.6 Snoop response time
+-----------------------
+
+Every snoop is answered within a bound that depends only on the memory port and the D2H
+credits, and on no host message. The response time T of a snoop is counted in ``clk`` cycles
+from the edge at which ``cxl_h2d_req_valid`` is sampled high to the edge at which
+``cxl_d2h_rsp_valid`` rises for it. The bound uses the quantities listed below.
+
+========  ===================================================================================
+Symbol    Meaning
+========  ===================================================================================
+q         snoops ahead of it that have not been answered when it is sampled (0 to 7)
+M         longest time from the handshake of a fill read or write-back on the memory port to
+          its response (``mem_rsp_valid`` and ``mem_rsp_ready``)
+R         longest time from the handshake of a local line read to its response
+C         longest time from a D2H request to the return of its credit
+D         ``REPLAY_DEPTH``
+========  ===================================================================================
+
+The bound holds under the conditions below.
+
+* ``mem_req_ready`` is held at 1.
+* Fill reads of the table return no error (a failed fill of a return is retried, section 7.5).
+* Every fill finds an allowed way at its first turn on the update port (section 6.3).
+* No tag clear runs while the snoop waits. A tag clear adds at most 258 cycles.
+
+A snoop that needs no return and has no return ahead of it is answered within T = 3 + q, and at
+T = 2 when q is 0. Otherwise each return ahead of the snoop, and its own, takes at most B
+cycles, and T is bounded as shown below. ::
+
+    T <= 3 + (q + 1) x B
+
+    B = 8 (M + 32)                       previous return's write-back and one of its vector
+      + 16 (4 (M + 32) + 8) + 16         row write and release of a completed flip
+      + 8                                return start, update port and row write
+      + 2 M + 280                        fill of an uncached vector
+      + (12 + D) (R + 3) + 16 (C + 1)    marked lines and local reads drained
+      + M + 112
+
+The terms are derived as follows. A write-back takes at most four tries, and each try waits at
+most 32 cycles for its turn in the write-back stage and at the memory port, where a request
+that has waited 8 cycles goes first. A return waits for the previous return's write-back, which
+itself waits for at most one flip write-back of its vector (rule 8). A return of a completed
+flip waits for the flip's row write, which can stand behind the 15 other completions, each of
+which waits for at most one write-back of its vector and 8 cycles for the update port, and
+then for its release pulse (at most 16 cycles). The update port is free for the return within
+6 cycles, and the row write takes 2. A return whose vector is not cached waits for the first of
+the four fills in flight to end, at most M + 112 cycles with the update-port turns of 16 flip
+completions and 3 fills, then for its own fill, at most M + 142 cycles including 40 cycles for
+the fill reads offered before it, and then reads the row again. The drain waits for at most 12
++ D line reads (the local queue, the memory request register, the lines in L2 to L4 and the
+ready lines of the replay queue), each within R + 3 cycles of the previous one at the lowest
+``LOCAL_LIMIT``, for host-bound lines at L4 while the host queue drains with the D2H credits,
+and for a miss at L4 until a fill buffer is free.
+
+The bound is far above the usual figure, because it adds every worst case. With M = R = 40, C =
+10 and D = 8, it is B = 6,884 and T <= 55,075 cycles for q = 7. A return whose vector is
+cached and whose write-back is acknowledged first time takes a few tens of cycles.
 
 8 Return path
 =============
@@ -620,8 +722,9 @@ with poison or a memory error is not decoded and counts no ECC error.
      - the flip aborts and its lines go to the host (section 7.3)
    * - memory error on a write-back
      - none
-     - none
-     - the write-back is sent again, without limit (section 13)
+     - ``WB_ERROR`` at the fourth error
+     - sent again up to four tries in all, then dropped, and the table keeps the old bit
+       (section 7.3)
 
 8.4 Round-trip limit
 --------------------
@@ -694,13 +797,16 @@ counter snapshot                     clk to cfg   four-phase request and acknowl
 ===================================  ===========  ========================================================
 
 The core changes the sequence echo only while its idle report is low, and raises the report no
-earlier than one cycle after the echo changes, so the register port never pairs a new echo with
-an old report. The report reaches the register port within 4 ``cfg_clk`` cycles of a change in
+earlier than five cycles after the echo changes, so the register port never pairs a new echo
+with an old report. A sequence value that differs from the echo takes the report low first,
+which is the case after a register-port reset that finds the core idle with an echo of 1. The
+pair is therefore safe whatever the skew between its two synchronizers and whatever the pace of
+the register accesses. The report reaches the register port within 4 ``cfg_clk`` cycles of a change in
 the core. A disable, an enable and a second disable take at least three register accesses
 (60 ns), so a one-bit sequence value is enough.
 
 The counter handshake runs without pause. The register port raises the request, and the core
-captures all nine counters into a hold register when it sees the request and raises the
+captures all ten counters into a hold register when it sees the request and raises the
 acknowledge. The register port copies the hold register when it sees the acknowledge and then
 lowers the request, so the hold register is stable while it is copied. The register port raises
 the next request only while the synchronized acknowledge is low. The core's acknowledge and hold
@@ -709,7 +815,7 @@ register have no reset, so the handshake recovers from a reset of either side.
 9.3 Status counters
 -------------------
 
-Nine event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
+Ten event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
 reset clears them, and nothing else does. A read returns the latest completed snapshot, which
 is up to about 6 ``cfg_clk`` cycles old. The counters are listed below.
 
@@ -725,6 +831,7 @@ Counter                Counts
 ``UNSUPPORTED``        unsupported ARs (section 8.3)
 ``FLIP_DONE``          flips completed
 ``FLIP_ABORT``         flips aborted
+``WB_ERROR``           write-backs dropped after four tries that returned an error
 =====================  ============================================================
 
 10 Floorplan
@@ -902,18 +1009,22 @@ unchanged. The frozen RTL and scripts stay as they are, so the frozen database s
 
 The block has the limits listed below.
 
-* The snoop response queue holds eight snoops and has no credit. The host must leave at most
-  eight snoops unanswered, and an overflow is caught only by an assertion in simulation.
+* The snoop response queue holds eight snoops and has no credit of its own. It relies on the
+  link layer advertising eight H2D request credits (Proxima-RRQ interface, section 4.3), and an
+  overflow is caught only by an assertion in simulation.
 * Every snoop inside a window to a page without a flip entry takes an update-port operation,
-  and a fill when its vector is not cached, one return at a time. Responses behind it wait.
-* A return to host bias takes a fill buffer only in a cycle in which L4 starts no new fill, nor
-  did in the cycle before, so a continuous stream of new fills can hold off its fill.
-* A write-back that returns an error is sent again without limit and is not counted. While it
-  fails, its way stays pinned, and a failing write-back of a return holds off every later return
-  and the snoop responses behind it.
-* Lines that an aborted flip already owns are not given back to the host. Later snoops to them
-  are answered with RspIHitI.
-* A host read (RdShared) queued before a flip of its page starts can reach the D2H channel after
-  that flip's first RdOwnNoData, because host reads and ownership requests alternate.
+  and a fill when its vector is not cached, one return at a time. Responses behind it wait,
+  within the bound of section 7.6.
+* A fill of the table for a return to host bias that returns an error is retried without limit
+  and counts in ``FILL_ERROR`` each time. A table that cannot be read therefore holds the
+  response of its snoop and those behind it, and the bound of section 7.6 assumes that fills
+  succeed.
+* A write-back dropped after four errors leaves the table with the old bit of one page, counted
+  in ``WB_ERROR``, until software writes the vector again (section 7.3).
+* Lines that an aborted flip already owns stay recorded by the host as held by the device until
+  the host snoops them (section 7.3).
 * A fill that finds no allowed way tries again at its next turn on the update port, and each
   try holds L1 for two cycles.
+* Synthesis warns about the three assertions that arm the simulation checks at the first reset,
+  because their pass action writes a flag. The flag exists only for simulation, so that nothing
+  is judged before the reset synchronizer is defined, and synthesis builds no logic for it.

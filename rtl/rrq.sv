@@ -107,6 +107,7 @@ module rrq #(
   logic              ev_unsupported;
   logic              ev_flip_done;
   logic              ev_flip_abort;
+  logic              ev_wb_error;
 
   // slots
   logic              slot_alloc_valid;
@@ -301,7 +302,8 @@ module rrq #(
     .ev_fill_error      (ev_fill_error),
     .ev_unsupported     (ev_unsupported),
     .ev_flip_done       (ev_flip_done),
-    .ev_flip_abort      (ev_flip_abort)
+    .ev_flip_abort      (ev_flip_abort),
+    .ev_wb_error        (ev_wb_error)
   );
 
   // ====================================================================
@@ -472,6 +474,7 @@ module rrq #(
     .wb_ack_error              (wb_ack_error),
     .ev_flip_done              (ev_flip_done),
     .ev_flip_abort             (ev_flip_abort),
+    .ev_wb_error               (ev_wb_error),
     .lookup_page_l2            (lookup_page_l2),
     .lookup_advance_l2         (lookup_advance_l2),
     .lookup_page_l3            (lookup_page_l3),
@@ -603,6 +606,7 @@ module rrq #(
     .fill_request_index        (fill_request_index),
     .fill_request_address      (fill_request_address),
     .fill_request_ready        (fill_request_ready),
+    .flip_alloc_valid          (flip_alloc_valid),
     .own_request_valid         (own_request_valid),
     .own_request_entry         (own_request_entry),
     .own_request_line          (own_request_line),

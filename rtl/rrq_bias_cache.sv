@@ -411,6 +411,8 @@ module rrq_bias_cache (
   logic [22:0]  fill_alloc_vector;
   logic         fill_free_any;
   logic [1:0]   fill_free_index;
+  logic         return_fill_alloc;
+  logic [22:0]  return_fill_vector_q;
 
   assign l3_tag    = {l3_dpa_high_q, l3_address_q[27:26]};
   assign l3_vector = {l3_dpa_high_q, l3_address_q[27:18]};
@@ -538,6 +540,7 @@ module rrq_bias_cache (
   logic l4_move;
   logic l4_new_flip;
   logic l4_new_fill;
+  logic return_fill_first;
 
   assign l4_vector   = {l4_dpa_high_q, l4_address_q[27:18]};
   assign l4_new_flip = (l4_kind_q == KIND_NEW_FLIP);
@@ -551,11 +554,11 @@ module rrq_bias_cache (
 
   assign l4_hold = l4_valid_q & ((l4_to_local & !local_ready) |
                                  (l4_to_host & !host_ready) |
-                                 (l4_new_fill & !fill_free_any));
+                                 (l4_new_fill & (!fill_free_any | return_fill_first)));
   assign l4_move    = l4_valid_q & !l4_hold;
   assign l4_load_ok = !l4_valid_q | l4_move;
 
-  assign l4_fill_alloc        = l4_valid_q & l4_new_fill & fill_free_any;
+  assign l4_fill_alloc        = l4_valid_q & l4_new_fill & fill_free_any & !return_fill_first;
   assign flip_alloc_valid     = l4_valid_q & l4_new_flip & flip_free_valid;
   assign flip_alloc_page      = {l4_dpa_high_q, l4_address_q[27:12]};
   assign flip_alloc_host_page = l4_address_q[51:12];
@@ -607,6 +610,10 @@ module rrq_bias_cache (
       l4_way_q       <= l3_way;
       l4_fill_q      <= l3_fill_index;
       l4_flip_q      <= flip_match_entry;
+    end else if (return_fill_alloc && l4_new_fill && (l4_vector == return_fill_vector_q)) begin
+      // A miss held behind the return's fill of its own vector joins that fill
+      l4_kind_q <= KIND_WAIT_FILL;
+      l4_fill_q <= fill_free_index;
     end
   end
 
@@ -627,20 +634,19 @@ module rrq_bias_cache (
   logic [2:0]   fill_rsp_word;
 
   // A return to host bias whose vector is not cached joins a fill of that vector or takes a
-  // free fill buffer. It acts only in a cycle without a new fill at L4, or one in the cycle
-  // before, so the registered join compare is current and the adder input is ready early.
-  // For the same reason it skips the first cycle after its row write, whose compare still
-  // held the previous vector and would start a second fill of a vector already in flight.
+  // free fill buffer. From the cycle after its row write until it has joined, L4 starts no
+  // new fill, so the return takes the next free buffer and the registered join compare is
+  // current when it acts. It skips the first cycle after its row write, and any cycle after
+  // an L4 allocation, whose compare still held the previous vector and would start a second
+  // fill of a vector already in flight.
   logic         return_fill_wait_q;
   logic         return_fill_joined_q;
   logic [1:0]   return_fill_index_q;
-  logic [22:0]  return_fill_vector_q;
   logic [3:0]   return_fill_matches;
   logic         return_fill_join;
   logic [1:0]   return_fill_join_index;
   logic         return_fill_join_q;
   logic [1:0]   return_fill_join_index_q;
-  logic         return_fill_alloc;
   logic         return_fill_turn;
   logic         return_fill_fresh_q;
   logic         fill_alloc_last_q;
@@ -657,8 +663,8 @@ module rrq_bias_cache (
     end
   end
 
-  assign return_fill_turn  = return_fill_wait_q & !return_fill_joined_q & !return_fill_fresh_q &
-                             !(l4_valid_q & l4_new_fill) & !fill_alloc_last_q;
+  assign return_fill_first = return_fill_wait_q & !return_fill_joined_q;
+  assign return_fill_turn  = return_fill_first & !return_fill_fresh_q & !fill_alloc_last_q;
   assign return_fill_alloc = return_fill_turn & !return_fill_join_q & fill_free_any;
 
   // A joined fill that ends in the cycle of the join is seen at once

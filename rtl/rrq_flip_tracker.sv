@@ -27,6 +27,7 @@ module rrq_flip_tracker (
   input  logic           wb_ack_error,
   output logic           ev_flip_done,
   output logic           ev_flip_abort,
+  output logic           ev_wb_error,
 
   input  logic [28:0]    lookup_page_l2,
   input  logic           lookup_advance_l2,
@@ -98,6 +99,8 @@ module rrq_flip_tracker (
 
   localparam logic [4:0] RSP_IHIT_I  = 5'b00100;
   localparam logic [4:0] RSP_IHIT_SE = 5'b00101;
+
+  localparam logic [1:0] LAST_TRY    = 2'd3;
 
   // ----------------------------------------------------------------------
   // Entry state
@@ -454,7 +457,9 @@ module rrq_flip_tracker (
   logic [63:0]  return_wb_data_q;
   logic [22:0]  return_wb_vector_q;
   logic [1:0]   return_wb_way_q;
+  logic [1:0]   return_wb_tries_q;
   logic         return_wb_acked;
+  logic         return_wb_dropped;
 
   assign head_direct = !queue_empty & (return_state_q == RETURN_IDLE) &
                        ((head_class == CLASS_DIRECT) | ((head_class == CLASS_LOOKUP) & head_host));
@@ -545,26 +550,31 @@ module rrq_flip_tracker (
                              RSP_IHIT_SE : RSP_IHIT_I);
   assign snoop_rsp_uqid   = bypass ? s2_uqid_q : head_uqid;
 
-  // Write-back of the returned vector, after any write-back of the same vector
-  assign return_wb_acked = wb_ack_valid & wb_ack_host & !wb_ack_error;
+  // Write-back of the returned vector, after any write-back of the same vector. A failed
+  // write is sent again with the same vector, and the fourth failure ends it as dropped, so
+  // that the way is unpinned and the next return can start.
+  assign return_wb_acked   = wb_ack_valid & wb_ack_host & !wb_ack_error;
+  assign return_wb_dropped = wb_ack_valid & wb_ack_host & wb_ack_error & (return_wb_tries_q == LAST_TRY);
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       return_wb_pending_q <= 1'b0;
       return_wb_sent_q    <= 1'b0;
       return_wb_checked_q <= 1'b0;
+      return_wb_tries_q   <= 2'd0;
     end else begin
       if (return_cleared) begin
         return_wb_pending_q <= 1'b1;
         return_wb_sent_q    <= 1'b0;
         return_wb_checked_q <= 1'b0;
+        return_wb_tries_q   <= 2'd0;
       end else begin
         return_wb_checked_q <= return_wb_pending_q;
-        if (return_wb_acked) begin
+        if (return_wb_acked || return_wb_dropped) begin
           return_wb_pending_q <= 1'b0;
         end else if (wb_ack_valid && wb_ack_host) begin
-          // A failed write is sent again with the same vector
-          return_wb_sent_q <= 1'b0;
+          return_wb_sent_q  <= 1'b0;
+          return_wb_tries_q <= return_wb_tries_q + 2'd1;
         end else if (writeback_load && writeback_select_return_q) begin
           return_wb_sent_q <= 1'b1;
         end
@@ -895,6 +905,8 @@ module rrq_flip_tracker (
   logic         return_wb_needed;
   logic         writeback_load;
   logic [15:0]  writeback_acked;
+  logic [15:0]  writeback_dropped;
+  logic [1:0]   writeback_tries_q [16];
 
   assign return_wb_needed = return_wb_pending_q & !return_wb_sent_q & return_wb_checked_q &
                             !(|(return_wb_wait_q & entry_claim));
@@ -910,6 +922,8 @@ module rrq_flip_tracker (
       end
       writeback_acked[entry] = wb_ack_valid & !wb_ack_host & !wb_ack_error & (wb_ack_entry == 4'(entry)) &
                                (state_q[entry] == STATE_WRITEBACK);
+      writeback_dropped[entry] = wb_ack_valid & !wb_ack_host & wb_ack_error & (wb_ack_entry == 4'(entry)) &
+                                 (state_q[entry] == STATE_WRITEBACK) & (writeback_tries_q[entry] == LAST_TRY);
     end
   end
 
@@ -961,13 +975,15 @@ module rrq_flip_tracker (
     end
   end
 
+  // A failed write is sent again with the same vector, at most four times in all
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
       if (rst_core || (update_committed && (update_entry_q == 4'(entry)))) begin
-        writeback_sent_q[entry] <= 1'b0;
+        writeback_sent_q[entry]  <= 1'b0;
+        writeback_tries_q[entry] <= 2'd0;
       end else if (wb_ack_valid && !wb_ack_host && (wb_ack_entry == 4'(entry))) begin
-        // A failed write is sent again with the same vector
-        writeback_sent_q[entry] <= 1'b0;
+        writeback_sent_q[entry]  <= 1'b0;
+        writeback_tries_q[entry] <= writeback_tries_q[entry] + 2'd1;
       end else if (writeback_load && !writeback_select_return_q && (writeback_select_entry_q == 4'(entry))) begin
         writeback_sent_q[entry] <= 1'b1;
       end
@@ -1045,9 +1061,11 @@ module rrq_flip_tracker (
     if (rst_core) begin
       ev_flip_done  <= 1'b0;
       ev_flip_abort <= 1'b0;
+      ev_wb_error   <= 1'b0;
     end else begin
       ev_flip_done  <= done_event;
       ev_flip_abort <= abort_event;
+      ev_wb_error   <= (|writeback_dropped) | return_wb_dropped;
     end
   end
 
@@ -1091,7 +1109,7 @@ module rrq_flip_tracker (
             end
           end
           STATE_WRITEBACK: begin
-            if (writeback_acked[entry]) begin
+            if (writeback_acked[entry] || writeback_dropped[entry]) begin
               state_q[entry] <= STATE_RETIRE;
             end
           end

@@ -45,6 +45,7 @@ module rrq_issue (
   input  logic [37:0]    fill_request_address,
   output logic           fill_request_ready,
 
+  input  logic           flip_alloc_valid,
   input  logic           own_request_valid,
   input  logic [3:0]     own_request_entry,
   input  logic [5:0]     own_request_line,
@@ -326,6 +327,9 @@ module rrq_issue (
   logic         host_ready_q;
   logic         host_pop;
   logic [3:0]   host_count_next;
+  logic [7:0]   host_valid;
+  logic [7:0]   host_older_q;
+  logic         own_held;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -355,6 +359,28 @@ module rrq_issue (
     end
   end
 
+  // Host reads queued when a flip starts go ahead of every ownership request. A host read
+  // of the flip's page could otherwise reach the host after the line is owned.
+  always_comb begin
+    for (int position = 0; position < QUEUE_DEPTH; position++) begin
+      host_valid[position] = ({1'b0, 3'(position) - host_read_q} < host_count_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < QUEUE_DEPTH; position++) begin
+      if (rst_core) begin
+        host_older_q[position] <= 1'b0;
+      end else if (host_pop && (host_read_q == 3'(position))) begin
+        host_older_q[position] <= 1'b0;
+      end else if (flip_alloc_valid) begin
+        host_older_q[position] <= host_valid[position];
+      end
+    end
+  end
+
+  assign own_held = |host_older_q;
+
   // ----------------------------------------------------------------------
   // D2H request port and credits
   // ----------------------------------------------------------------------
@@ -369,8 +395,8 @@ module rrq_issue (
   logic [7:0]   credit_reload;
 
   assign host_head_valid = (host_count_q != 4'd0);
-  assign send            = credit_available_q & (host_head_valid | own_request_valid);
-  assign choose_own      = own_request_valid & (!host_head_valid | !last_was_own_q);
+  assign send            = credit_available_q & (host_head_valid | (own_request_valid & !own_held));
+  assign choose_own      = own_request_valid & !own_held & (!host_head_valid | !last_was_own_q);
   assign host_pop        = send & !choose_own;
 
   assign own_request_ready = send & choose_own;

@@ -44,10 +44,11 @@ module rrq_regs (
   input  logic              ev_fill_error,
   input  logic              ev_unsupported,
   input  logic              ev_flip_done,
-  input  logic              ev_flip_abort
+  input  logic              ev_flip_abort,
+  input  logic              ev_wb_error
 );
 
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 10;
 
   localparam logic [7:0]  ADDR_CTRL        = 8'h00;
   localparam logic [7:0]  ADDR_STATUS      = 8'h01;
@@ -404,11 +405,14 @@ module rrq_regs (
   // ====================================================================
 
   // Idle is reported only after four quiet cycles. A transfer taken in the
-  // last enabled cycle has reached the busy flags by then.
+  // last enabled cycle has reached the busy flags by then. The echo moves
+  // only while the report is low, and a new sequence value takes the report
+  // down first, so the register port never pairs a new echo with an old
+  // report.
   logic [2:0] quiet_count_q;
   logic       quiet;
 
-  assign quiet = !core_enable && !enable_sync && !core_busy && !rb_busy;
+  assign quiet = !core_enable && !enable_sync && !core_busy && !rb_busy && (echo_report_q == sequence_sync);
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -422,7 +426,9 @@ module rrq_regs (
         quiet_count_q <= quiet_count_q + 3'd1;
       end
       idle_report_q <= quiet && (quiet_count_q == 3'd4);
-      echo_report_q <= sequence_sync;
+      if (!idle_report_q) begin
+        echo_report_q <= sequence_sync;
+      end
     end
   end
 
@@ -433,7 +439,7 @@ module rrq_regs (
   logic [COUNTERS-1:0] events;
   logic [15:0]         counter_q [COUNTERS];
 
-  assign events = {ev_flip_abort, ev_flip_done, ev_unsupported, ev_fill_error, ev_mem_error,
+  assign events = {ev_wb_error, ev_flip_abort, ev_flip_done, ev_unsupported, ev_fill_error, ev_mem_error,
                    ev_go_error, ev_poison, ev_ecc_uncorrected, ev_ecc_corrected};
 
   always_ff @(posedge clk) begin
