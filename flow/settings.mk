@@ -268,8 +268,9 @@ GRT_VARS = ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS GRT_LOWER_ADJUS
 # The router's own limit of iterations; a route that has not closed by then
 # is left with its violations and the stage fails.
 export DRT_END_ITERATION = 64
+export DRT_REPAIR_ROUNDS = 3
 
-DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION
+DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION DRT_REPAIR_ROUNDS
 
 # ======================================================================
 # Fill
