@@ -21,6 +21,8 @@ include tools/tools.mk
 include checks/checks.mk
 include flow/kit_update.mk
 include protocol/model.mk
+include flow/eco.mk
+include flow/views.mk
 
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC   ?= constraints/func.sdc
@@ -32,7 +34,7 @@ export SDC_FUNC
 export SIGNOFF_SDC_DIR = /opt/signoff
 
 .PHONY: all synth floorplan pdn scan place report picture equivalence early \
-        check-layout check-cases ci-flow ci ci-function signoff signoff-full signoff-slack \
+        check-layout check-cases ci-flow ci ci-function signoff signoff-full signoff-slack signoff-eco eco-checks \
         cts global-route route final gds routed-picture versions clean FORCE
 
 all: report
@@ -173,20 +175,40 @@ signoff-slack: $(BUILD)/final.gds
 
 # Every check; about 20 minutes and up to 36 GB
 signoff-full: $(BUILD)/final.gds
-	signoff run signoff/rrq.toml --out $(SIGNOFF_OUT)/full -j 4
+	signoff run signoff/rrq.toml --out $(SIGNOFF_OUT)/full -j 4 $(SIGNOFF_RECORD)
 
-# The release run: a clean build to GDS, every sign-off check, then the own
-# checks on the final netlist, layout and sign-off's extracted parasitics.
-# Each step runs even when an earlier one failed, so that every miss shows.
+# Every check of the kit-update ECO, after its hand-off views
+signoff-eco: eco handoff
+	signoff run signoff/rrq_eco.toml --out $(SIGNOFF_OUT)/eco -j 4 $(SIGNOFF_RECORD)
+
+# Own checks of the ECO: no banned cell, macros unchanged, and the clock,
+# Vt and utilization checks on its final views and parasitics
+ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final.v CHECK_DEF=$(ECO_BUILD)/final.def \
+             CHECK_CLOCK_DESIGN=$(ECO_BUILD)/final.def CHECK_RECORD= \
+             CHECK_SPEF=$(SIGNOFF_OUT)/eco/parasitics/SS.spef CHECK_WORK=$(ECO_BUILD)/checks
+
+eco-checks: eco
+	$(MAKE) --no-print-directory -k check-kit-update check-kit-update-cases check-eco-banned \
+	    check-eco-macros check-eco-cases check-clock check-vt check-util $(ECO_CHECKS)
+
+# The release run: a clean build of both levels to GDS, every sign-off
+# check of each, the own checks on the final views and sign-off's
+# extracted parasitics, and the hand-off views. Each step runs even when an
+# earlier one failed, so that every miss shows, and the run fails if any
+# step did.
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def \
                CHECK_CLOCK_DESIGN=$(BUILD)/final.def CHECK_RECORD= \
                CHECK_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds routed-picture
-	-$(MAKE) --no-print-directory signoff-full
-	$(MAKE) --no-print-directory -k own-checks $(FINAL_CHECKS)
+	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_UPDATE) $(HANDOFF)
+	@failed=0; \
+	$(MAKE) --no-print-directory gds routed-picture floorplan-picture || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-full || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k own-checks $(FINAL_CHECKS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
+	echo "release run: $$failed steps failed"; test $$failed -eq 0
 
 # ======================================================================
 # Picture, equivalence, early sign-off
