@@ -109,16 +109,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set register_clock_pins [get_full_name $pin] 1
 }
 
-# Each macro gets a leaf buffer of its own, of the size of the nearest
-# leaf buffer and driven from that buffer's input net, so its clock pins
-# arrive with the registers beside it. A fakeregfile clock pin is 25 fF,
-# and on a register leaf it slowed that leaf's edge past the clock slew
-# limit.
+# Each macro gets a leaf buffer of its own, driven from the input net of
+# the nearest register leaf buffer, so its clock pins arrive with the
+# registers beside it. A fakeregfile clock pin is 25 fF, and on a register
+# leaf it slowed that leaf's edge past the clock slew limit. The buffer is
+# CTS_MACRO_BUFFER, sized for the two macro pins and the wire to them: a
+# copy of the nearest leaf buffer was a BUFx4 at three data macros of the
+# top row, whose pins then saw 106 ps slew and arrived 45 ps after the
+# latest register, which set the tree's skew (73 ps against the 70 ps
+# target).
 set pins_of {}
 foreach {iterm net} $macro_clock_pins {
     dict lappend pins_of [[$iterm getInst] getName] $iterm $net
 }
 
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+if {$macro_buffer eq "NULL"} {
+    flow_fail "clock tree: no cell $::env(CTS_MACRO_BUFFER) for the macro clock pins"
+}
 set leaves_of {}
 set index 0
 dict for {name pins} $pins_of {
@@ -153,7 +161,7 @@ dict for {name pins} $pins_of {
     set leaf_buffer [[driver_of $nearest] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
 
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
+    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
     set leaf [odb::dbNet_create $block "clknet_macro_$index"]
     $leaf setSigType CLOCK
     $buffer setLocation $x $y
@@ -163,8 +171,8 @@ dict for {name pins} $pins_of {
     foreach {iterm net} $pins {
         $iterm connect $leaf
     }
-    puts [format "flow: clock tree: %s on clkbuf_macro_%d (%s), beside %s" $name $index \
-        [[$leaf_buffer getMaster] getName] [$leaf_buffer getName]]
+    puts [format "flow: clock tree: %s on clkbuf_macro_%d (%s), fed like %s" $name $index \
+        [$macro_buffer getName] [$leaf_buffer getName]]
     incr index
 }
 global_connect

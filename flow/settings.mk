@@ -232,8 +232,12 @@ export CTS_NDR = half
 export CTS_SETUP_MARGIN = 15
 export CTS_HOLD_MARGIN  = 15
 
+# Each macro's clock pins (two of 25 fF at a data macro) hang on a leaf
+# buffer of their own, strong enough to give them the registers' edge.
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
+
 CTS_VARS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE \
-           CTS_CLUSTER_DIAMETER CTS_NDR CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+           CTS_CLUSTER_DIAMETER CTS_NDR CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_MACRO_BUFFER
 
 # ======================================================================
 # Global route
