@@ -35,7 +35,7 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 
 .PHONY: all synth floorplan pdn scan place report picture equivalence early \
         check-layout check-cases ci-flow ci ci-function signoff signoff-full signoff-slack signoff-eco eco-checks \
-        cts global-route route final gds routed-picture versions clean FORCE
+        cts global-route route final gds routed-picture versions clean macro-paths FORCE
 
 all: report
 
@@ -268,3 +268,14 @@ ci:
 	test $$failed -eq 0
 
 FORCE:
+
+# ======================================================================
+# Paths through the macros
+# ======================================================================
+
+macro-paths: $(BUILD)/12_final.odb
+	@MACRO_PATHS_DB=$(BUILD)/12_final.odb MACRO_PATHS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	MACRO_PATHS_REPORT=$(REPORTS)/macro_paths.rpt \
+	    $(LAYOUT) -log $(LOGS)/macro_paths.log flow/report_macro_paths.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(LOGS)/macro_paths.log; exit 1; }; \
+	grep -h "^flow:" $(LOGS)/macro_paths.log
