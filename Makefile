@@ -252,7 +252,7 @@ clean:
 # ======================================================================
 
 # Each step runs even when an earlier one failed, and the summary counts them.
-CI_STEPS = ci-function ci-flow early
+CI_STEPS = ci-function check-internal ci-flow early
 
 ci-function:
 	signoff run -j $(THREADS) signoff/rrq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function

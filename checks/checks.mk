@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------
 
 .PHONY: own-checks check-scan check-x check-x-rtl check-x-netlist check-clock \
-        check-vt check-util check-own-cases floorplan-def
+        check-vt check-util check-own-cases check-internal floorplan-def
 
-own-checks: check-scan check-x check-clock check-vt check-util
+own-checks: check-scan check-x check-internal check-clock check-vt check-util
 
 # ======================================================================
 # Inputs
@@ -77,6 +77,22 @@ check-x-rtl:
 
 check-x-netlist: $(CELL_MODELS)
 	@$(call four_state,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),,$(CHECK_WORK)/x)
+
+# ======================================================================
+# Internal checks
+# ======================================================================
+
+# The testbench's checks on state inside the design, which the sign-off
+# runs leave out because their bench sees the ports only. Every run of the
+# bench is made unless INTERNAL_RUNS gives run numbers from 1.
+INTERNAL_RUNS ?=
+
+# sources, work folder, run numbers
+internal_checks = python3 checks/internal_checks.py --sources $(1) --work $(2) \
+    --define RRQ_INTERNAL_CHECKS --design design.json $(if $(3),--runs $(3)) --simulate '$(SIMULATE)'
+
+check-internal:
+	@$(call internal_checks,$(RTL_FILES) $(MACRO_MODELS) $(ICG_MODEL),$(CHECK_WORK)/internal,$(INTERNAL_RUNS))
 
 # ======================================================================
 # Clock tree

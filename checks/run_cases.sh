@@ -56,5 +56,13 @@ for sed_file in $cases/layout_*.sed; do
         --floorplan "$REPORTS/2_floorplan.json" --settings "$settings" $CHECK_LAYOUT_INPUTS
 done
 
+# RTL against the checks on internal state
+# Only the first run of the bench is made, which meets the fault early.
+sed -f $cases/internal_replay_busy.sv.sed rtl/rrq_replay_queue.sv > "$scratch/rrq_replay_queue.sv"
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+expect internal_replay_busy "replay queue busy flag 0 with entries" make --no-print-directory check-internal \
+    RTL_FILES="${rtl_files/rtl\/rrq_replay_queue.sv/$scratch/rrq_replay_queue.sv}" \
+    CHECK_WORK="$scratch/internal_replay_busy" INTERNAL_RUNS=1
+
 echo "cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
