@@ -181,15 +181,17 @@ signoff-full: $(BUILD)/final.gds
 signoff-eco: eco handoff
 	signoff run signoff/rrq_eco.toml --out $(SIGNOFF_OUT)/eco -j 4 $(SIGNOFF_RECORD)
 
-# Own checks of the ECO: no banned cell, macros unchanged, and the clock,
-# Vt and utilization checks on its final views and parasitics
+# Own checks of the ECO: no banned cell, macros unchanged, and the scan,
+# four-state, clock, Vt and utilization checks on its final views and
+# parasitics
 ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final.v CHECK_DEF=$(ECO_BUILD)/final.def \
              CHECK_CLOCK_DESIGN=$(ECO_BUILD)/final.def CHECK_RECORD= \
              CHECK_SPEF=$(SIGNOFF_OUT)/eco/parasitics/SS.spef CHECK_WORK=$(ECO_BUILD)/checks
 
 eco-checks: eco
 	$(MAKE) --no-print-directory -k check-kit-update check-kit-update-cases check-eco-banned \
-	    check-eco-macros check-eco-cases check-clock check-vt check-util $(ECO_CHECKS)
+	    check-eco-macros check-eco-cases check-scan check-x-netlist check-clock check-vt check-util \
+	    $(ECO_CHECKS)
 
 # The release run: a clean build of both levels to GDS, every sign-off
 # check of each, the own checks on the final views and sign-off's
