@@ -202,18 +202,18 @@ ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected 
      - serious
      - The response leaves only after the lines in the lookup and the released lines have left
        L4 and the local reads queued by then have been taken by the memory port (section 7.5).
-     - message model (``SNOOP_WAITS_LOCAL``). ``test=snoop`` reaches the case but accepts a
-       local read up to 40 cycles after the response, so the testbench has not covered it
-       yet.
-     - fixed, model passes
+     - message model (``SNOOP_WAITS_LOCAL``), ``test=release_snoop`` (15 of 16 offsets, the
+       response 3 cycles after the released line's read left the memory port)
+     - fixed, pass
    * - P1
      - A released flip waiter takes the memory port one cycle ahead of a hit that also meets an
        update hold, so the hit's handshake is at edge 8.
      - minor
      - Released flip waiters are listed among the requesters that can win ahead of a hit. The
        7-cycle limit is defined for an unloaded hit (sections 6.6 and 6.7).
-     - pipeline model (latency probe). Not covered yet in the testbench.
-     - specification changed
+     - pipeline model (latency probe), ``test=released_hit``: the waiter's read went ahead of
+       the hit in 10 cases, worst latency 7 cycles, but edge 8 itself was not reached
+     - specification changed, edge 8 not reached by the testbench
    * - P10
      - With one way, a fill waits for a victim that a line in L2 or L3 uses, while L4 holds on
        a miss with every fill buffer busy. The pipeline deadlocks.
@@ -221,6 +221,139 @@ ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected 
      - None needed at four ways, where at most two ways are excluded for lines and pinned ways
        free because flips complete without the lookup pipeline. This rests on an argument, not
        on the models.
-     - ``pipeline_narrow`` (deadlock at one way) and ``pipeline_wide`` (two ways). The case at
-       four ways is not covered yet.
-     - open at four ways, argued safe
+     - ``pipeline_narrow`` (deadlock at one way) and ``pipeline_wide`` (two ways). At four ways
+       and five vectors the model was cut at its 300 s limit after 12.4 M states with no error
+       (Proxima-RRQ protocol models, section 5)
+     - open at four ways, argued safe, not proved
+
+Later findings
+--------------
+
+The findings below came after the first full sign-off, from its record, the specification's
+known limits and the surviving mutants. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - The outline was sized from each synthesized netlist, so any later change of the netlist
+       moved the frozen outline.
+     - minor
+     - The floorplan takes the frozen core of 238.14 x 119.34 um as fixed dimensions and
+       reports the starting utilization of the current netlist (section 10.1).
+     - layout check and ``layout_outline`` case; the netlist of the snoop fixes starts at 53.33%
+     - fixed, pass
+   * - C2
+     - The SRAMs' typical views took a 10% derate, while kit cells on the same arcs are up to
+       1.49 times slower at SS and setup checks up to 1.73 times larger, so every macro slack at
+       SS was optimistic.
+     - serious
+     - Macro derates from the kit's measured ratios: 1.50 and 0.70 on delays, 1.75 on setup and
+       1.50 on hold checks, in both modes (Proxima-RRQ constraints, section 3.2).
+     - sign-off timing of the whole run on the final design
+     - fixed, no pipeline register needed
+   * - C3
+     - A continuous stream of new fills holds off the fill of a return to host bias, and with it
+       every later snoop response: no answer within 6,875 cycles.
+     - serious
+     - The waiting return holds new fills at L4 until it has its fill buffer, and a miss on the
+       same vector joins its fill (sections 7.5 and 7.6).
+     - ``test=snoop_fill_stream``: answered in 70 cycles against the bound of section 7.6
+     - fixed, pass
+   * - C4
+     - A write-back that always fails is retried without limit, its way stays pinned and every
+       later return and snoop response waits: no answer within 19,300 cycles.
+     - serious
+     - At most four tries, then the write-back is dropped, counted in ``WB_ERROR`` and the way
+       unpinned. The table keeps the old bit of that page until software writes the vector
+       (sections 7.3 and 13).
+     - ``test=wb_error``: answered in at most 139 cycles
+     - fixed, table left stale (listed)
+   * - C5
+     - A RdShared queued before a flip of its page starts reaches the host after the flip's
+       RdOwnNoData of the same line (7 of 7 pages). The host snoops the line back and grants it
+       again, so no stale read was seen, but the host gets a request that it does not expect.
+     - moderate
+     - Host reads queued when a flip is allocated go ahead of every ownership request
+       (rule 12, section 7.4).
+     - ``test=rdshared_race``
+     - fixed, pass
+   * - C6
+     - The snoop queue of eight has no credit of its own, and the interface did not state what
+       the link layer must advertise.
+     - moderate
+     - Eight H2D request credits, one returned with each snoop response (Proxima-RRQ interface,
+       section 4.3); the overflow assertion stays.
+     - document only
+     - stated
+   * - C7
+     - Lines that an aborted flip owns stay recorded by the host as held by the device.
+     - minor
+     - The host recovers each line by a snoop, which is answered RspIHitI; the block holds
+       nothing (section 7.3).
+     - ``test=abort_snoop``: RspIHitI after 9 cycles on 4 pages, later reads from the host
+     - stated, pass
+   * - C8
+     - The core's echo of the sequence bit followed the register port while the idle report was
+       high, against section 9.2.
+     - minor
+     - The RTL changed: the echo moves only while the report is low, and a new sequence value
+       takes the report low first.
+     - ``test=sequence_echo`` at the ports; the echo check on internal signals fails on the old
+       RTL in builds with ``RRQ_INTERNAL_CHECKS``
+     - fixed, pass
+   * - C9
+     - Four mutants survived: ``l4_mark_q`` stuck at 1, ``replay_busy`` ignoring one entry,
+       the flip state freed in its final state, ``sequence_q`` toggled on the wrong write.
+     - minor
+     - No design change. Checks on internal signals catch the first, second and fourth; they
+       compile only with ``RRQ_INTERNAL_CHECKS``, which the sign-off bench does not define, since
+       its bench may not reach inside the design. No test was found that shows any of the four
+       at the ports, and the third cannot change anything, since no request is outstanding in
+       that state.
+     - ``make check-internal`` (every bench run with ``RRQ_INTERNAL_CHECKS``, in the own checks
+       and CI) on each mutant applied to a copy of the RTL
+     - three caught by internal checks only, one survives
+   * - C10
+     - Synthesis warned of ``shadow_q`` indexed past its end in the register unit, and of the
+       flag written by the assertions that arm the simulation checks.
+     - minor
+     - The index warning does not appear with the committed RTL, whose loops read ``shadow_q``
+       with constants in range; it came from an earlier draft of the unit. The flag warning
+       stays: the flag exists for simulation and builds no logic (section 13).
+     - synthesis log of the final design
+     - index warning gone, flag warning listed
+   * - C11
+     - The macro clock buffers copied the nearest register leaf buffer, a BUFx4 at three data
+       macros of the top row; their read clock pins saw 106 ps slew and arrived 45 ps after the
+       latest register, so the skew over all sinks was 73 ps against the frozen target of 70 ps
+       (section 11). Sign-off's clocks check passed on the same design, with 26.6 ps skew in
+       its report.
+     - moderate
+     - Each macro's clock pins hang on a BUFx12f of their own (``CTS_MACRO_BUFFER``), fed from
+       the nearest register leaf's input net.
+     - own clock report on the final design and the ECO, sign-off clocks
+     - fixed, pass
+   * - C12
+     - The layout picture showed the routing only, so the floorplan could not be read from it,
+       and the excerpts held no path of a macro pin.
+     - minor
+     - A floorplan picture of the final layout (macros named, cells coloured by unit, straps
+       faint), and excerpts of the worst setup and hold path of each mode and of the worst paths
+       through a macro pin.
+     - ``make floorplan-picture``, ``make macro-paths``
+     - done
+   * - C13
+     - The frozen design had not shown SIGNOFF PASS in one whole run.
+     - serious
+     - One release run from a clean checkout of commit b07fe8a: both levels to GDS, both whole
+       sign-off runs with ``--record``, the own checks and the hand-off views.
+     - runs 7 and 8 (Proxima-RRQ runs, section 1)
+     - SIGNOFF PASS for rrq and rrq_eco

@@ -35,3 +35,33 @@ that can be seen at the block's ports. This rests on the reasoning below, not on
 The last case also showed that the core's echo of the sequence bit follows the register port
 while the idle report is high, whereas the specification (section 9.2) says that it changes
 only while the report is low. No run fails on it, and it is listed as open.
+
+Checks on internal state
+========================
+
+The testbench holds checks on three internal signals, compiled only with
+``RRQ_INTERNAL_CHECKS``: the sequence echo moves only while the idle report is low, a line held
+in L4 keeps its mark, and the replay queue's busy flag covers every entry in use. The sign-off
+bench never defines it, because its bench may see the ports only, so the sign-off count stays at
+28 of 30 and 18 of 20 (run 7). ``make check-internal`` runs all twelve bench runs with the checks
+(9 s) in the own checks and in CI. Each survivor was applied by a sed script to a copy of the
+RTL and run through it, with the results below.
+
+==========================================  =====================================================
+Survivor                                    Result of ``make check-internal``
+==========================================  =====================================================
+``l4_mark_q`` set with its guard forced     caught by all 12 runs, first run 1 at cycle 1872
+true (bias cache, line 382)                 ("the mark of a line held in L4 changed without a
+                                            row write"); passes all 12 without the checks
+``replay_busy`` reading entry k^2 for k     caught for every k from 0 to 7 (run 12 catches every
+                                            k, run 1 entry 0 at cycle 1869)
+``!wdata_q[0]`` inverted in the             caught by runs 5, 6, 7 and 9 ("sequence bit kept at a
+``sequence_q`` logic                        register write")
+``outstanding_q[entry] == 0`` forced true   not caught, with or without the checks
+in the flip state logic (line 1118)
+==========================================  =====================================================
+
+The sign-off lists the first survivor as ``l4_mark_q`` stuck at 1 at the assignment of line 383.
+Forcing the register itself to 1, or the assignment of line 381, is caught at the ports by the
+``snoop_fill_stream`` run, so the form that passes every port check is taken to be the guard
+forced true. The flip state survivor stays listed, with the reasoning above.
