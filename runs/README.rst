@@ -19,14 +19,18 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 4     (b)       sign-off: slack, slew   --        --        --       --        0       --
 5     3e120f9   detailed placement      -19.1     -19.1     --       --        --      --
 6     60047a6   GDS, whole sign-off     +86.9     0         +2.4     7 (c)     0       11,591
+7     b07fe8a   release, sign-off       +61.8     0         +6.8     1 (d)     0       11,628
+8     b07fe8a   release, ECO sign-off   +54.1     0         +8.2     --        0       12,135
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
 ran on RTL that was still being completed and was committed later: (a) the RTL of a4245ad with
 the core units of 583df3b in progress (61,952 cells), (b) the RTL of ee91356 before
-``REPLAY_DEPTH`` was set to 8 (67,681 cells). Run 6 is the current design, timed by the
-sign-off command; (c) gcell edges over the 10% capacity cut after repair, none over the real
-capacity.
+``REPLAY_DEPTH`` was set to 8 (67,681 cells). Runs 6 to 8 are timed by the sign-off command;
+(c) gcell edges over the 10% capacity cut after repair, none over the real capacity; (d) gcell
+edges over the adjusted capacity by one track, with free tracks. Runs 7 and 8 are the release
+run of commit b07fe8a (``make signoff`` on a clean checkout): run 7 is the frozen design and the
+start of the kit-update ECO, run 8 is that ECO, the design handed over.
 
 2 Records
 =========
@@ -39,6 +43,10 @@ Each run above has a short record:
 * ``04_scan_enable_slew.rst``: slew on the scan enable tree, seen only at sign-off.
 * ``06_first_signoff.rst``: the whole sign-off runs and the fixes between them.
 * ``07_mutants.rst``: the mutant runs of the testbench and the four survivors.
+* ``08_closure.rst``: the changes after run 6 and the frozen design's sign-off.
+* ``09_eco.rst``: the kit update, the ECO's edits, its timing before and after, and its
+  sign-off.
 
-Report excerpts of the latest sign-off run are in ``signoff_excerpts.txt``, and the layout
-picture of the routed block is ``rrq_layout.png``.
+Report excerpts of runs 7 and 8 are in ``signoff_excerpts.txt``. The floorplan picture of the
+final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
+run 7's layout, which the ECO keeps apart from its cell edits.

@@ -1,21 +1,41 @@
 name,figure,value
-rrq,bench_cycles,6723
+rrq,bench_cycles,6786
 rrq,bench_device_hit_latency_cycles,5
 rrq,bench_line_request_permille,1000
 rrq,bench_return_permille,1000
 rrq,bench_round_trip_100_permille,1000
 rrq,bench_workload_end_ns,6068
 rrq,bench_workload_start_ns,3802
-rrq,cell_area_um2,11591.3
+rrq,cell_area_um2,11628.4
 rrq,core_area_um2,28419.6
 rrq,die_area_um2,29982.6
-rrq,excepted_endpoints,1784
+rrq,excepted_endpoints,1848
 rrq,exceptions,15
-rrq,hold_slack_ns,0.002427
+rrq,hold_slack_ns,0.006832
 rrq,max_delays_ns,1.111
 rrq,period_ns,1.111
-rrq,power_mw,100.356
-rrq,setup_slack_ns,0.086911
-rrq,synth_cells,65875
-rrq,timed_endpoints,73530
-rrq,wire_length_um,646998
+rrq,power_mw,100.141
+rrq,setup_slack_ns,0.061759
+rrq,synth_cells,66712
+rrq,timed_endpoints,73894
+rrq,wire_length_um,671466
+rrq_eco,bench_cycles,6786
+rrq_eco,bench_device_hit_latency_cycles,5
+rrq_eco,bench_line_request_permille,1000
+rrq_eco,bench_return_permille,1000
+rrq_eco,bench_round_trip_100_permille,1000
+rrq_eco,bench_workload_end_ns,6068
+rrq_eco,bench_workload_start_ns,3802
+rrq_eco,cell_area_um2,12134.9
+rrq_eco,core_area_um2,28419.6
+rrq_eco,die_area_um2,29982.6
+rrq_eco,excepted_endpoints,1848
+rrq_eco,exceptions,15
+rrq_eco,hold_slack_ns,0.008201
+rrq_eco,max_delays_ns,1.111
+rrq_eco,period_ns,1.111
+rrq_eco,power_mw,100.421
+rrq_eco,setup_slack_ns,0.054053
+rrq_eco,synth_cells,66712
+rrq_eco,timed_endpoints,73894
+rrq_eco,wire_length_um,679651
