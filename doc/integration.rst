@@ -1,0 +1,269 @@
+=============================
+Proxima-RRQ integration notes
+=============================
+
+1 Block
+=======
+
+``rrq`` is a flat hard macro on ASAP7 of 242.46 x 123.66 um, with eleven SRAM macros inside,
+signal routing on M1 to M7 and its supply on M8 and M9. The chip carries two copies of it. Its
+function, ports and registers are given in the Proxima-RRQ specification and the Proxima-RRQ
+interface. These notes give what the chip needs to place, clock, supply, reset and test it.
+
+The block handed over is the kit-update ECO (``rrq_eco``) of the frozen design. Each figure
+names its source in the last column of its table, or in its sentence. Both runs below belong to
+the release run of commit b07fe8a (Proxima-RRQ runs, section 1).
+
+========  =====================================================================================
+Run       Source
+========  =====================================================================================
+7         whole sign-off run and own checks of the frozen design (``runs/signoff.csv``)
+8         whole sign-off run, own checks and final DEF of the ECO (``runs/signoff.csv``)
+========  =====================================================================================
+
+2 Views
+=======
+
+The views below are built by ``make handoff`` from the final design of the ECO and go into
+``build/handoff/``. The text views are also kept in ``views/``.
+
+======================  ===============================================================
+File                    Contents
+======================  ===============================================================
+``rrq.gds``             final layout, the SRAM macros as empty cells
+``rrq.lef``             abstract with pins and obstructions
+``rrq_SS.lib``          timing model at SS (0.63 V, 100 C)
+``rrq_TT.lib``          timing model at TT
+``rrq_FF.lib``          timing model at FF
+``rrq.v``               netlist without taps and fillers
+``rrq_physical.v``      netlist with every cell and the supply connections
+``rrq_SS.spef``         parasitics extracted for each corner, also TT and FF
+``rrq_func.sdc``        mission mode constraints, written out flat
+``rrq_shift.sdc``       scan shift constraints, written out flat
+======================  ===============================================================
+
+Each timing model is made in a session that holds its own corner alone. The models are made
+without the driving cell of the block's constraints, so the chip's own driver sets the input
+slew.
+
+3 Pins
+======
+
+3.1 Signal pins by edge
+-----------------------
+
+Every interface has its own edge. The pins stand on M4 on the west and east edges and on M5 on
+the north and south edges. The placer orders the bits within an interface as the logic needs
+them, so the bits are interleaved within the span of their interface. The exact position of
+every pin is in the LEF abstract. The ECO keeps every pin of the frozen design (sign-off's
+frozen check, run 8). The table below gives the edges (run 8).
+
+=======  =====  ======  ==============  ============================================
+Edge     Layer  Pins    Span (um)       Interfaces
+=======  =====  ======  ==============  ============================================
+west     M4     601     2.4 to 86.0     AXI4 read port (``axi_``)
+east     M4     692     0.8 to 121.4    CXL.cache (``cxl_``)
+north    M5     636     55.0 to 187.3   local memory port (``mem_``)
+south    M5     97      0.8 to 48.4     clocks, resets, register port, scan
+=======  =====  ======  ==============  ============================================
+
+Spans on the west and east edges are measured up from the south edge of the die, and spans on
+the north and south edges east from its west edge.
+
+3.2 Order along the edges
+-------------------------
+
+The groups on each edge are listed below in the order of their first pin, with their spans
+(run 8).
+
+=======  ==============================================================  ==================
+Edge     Group                                                           Span (um)
+=======  ==============================================================  ==================
+west     ``axi_rdata`` (512), ``axi_rresp``, ``axi_rlast``, ``axi_rid``  2.4 to 78.2
+west     ``axi_araddr`` (52)                                             14.8 to 85.9
+west     ``axi_rready``, ``axi_rvalid`` and the other AR fields          78.6 to 86.0
+east     ``cxl_h2d_req_*`` (snoops)                                      1.3 to 102.3
+east     ``cxl_d2h_req_*`` and ``cxl_d2h_req_credit``                    25.1 to 70.3
+east     ``cxl_d2h_rsp_*``                                               51.2 to 62.3
+east     ``cxl_h2d_data_data`` (512) with its valid and poison           62.0 to 117.8
+east     ``cxl_h2d_rsp_*``                                               64.9 to 121.4
+north    ``mem_rsp_data`` (512), ``mem_rsp_*``                           55.0 to 107.1
+north    ``mem_req_*``, ``mem_req_wdata`` (64)                           164.4 to 187.3
+south    ``scan_in``, ``scan_out``                                       1.1 to 3.1
+south    ``clk``                                                         20.7
+south    ``scan_en``                                                     23.7
+south    ``rst_n``                                                       41.2
+south    ``reg_*`` (76), ``cfg_clk``, ``cfg_rst_n``                      0.8 to 48.4
+=======  ==============================================================  ==================
+
+The inputs that the block never reads stand apart from their groups: ``reg_wdata[31:29]`` at the
+west end of the south edge, and ``cxl_h2d_data_cqid[11:7]`` and ``cxl_h2d_req_opcode`` at the
+south end of the east edge. The ``cxl_h2d_data_cqid`` bits that are read lie between 100.1 and
+104.0 um.
+
+3.3 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, which run north to south over the whole core, as
+listed below (run 8).
+
+======  =====  ======  =========  ====================  ======================
+Pin     Layer  Straps  Width      Pitch                 x of the first strap
+======  =====  ======  =========  ====================  ======================
+VDD     M9     22      1.6 um     10.8 um               10.26 um
+VSS     M9     22      1.6 um     10.8 um               4.86 um
+======  =====  ======  =========  ====================  ======================
+
+The straps span y = 2.15 to 121.51 um. The chip grid must reach every strap.
+
+4 Clock
+=======
+
+Both clocks enter on the south edge near the south-west corner, ``clk`` at x = 20.65 um and
+``cfg_clk`` at x = 43.69 um, on M5. Each pin drives the block's own tree. The chip's tree must
+deliver the clock at the pin earlier than its other leaves by the block's insertion delay,
+given below. The port budgets of the Proxima-RRQ specification, section 3, are taken from the
+mean arrival at the port registers, so that mean is the figure to balance against.
+
+=========  ======  ======================  =================  ============================
+Clock      Corner  Mean at port registers  All sinks          Source
+=========  ======  ======================  =================  ============================
+``clk``    SS      222.4 ps                mean 228.3 ps,     8
+                                           max 252.7 ps
+``clk``    TT      175.3 ps                                   8
+``clk``    FF      150.4 ps                                   8
+cfg_clk    SS      115.8 ps                max 120.7 ps       8
+=========  ======  ======================  =================  ============================
+
+The port registers of ``clk`` lie within 11.7 ps of their mean at SS (run 8), against the 56 ps
+that the specification allows, and the skew over all 16,969 sinks of ``clk``, the SRAM clock
+pins included, is 38.7 ps. The specification's limits are 350 ps of insertion delay and 80 ps of
+skew at SS.
+
+5 Power and IR drop
+===================
+
+The block draws the power below at SS on the workload run in ``func`` (run 8). The figures
+rest on the typical macro views, so they are estimates. The macros' power is the internal power
+of their Liberty views at the workload's activity, 80.5 mW for the eleven. That is more than the
+30.5 mW that the specification states for them (6 mW, 2 mW and nine times 2.5 mW), so the total
+and the IR drop below are high for the stated figures. Sign-off can only add power to a macro's
+Liberty figure, not replace it, so the stated figures were not applied.
+
+=============  ==========
+Group          Power
+=============  ==========
+macros         80.5 mW
+sequential     11.1 mW
+clock          6.8 mW
+combinational  2.1 mW
+total          100.4 mW
+=============  ==========
+
+The total is 159 mA at 0.63 V. The block's own static IR drop is measured from its M9 straps
+and is listed below (run 8).
+
+=====  ======  =======  =============  =================================
+Rail   Drop    Drop     Share left     Worst point
+=====  ======  =======  =============  =================================
+VDD    2.23%   14.1 mV  0.77%, 4.8 mV  ``u_return_buffer.u_data_ram_6``
+VSS    2.31%   14.6 mV  0.69%, 4.3 mV  ``u_return_buffer.u_data_ram_5``
+=====  ======  =======  =============  =================================
+
+The limit of 3% per rail (18.9 mV) in the Proxima-RRQ specification, section 11.2, covers the
+block from its straps. The chip's drop up to the straps adds to the block's own, so where the
+chip holds the cells to the same 3%, its grid may add only the share left in the table.
+
+6 Resets
+========
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``cfg_rst_n`` for
+``cfg_clk``. Either can be asserted at any time, alone or together, without a clock. The block
+synchronizes the release in the reset's own clock. The rules below are from the Proxima-RRQ
+specification, section 2.
+
+==============================================================  ===============================
+Rule                                                            Value
+==============================================================  ===============================
+minimum low time of ``rst_n``                                   8 ``clk`` cycles (8.9 ns)
+minimum low time of ``cfg_rst_n``                               8 ``cfg_clk`` cycles (80 ns)
+``rst_n`` at power-up, after ``cfg_rst_n`` went low              low for 4 more ``cfg_clk`` cycles
+ports of a domain leave reset                                   2 to 3 cycles after the release
+==============================================================  ===============================
+
+``rst_n`` must be asserted together with the link-layer reset of the CXL port and the reset of
+the local memory port, so that no return for an old request reaches the block after its reset.
+After a core reset, software sets every page of the block's range to host bias before it
+enables the block again.
+
+7 CXL credits
+=============
+
+The link layer must advertise exactly 8 H2D request credits to the host for each copy of the
+block, and return one when the block sends a snoop response. The block's snoop response queue
+has eight entries and no credit of its own, so more credits would let snoops overflow it.
+
+8 Scan
+======
+
+The block has full scan in eight chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains
+are listed below (run 8, scan shift of the ECO netlist).
+
+=========  ===========  ==================
+Chains     Clock        Flip-flops
+=========  ===========  ==================
+0 to 6     ``clk``      2,422 or 2,423 each
+7          ``cfg_clk``  539
+=========  ===========  ==================
+
+A load takes 2,423 shift cycles, 24.2 us at 100 MHz. In the ``shift`` mode ``scan_en`` is 1,
+both resets are held at 1 and both clocks run at 10 ns. The tester is given 40% of the chain's
+clock period on each side of the scan ports. Each ``scan_out`` bit is gated by ``scan_en``, so
+it is 0 in ``func``. ``scan_en`` is also the test enable of every clock gate, and must be 0 in
+mission mode. Shift setup slack is +710.2 ps at SS and hold slack +8.2 ps at FF (run 8).
+
+9 Placement
+===========
+
+9.1 Halos and keep-outs
+-----------------------
+
+The abstract obstructs M1 to M9 over the whole block, apart from the pins, so the chip routes
+no signal over it and reaches the M9 straps from above. Inside, the core keeps 2.16 um from the
+die edge for the pins, and every macro keeps a halo of 2.16 um in which no row is placed. The
+chip should keep its own cells and wires 2.16 um clear of the die edge, so that its wires
+reach the pin stubs on M4 and M5.
+
+9.2 Two copies
+--------------
+
+The two copies are the same block and may stand in any orientation that keeps their pins on
+the chip's routes. Each copy maps its own range of device physical addresses, and the windows
+of the two copies must be disjoint (Proxima-RRQ specification, section 4). Each bias vector
+then belongs to one copy, and each copy is the only writer of the bias bits in its range. No
+two host pages of one copy may map to the same page of device memory.
+
+10 Known limits
+===============
+
+The block has the limits below, from the Proxima-RRQ specification, section 13.
+
+* The snoop response queue relies on the 8 H2D request credits of section 7, and its overflow
+  is caught only by an assertion in simulation.
+* A snoop inside a window to a page without a flip entry takes an update-port operation, and a
+  fill when its vector is not cached. Responses behind it wait, within the bound of the
+  specification, section 7.6.
+* A table fill that returns an error for a return to host bias is retried without limit, so a
+  table that cannot be read holds the responses behind it. The bound of section 7.6 of the
+  specification assumes that fills succeed.
+* A write-back dropped after four errors leaves the table with the old bit of one page until
+  software writes the vector again. It is counted in ``WB_ERROR``.
+* Lines that an aborted flip already owns stay recorded by the host as held by the device until
+  the host snoops them.
+* Slack through the SRAM macros, the power and the IR drop rest on typical-only macro views and
+  the macros' Liberty power, so their figures are estimates.
+* The timing models are made without input drivers. At FF the worst hold check of the model's
+  session is -0.6 ps, on a ``mem_rsp_data`` input whose edge is then ideal; with the block's
+  own driving cell the same path passes sign-off at +8.9 ps (run 8). The chip must drive these
+  inputs with at least the slew of its own flops through a buffer, or time hold with the
+  block's netlist and parasitics.
