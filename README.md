@@ -15,7 +15,7 @@ standard cells coloured by unit and the M9 straps. The routed layout is in `runs
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) holds the RTL, testbench, constraints, flow, own checks and sign-off
+Release 1.0 is commit 326f2a1, tagged `v1.0`. It holds the RTL, testbench, constraints, flow, own checks and sign-off
 configurations of both levels, the kit-update ECO and the hand-off views in `views/`. Its
 figures come from one release run, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of
 commit b07fe8a (runs 7 and 8 in `runs/README.rst`). The commits after b07fe8a up to the tag
@@ -68,7 +68,7 @@ pins included, on the sign-off's extracted SS parasitics.
 | setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps |
 | register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass |
 | scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps |
-| port budgets (445, 610, 500 ps, 4 ns) | met | port skew 11.4 ps | port skew 11.7 ps |
+| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps |
 | clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps |
 | clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks |
 | clock slew at TT | 60 ps | 28.9 ps | 30.0 ps |
