@@ -357,3 +357,69 @@ known limits and the surviving mutants. Each row names the run that covers it.
        sign-off runs with ``--record``, the own checks and the hand-off views.
      - runs 7 and 8 (Proxima-RRQ runs, section 1)
      - SIGNOFF PASS for rrq and rrq_eco
+
+Release 1.1
+-----------
+
+The findings below led to release 1.1, a change after the freeze (Proxima-RRQ specification,
+section 1). The release 1.1 RTL was run on the release 1.0 testbench. Nine of its twelve runs
+pass. The other three (``test=flip``, ``test=regs`` and ``test=random``) stop at the counter
+changes of C17, which the release 1.0 reference model does not have. With only those two
+changes reverted in a copy of the RTL, all twelve runs pass with the checks on internal state.
+On the testbench with the first directed cases of release 1.1, eleven of the twelve runs pass.
+Run 11 (``test=fill_fail_snoops``) expects RspIHitI for a second snoop of a page whose return
+ended failed, and the RTL answers RspIHitSE (Proxima-RRQ specification, section 7.7). That
+point is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C14
+     - The table line of a vector cannot be read. A snoop to a device-bias page of that vector,
+       which is not cached, starts a return to host bias whose fill fails and is retried
+       without limit. Its response and every response behind it wait for ever.
+     - serious
+     - A return ends after ``RETURN_FILL_TRIES`` = 4 failed fills. It drains and fences as a
+       return that clears the bit, answers RspIHitSE, writes nothing back, counts in
+       ``RETURN_FILL_FAIL`` and holds its vector. The response bound no longer assumes that
+       fills succeed (sections 7.5, 7.6 and 7.7).
+     - directed cases of release 1.1
+     - fixed in the RTL, cases to be added
+   * - C15
+     - A return clears a page and its write-back fails four times and is dropped. The table
+       keeps the page's device-bias bit. Once the row is evicted and refilled, reads of the
+       page go local while the host may hold its lines modified, so they return stale data.
+     - serious
+     - The vector enters a table of four failed vectors, and ``RETURN_WB_DROP`` counts. While
+       it is held, lines of its pages never read locally and no flip starts. A full table sets
+       a fallback that holds every window line. The enable rise and the core reset clear the
+       table (sections 4, 7.5, 7.7 and 13).
+     - directed cases of release 1.1
+     - fixed in the RTL, cases to be added
+   * - C16
+     - The mutant that frees a flip entry in its final state with requests outstanding survived
+       (C9). It rests on an argument that nothing checked.
+     - minor
+     - An RTL assertion, checked in every bench run, that no completed entry (commit to retire)
+       has an ownership request outstanding. The mutant is equivalent under that invariant.
+     - all twelve bench runs (the assertion holds). It fails on a copy of the RTL in which a GO
+       does not lower the count (``test=flip``).
+     - checked, mutant equivalent
+   * - C17
+     - ``WB_ERROR`` counted dropped write-backs only. Nothing told software whether a drop left
+       the table unsafe (a return) or only on the host side (a flip), or that a return could
+       not read its vector.
+     - minor
+     - ``RETURN_FILL_FAIL`` (0x2A) and ``RETURN_WB_DROP`` (0x2B) are added, and ``WB_ERROR``
+       and ``FILL_ERROR`` count every failed try (specification, section 9.3, and Proxima-RRQ
+       interface, section 7).
+     - directed cases of release 1.1. The release 1.0 bench fails on it as expected (runs 2, 9
+       and 12).
+     - changed, bench and model to follow

@@ -161,7 +161,9 @@ Error       4'b0100   SLVERR, counts ``GO_ERROR``         flip aborts
 The host sends no other state code. An aborted flip counts once in ``FLIP_ABORT``. The snoop
 response is RspIHitSE when the snoop takes a line that the block counts as owned, that is an
 owned line of a flip in flight, or a line of a device-bias page, which the snoop returns to
-host bias. Every other snoop is answered with RspIHitI. The block holds no line data, so it
+host bias. A return whose table fill fails four times, so that the page's bias is unknown, is
+also answered with RspIHitSE (Proxima-RRQ specification, section 7.5). Every other snoop is
+answered with RspIHitI. The block holds no line data, so it
 answers every snoop opcode in the same way.
 
 4.3 Behaviour
@@ -179,8 +181,9 @@ Every snoop gets exactly one response, in snoop order. A snoop that needs no ret
 bias, with no earlier response waiting, is answered two cycles after it is registered. A
 snoop inside a window to a page whose flip has completed, or that has no flip entry, is checked
 through a return to host bias. Its response, and those behind it, wait until the bias row has
-been read and written, after a fill when the vector is not cached, and until the local reads
-already sent for the page have left for memory (Proxima-RRQ specification, section 7.5).
+been read and written, after up to four fills when the vector is not cached, and until the
+local reads already sent for the page have left for memory (Proxima-RRQ specification, section
+7.5). A failed table fill or write-back never holds a response for ever.
 Snoops are answered while the block is disabled as well. The Proxima-RRQ specification, section
 7.6, bounds the time to each response.
 
@@ -335,6 +338,8 @@ Address                Name                    Access  Reset       Bits
 0x27                   ``FLIP_DONE``           RO      0           [15:0] count
 0x28                   ``FLIP_ABORT``          RO      0           [15:0] count
 0x29                   ``WB_ERROR``            RO      0           [15:0] count
+0x2A                   ``RETURN_FILL_FAIL``    RO      0           [15:0] count
+0x2B                   ``RETURN_WB_DROP``      RO      0           [15:0] count
 =====================  ======================  ======  ==========  ===============================================
 
 Each write that changes ``CTRL.enable`` from 1 to 0 toggles an internal sequence bit. The
@@ -347,7 +352,9 @@ still drains an earlier disable takes effect once the core is idle.
 The counters are 16 bits wide, saturate at 65,535 and are cleared only by ``rst_n``. A read
 returns the latest snapshot taken from the core, which is up to about 6 ``cfg_clk`` cycles old,
 or 0 after a register-port reset until the first snapshot arrives. What each counter counts is in
-the Proxima-RRQ specification, section 9.3.
+the Proxima-RRQ specification, section 9.3. Release 1.1 added ``RETURN_FILL_FAIL`` and
+``RETURN_WB_DROP``, and from it ``WB_ERROR`` counts every failed write-back try instead of
+every dropped write-back. Addresses 0x2C to 0x2F are not in the map.
 
 A window must have ``WIN_BASE_w`` no greater than ``WIN_LIMIT_w``. No two host pages may map to
 one DPA page. The two copies of the block on the chip must be given disjoint DPA ranges, so that
@@ -433,8 +440,22 @@ section 7.4.
      - Cannot meet. The vector stays cached and pinned until the write-back is acknowledged or,
        after four errors, dropped.
    * - A write-back error and later returns to host bias
-     - The write-back is sent again, up to four tries in all. The next return waits for it, at
-       most four tries, then the write-back is dropped and counts in ``WB_ERROR``.
+     - The write-back is sent again, up to four tries in all, and each error counts in
+       ``WB_ERROR``. The next return waits for it, at most four tries. A return's write-back is
+       then dropped, counts in ``RETURN_WB_DROP`` and holds its vector (specification, section
+       7.7).
+   * - A return to host bias and fills of its vector that fail
+     - The return tries up to four fills and then reads the row once more. If the vector is
+       still not cached, the return answers RspIHitSE after the same drain as a return that
+       clears the bit, writes nothing back, counts in ``RETURN_FILL_FAIL`` and holds its vector
+       (specification, sections 7.5 and 7.7).
+   * - A line and a held vector, or any window line under the fallback
+     - The line is read from the host and starts no flip or fill. A line whose page has a flip
+       in flight waits on the flip as before and then goes to the host. A line that waited on a
+       failed fill still ends with SLVERR (specification, section 7.7).
+   * - A held vector and an enable rise or a core reset
+     - The table of failed vectors and the fallback are cleared with the tags. The vector is
+       then read from the table again.
    * - A snoop to a line that an aborted flip owns
      - RspIHitI at once. The host then records the line as invalid in the device.
    * - Host data and a memory response in one cycle

@@ -30,6 +30,15 @@ change to the RTL needs a reason from a report, a review or a failing test, give
 commit message. The outline is fixed with it: the die is 242.46 x 123.66 um (29,983 um2) and
 the core 238.14 x 119.34 um.
 
+Release 1.1 is a change after the freeze for two limits that release 1.0 listed in section 13.
+A failed table fill for a return to host bias was retried without limit, and a return's
+write-back that was dropped after four errors left the page's device-bias bit in the table. The
+reasons are findings C14 and C15 of the Proxima-RRQ design review. Release 1.1 bounds the fill
+tries of a return (section 7.5) and holds the vectors of both errors in a table of failed
+vectors (section 7.7). It is applied as an ECO on the routed layout, so every register, module
+and instance of release 1.0 keeps its name. Synthesis gives 68,068 cells and 17,695
+flip-flops, against 66,712 and 17,497 for release 1.0.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -74,7 +83,8 @@ block as the owner of any line, so software must set every page of the block's r
 bias in the table before it enables the block again.
 
 After every core reset, and at every rise of the enable bit that the core acts on
-(section 9.1), the core clears all 256 tag rows in 256 cycles with ``axi_arready`` low.
+(section 9.1), the core clears all 256 tag rows in 256 cycles with ``axi_arready`` low. The
+same reset or enable rise clears the table of failed vectors (section 7.7).
 
 2.3 Minimum reset lengths
 -------------------------
@@ -198,9 +208,12 @@ vector and keeps the 64-bit word DPA[40:18] mod 8.
 The two copies of the block map disjoint DPA ranges, so each bias vector belongs to one copy,
 and the block is the only writer of bias bits in its range. No two host pages of one block may
 map to the same DPA page. Software that changes the table itself clears the enable bit, waits
-for ``STATUS[1]``, and sets the enable again, which clears the cache. Note that a disabled
-block still answers snoops, and a snoop can still return a page to host bias and write its
-vector (section 7.5). Such a write can overwrite a change that software has just made, so
+for ``STATUS[1]``, rewrites the vectors and sets the enable again. The enable rise clears the
+cache and the table of failed vectors (section 7.7), because the block takes it as the sign
+that software has rewritten the table. Software that sees ``RETURN_FILL_FAIL`` or
+``RETURN_WB_DROP`` count restores the vectors of the block's range in this way. Note that a
+disabled block still answers snoops, and a snoop can still return a page to host bias and write
+its vector (section 7.5). Such a write can overwrite a change that software has just made, so
 software must not change the vector of a device-bias page while the host can still snoop its
 lines.
 
@@ -259,7 +272,7 @@ Module                          Function                                        
 ``rrq_ar_split``                AR intake, AXI checks, line split, slot allocation     300         2,000
 ``rrq_window``                  window compare, DPA                                    150         1,000
 ``rrq_bias_cache``              lookup, tag compare, four fills, update port, victim,  1,200       5,000
-                                tag clear
+                                tag clear, failed vectors
 ``rrq_flip_tracker``            16 flips, page compare, ownership requests, owned      2,500       8,000
                                 maps, snoop queue, returns to host bias, bias update
                                 and write-back
@@ -290,7 +303,8 @@ L1     line split, slot allocation, replay reservation, window compare, macro
 L2     tag and bias rows from the macros, of which the tag row and the four bias
        bits of the line's page are kept, and the first half of the page compare
 L3     tag compare, bias bit, page compare against the 16 flips and the flip
-       allocated in this cycle, compare with the fills in flight
+       allocated in this cycle, compare with the fills in flight and with the
+       failed vectors
 L4     dispatch to the local path, the host queue or an error, or park in the
        replay queue, with flip allocation and fill allocation on a miss
 L5     local arbitration into the ``mem_req_*`` output registers
@@ -300,6 +314,7 @@ A line goes local when it hits a device-bias page. It goes to the host queue whe
 line, when it hits a host-bias page without the hint, or when it is hinted and no flip entry is
 free. A hinted host-bias line that finds no flip of its page allocates one and parks in the
 replay queue. A line whose page has a flip in flight parks in the replay queue, hinted or not.
+A line of a failed vector never goes local and starts no flip or fill (section 7.7).
 A miss parks in the replay queue, waiting on a fill. A line that re-enters from the replay
 queue either looks up again (after a fill) or carries its outcome (local, host or error), and
 L4 dispatches it like any other line, so L4 is the only point of dispatch. With an empty local
@@ -327,8 +342,8 @@ it writes its row (rule 5 of section 7.4).
 When a fill has written its row, its parked lines enter the lookup again at L1. A fill that
 returns an error writes no row, and every line waiting on it completes with SLVERR. A later
 miss to the same vector starts a new fill. A return to host bias whose vector is not cached
-takes the next free fill buffer ahead of new misses, and its fill is retried until it succeeds
-(section 7.5).
+takes the next free fill buffer ahead of new misses. After a failed fill it tries again, up to
+``RETURN_FILL_TRIES`` = 4 failed fills in all, and then ends without the row (section 7.5).
 
 6.4 Update port
 ---------------
@@ -440,7 +455,8 @@ return. A snoop to a page whose flip has completed, or to a page inside a window
 goes through a return to host bias (section 7.5), which answers RspIHitSE if it clears the
 page's bit and RspIHitI if the page was already in host bias. A snoop to a page that an earlier
 snoop returns or has returned is answered with RspIHitI, and so is a snoop to a page whose flip
-starts after the snoop. Responses leave in snoop order from a queue of eight. A snoop that
+starts after the snoop. A return that ends failed (section 7.7) does not count as returning its
+page, so a later snoop of that page runs a return of its own. Responses leave in snoop order from a queue of eight. A snoop that
 needs no return and finds no earlier response waiting is answered two cycles after it is
 registered. The queue has no credit of its own. The link layer advertises eight H2D request
 credits, so no more than eight snoops are unanswered at a time (Proxima-RRQ interface, section
@@ -457,14 +473,17 @@ with the page's bit set, counts ``FLIP_DONE`` and releases its lines with the ou
 The entry writes the updated 64-bit vector back to the table over the memory port, and the way
 stays pinned until the write-back is acknowledged, so no refill can read the old bit.
 
-A write-back that returns an error is sent again with the same vector, up to four tries in all.
-After the fourth error it is dropped and counts once in ``WB_ERROR``. The entry then goes on as
-after an acknowledgement, so its way is unpinned and the entry can be freed. The bias row keeps
-the page in device bias, and lines of the page still read locally while the vector is cached.
-The table keeps the old bit, so a later refill of the vector reads the page as host bias, and
-its lines are then read from the host. A count in ``WB_ERROR`` therefore means that the table
-no longer matches the block for one vector. Software restores it by writing the vector while the
-block is disabled (section 4).
+A write-back that returns an error is sent again with the same vector, up to four tries in all,
+and every error counts in ``WB_ERROR``. After the fourth error the write-back is dropped. The
+entry then goes on as after an acknowledgement, so its way is unpinned and the entry can be
+freed. The table keeps the old bit, so after an eviction a refill of the vector reads the page
+as host bias, and a snoop of the page then finds nothing to clear and sets no returned state,
+while the completed entry would still send later lines of the page to local memory. The vector
+is therefore entered in the table of failed vectors (section 7.7) in the cycle after the drop,
+or as soon as no return error takes the table in that cycle, and from then on every line of its
+pages is read from the host. Software restores the table by writing the vector while the block
+is disabled (section 4). A dropped flip write-back has no counter of its own and shows only as
+four counts in ``WB_ERROR``.
 
 A GO in a state other than E or M aborts the flip. The entry sends no further ownership
 request, releases its lines with the outcome abort, and counts ``FLIP_ABORT``. The bias is
@@ -554,7 +573,8 @@ snoops behind it wait in the response queue. The steps are listed below.
 3. If the vector is not cached, the return joins a fill of the vector or takes the next free
    fill buffer, and tries again when the fill ends. From the cycle after its row write until it
    has joined or taken a buffer, L4 starts no new fill, so a stream of misses cannot hold it
-   off. A failed fill is retried in this way.
+   off. The return counts the failed fills that it waits on, joined or taken. After a failed
+   fill it tries again in this way, until ``RETURN_FILL_TRIES`` = 4 fills have failed.
 4. If the page was already in host bias, the snoop is answered with RspIHitI.
 5. Otherwise every line in L2 to L4 at the row write, and every line ready in the replay queue
    with the outcome local, is marked. The response (RspIHitSE) leaves once the marked lines
@@ -562,10 +582,20 @@ snoops behind it wait in the response queue. The steps are listed below.
 6. The cleared vector is written back with tag ``8'b1010_0000``, after any write-back of the
    same vector still outstanding (rule 8). The way stays pinned until the write-back is
    acknowledged. A write-back that returns an error is sent again, up to four tries in all, and
-   after the fourth error it is dropped and counts in ``WB_ERROR``. The way is then unpinned
-   and the next return can start. The row keeps the page in host bias, but the table keeps
-   the old bit, so a later refill of the vector would read the page as device bias again until
-   software restores the vector (section 7.3).
+   every error counts in ``WB_ERROR``. After the fourth error the write-back is dropped and
+   counts in ``RETURN_WB_DROP``. The way is then unpinned and the next return can start. The
+   row keeps the page in host bias, but the table keeps the old bit, so the vector is entered
+   in the table of failed vectors (section 7.7) and no later refill can bring the bit back
+   into use.
+
+After its fourth failed fill the return reads and writes the row once more, as after every
+fill, but starts no fill. If the vector is cached by then, the return goes on with step 4 or
+5. Otherwise it ends failed at that row write, because the page's bias is unknown, and it is
+treated as a return that clears the bit. The marks of step 5 are made at that row write, and
+the response (RspIHitSE) waits for the same drain. A return that refers to a completed flip
+entry records the entry's page as returned at that row write, so later lines of the page go to
+the host and later snoops of the page are answered as settled. Nothing is written back. The
+ending counts in ``RETURN_FILL_FAIL`` and enters the vector in the table of failed vectors.
 
 Lines of a returned page that match the flip's entry go to the host until the entry is freed,
 and later lines read the cleared row. A return waits on no host message, so snoop responses
@@ -591,12 +621,12 @@ M         longest time from the handshake of a fill read or write-back on the me
 R         longest time from the handshake of a local line read to its response
 C         longest time from a D2H request to the return of its credit
 D         ``REPLAY_DEPTH``
+F         ``RETURN_FILL_TRIES``, the failed fills after which a return ends (4)
 ========  ===================================================================================
 
 The bound holds under the conditions below.
 
 * ``mem_req_ready`` is held at 1.
-* Fill reads of the table return no error (a failed fill of a return is retried, section 7.5).
 * Every fill finds an allowed way at its first turn on the update port (section 6.3).
 * No tag clear runs while the snoop waits. A tag clear adds at most 258 cycles.
 
@@ -609,7 +639,7 @@ cycles, and T is bounded as shown below. ::
     B = 8 (M + 32)                       previous return's write-back and one of its vector
       + 16 (4 (M + 32) + 8) + 16         row write and release of a completed flip
       + 8                                return start, update port and row write
-      + 2 M + 280                        fill of an uncached vector
+      + F (2 M + 280)                    fills of an uncached vector, F tries
       + (12 + D) (R + 3) + 16 (C + 1)    marked lines and local reads drained
       + M + 112
 
@@ -623,15 +653,107 @@ then for its release pulse (at most 16 cycles). The update port is free for the 
 6 cycles, and the row write takes 2. A return whose vector is not cached waits for the first of
 the four fills in flight to end, at most M + 112 cycles with the update-port turns of 16 flip
 completions and 3 fills, then for its own fill, at most M + 142 cycles including 40 cycles for
-the fill reads offered before it, and then reads the row again. The drain waits for at most 12
-+ D line reads (the local queue, the memory request register, the lines in L2 to L4 and the
-ready lines of the replay queue), each within R + 3 cycles of the previous one at the lowest
-``LOCAL_LIMIT``, for host-bound lines at L4 while the host queue drains with the D2H credits,
-and for a miss at L4 until a fill buffer is free.
+the fill reads offered before it, and then reads the row again. A failed fill frees its
+buffer, which a miss at L4 can take before the return's next row write, so each of the F tries
+can wait as long as the first, and fill errors need no condition of their own. After the last
+failed fill the return reads the row once more and ends, and that read is the one counted in
+the last try. A return that ends failed drains as one that clears the bit. The drain waits for
+at most 12 + D line reads (the local queue, the memory request register, the lines in L2 to L4
+and the ready lines of the replay queue), each within R + 3 cycles of the previous one at the
+lowest ``LOCAL_LIMIT``, for host-bound lines at L4 while the host queue drains with the D2H
+credits, and for a miss at L4 until a fill buffer is free.
 
 The bound is far above the usual figure, because it adds every worst case. With M = R = 40, C =
-10 and D = 8, it is B = 6,884 and T <= 55,075 cycles for q = 7. A return whose vector is
-cached and whose write-back is acknowledged first time takes a few tens of cycles.
+10, D = 8 and F = 4, it is B = 7,964 and T <= 63,715 cycles for q = 7. Release 1.0 assumed
+fills without error and gave B = 6,884 and T <= 55,075. A return whose vector is cached and
+whose write-back is acknowledged first time takes a few tens of cycles.
+
+7.7 Failed vectors
+------------------
+
+Three errors leave the table's copy of a vector unusable. One is a return to host bias that
+ends after its fourth failed fill (section 7.5). Another is a return's write-back that is
+dropped after its fourth error, which leaves the page's old device-bias bit in the table. The
+third is a flip's write-back dropped after its fourth error (section 7.3). Each error enters the vector number (DPA[40:18]) into a table of ``FAILED_VECTORS`` =
+4 entries in the bias cache, each a valid bit and a vector. The vector takes the lowest free
+entry in the cycle after the error, and a vector already held is not entered again. An error
+that finds all four entries taken, with its vector not held, sets a fallback flag instead,
+which holds every vector of the windows.
+
+While a vector is held, a line of its pages that reaches the compare at L3 takes the outcome
+listed below, whatever the cached row or a completed flip entry says. The compare also sees the
+vector that is being entered in the same cycle, so no flip starts on a held vector.
+
+==========================================================  =========================================
+Lookup result without the table                             Outcome while the vector is held
+==========================================================  =========================================
+device-bias hit, completed flip entry or its released line  host read
+hinted host-bias hit                                        host read, no flip allocated
+miss                                                        host read, no fill started
+flip in flight on the page                                  waits on the flip, which runs to its end,
+                                                            then goes to the host
+failed fill that the line waited on                         SLVERR, as before
+host-bias hit without the hint, returned or aborted entry   host read, as before
+==========================================================  =========================================
+
+No later fill of a held vector can therefore bring its old bits back into use. A snoop to a
+page of a held vector still goes through a return to host bias, which tries its fills again,
+and a second failed ending counts again. A page without a flip entry keeps no record of a failed
+ending. A later snoop of that page is therefore answered from the row that its own return
+finds. If a fill then succeeds with the page's old device-bias bit, the return clears the bit,
+writes the vector back and answers RspIHitSE, and not RspIHitI as after a return that cleared
+the bit (section 7.2). The table and the fallback flag are cleared by the
+core reset and by the enable rise that the core acts on, together with the tag clear (sections
+2.2 and 9.1), and by nothing else. They cannot be read at the register port. The counters
+``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` show that an entry was made.
+
+The outcomes where an ending meets other work on the same page or row are listed below. The
+failed ending is the return's row write after its fourth failed fill, and the drop is the
+fourth error of the return's write-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Meets
+     - Failed ending
+     - Write-back drop
+   * - a flip of the same page
+     - A page with a flip in flight or aborted needs no return (section 7.2). A flip can start
+       during the return only on a cached vector, and the last row read then finds the vector,
+       so the return does not end failed. For a completed flip, the entry is recorded as
+       returned at the row write, its lines go to the host, and it is freed after the response.
+     - The flip of the returned page has completed, and the row holds its page in host bias.
+       The entry is freed as before.
+   * - a flip of another page of the vector
+     - Cannot be in flight, because a flip in flight keeps its vector cached and its way pinned,
+       so the row read would hit.
+     - A completion waits for the return's write-back (rule 8). After the drop it writes its
+       row and its own write-back, and its lines go to the host. The vector stays held even
+       when that write-back succeeds.
+   * - a fill of the same vector
+     - A miss can start a new fill between the fourth failed fill and the last row read. If it
+       writes its row first, the return finds the vector and goes on as in section 7.5. If it
+       ends later, its lines look up again and go to the host, or end with SLVERR on an error.
+     - The row stays cached until its way is chosen as a victim. A later refill writes the
+       table's old bit into the row, and the lines of the vector still go to the host.
+   * - a fill of another vector in the same set
+     - The ending is a return row write, so rules 2 and 5 apply as to any return.
+     - No effect.
+   * - a write-back of the same vector
+     - None can be outstanding. A return starts only after the previous return's write-back
+       (step 1), and a flip's write-back keeps the vector cached.
+     - The dropped write-back is the return's last one for the vector. A flip write-back of
+       the vector follows it (rule 8).
+   * - a disable or a register-port reset
+     - The return completes as usual, because snoops are answered while disabled. The vector
+       stays held until the next enable rise that the core acts on.
+     - As for the failed ending.
+   * - a core reset
+     - The return and its fills are dropped. The table, the fallback flag and the counters are
+       cleared. Software sets the block's range to host bias before it enables the block again
+       (section 2.2).
+     - The write-back is dropped with the reset. Otherwise as for the failed ending.
 
 8 Return path
 =============
@@ -710,7 +832,12 @@ with poison or a memory error is not decoded and counts no ECC error.
    * - memory error on a fill
      - SLVERR for every line waiting on the fill
      - ``FILL_ERROR``
-     - no row is written, one count per fill
+     - no row is written, one count per failed fill
+   * - fourth failed fill of a return to host bias
+     - none
+     - ``RETURN_FILL_FAIL``
+     - the return ends failed and answers RspIHitSE after its drain, and its vector is held
+       (sections 7.5 and 7.7)
    * - unsupported AR: ``axi_arburst`` other than INCR, ``axi_arsize`` other than 3'b110,
        ``axi_araddr[5:0]`` other than 0, or a burst that crosses a 4 KB boundary
      - SLVERR for every beat
@@ -722,9 +849,13 @@ with poison or a memory error is not decoded and counts no ECC error.
      - the flip aborts and its lines go to the host (section 7.3)
    * - memory error on a write-back
      - none
-     - ``WB_ERROR`` at the fourth error
+     - ``WB_ERROR`` at every error
      - sent again up to four tries in all, then dropped, and the table keeps the old bit
        (section 7.3)
+   * - fourth error of a return's write-back
+     - none
+     - ``RETURN_WB_DROP``
+     - the write-back is dropped and its vector is held (sections 7.5 and 7.7)
 
 8.4 Round-trip limit
 --------------------
@@ -762,11 +893,12 @@ status counters are read back from the core. Every writable register other than 
 static. The register map is in the Proxima-RRQ interface, section 7.
 
 The core acts on a rise of the enable only when it is idle. It then copies the static
-registers, reloads the D2H credit count, arms the error injection and clears the tags, and it
-accepts ARs after the clear. A rise seen while the core is still busy from an earlier disable
-takes effect when it becomes idle. After a core reset while the enable is high, the core does the same. With the
-enable low, ``axi_arready`` is low. ARs accepted before the disable are
-split and completed, flips in flight complete or abort, and snoops are answered as usual.
+registers, reloads the D2H credit count, arms the error injection, clears the table of failed
+vectors and clears the tags, and it accepts ARs after the clear. A rise seen while the core is
+still busy from an earlier disable takes effect when it becomes idle. After a core reset while
+the enable is high, the core does the same. With the enable low, ``axi_arready`` is low. ARs
+accepted before the disable are split and completed, flips in flight complete or abort, and
+snoops are answered as usual.
 
 The core is idle when no AR is being split, no line is in the pipeline, the replay queue or an
 issue queue, no fill, flip, write-back or return to host bias is in progress, every D2H credit
@@ -806,7 +938,7 @@ the core. A disable, an enable and a second disable take at least three register
 (60 ns), so a one-bit sequence value is enough.
 
 The counter handshake runs without pause. The register port raises the request, and the core
-captures all ten counters into a hold register when it sees the request and raises the
+captures all twelve counters into a hold register when it sees the request and raises the
 acknowledge. The register port copies the hold register when it sees the acknowledge and then
 lowers the request, so the hold register is stable while it is copied. The register port raises
 the next request only while the synchronized acknowledge is low. The core's acknowledge and hold
@@ -815,7 +947,7 @@ register have no reset, so the handshake recovers from a reset of either side.
 9.3 Status counters
 -------------------
 
-Ten event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
+Twelve event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
 reset clears them, and nothing else does. A read returns the latest completed snapshot, which
 is up to about 6 ``cfg_clk`` cycles old. The counters are listed below.
 
@@ -827,12 +959,20 @@ Counter                Counts
 ``POISON``             H2D data messages with poison
 ``GO_ERROR``           host reads whose GO has the Error state
 ``MEM_ERROR``          line reads that returned a memory error
-``FILL_ERROR``         fills that returned a memory error
+``FILL_ERROR``         fill tries that returned a memory error
 ``UNSUPPORTED``        unsupported ARs (section 8.3)
 ``FLIP_DONE``          flips completed
 ``FLIP_ABORT``         flips aborted
-``WB_ERROR``           write-backs dropped after four tries that returned an error
+``WB_ERROR``           write-back tries that returned an error, of flips and returns
+``RETURN_FILL_FAIL``   returns to host bias ended after ``RETURN_FILL_TRIES`` failed fills
+``RETURN_WB_DROP``     write-backs of returns to host bias dropped after four errors
 =====================  ============================================================
+
+In release 1.0 ``WB_ERROR`` counted only the dropped write-backs. From release 1.1 it counts
+every failed try, so a dropped write-back adds four. ``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP``
+count the errors that enter a vector in the table of failed vectors (section 7.7), also when the
+vector is already held or the table is full. Their addresses are in the Proxima-RRQ interface,
+section 7.
 
 10 Floorplan
 ============
@@ -1007,20 +1147,27 @@ unchanged. The frozen RTL and scripts stay as they are, so the frozen database s
 13 Known limits
 ===============
 
-The block has the limits listed below.
+The block has the limits listed below. Release 1.1, a change after the freeze (section 1),
+removed two limits of release 1.0: the fill of a return to host bias that was retried without
+limit, and the old bit left in the table by a return's write-back dropped after four errors.
 
 * The snoop response queue holds eight snoops and has no credit of its own. It relies on the
   link layer advertising eight H2D request credits (Proxima-RRQ interface, section 4.3), and an
   overflow is caught only by an assertion in simulation.
 * Every snoop inside a window to a page without a flip entry takes an update-port operation,
-  and a fill when its vector is not cached, one return at a time. Responses behind it wait,
-  within the bound of section 7.6.
-* A fill of the table for a return to host bias that returns an error is retried without limit
-  and counts in ``FILL_ERROR`` each time. A table that cannot be read therefore holds the
-  response of its snoop and those behind it, and the bound of section 7.6 assumes that fills
-  succeed.
-* A write-back dropped after four errors leaves the table with the old bit of one page, counted
-  in ``WB_ERROR``, until software writes the vector again (section 7.3).
+  and up to four fills when its vector is not cached, one return at a time. Responses behind it
+  wait, within the bound of section 7.6.
+* The table of failed vectors holds four vectors. An error on a fifth vector sets the fallback
+  flag, and until the next enable rise or core reset every line inside a window is read from
+  the host and no flip starts (section 7.7).
+* The failed vectors cannot be read at the register port. Software learns from
+  ``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` that some vector failed, and restores the table of
+  the block's range through a disable and an enable (section 4).
+* A held vector stays held after a later write-back of the vector succeeds, and lines of its
+  pages, device-bias pages included, are read from the host until the table is cleared.
+* A flip write-back dropped after four errors leaves the old host-bias bit of its page in the
+  table, which is coherent (section 7.3). It has no counter of its own and shows only as four
+  counts in ``WB_ERROR``.
 * Lines that an aborted flip already owns stay recorded by the host as held by the device until
   the host snoops them (section 7.3).
 * A fill that finds no allowed way tries again at its next turn on the update port, and each

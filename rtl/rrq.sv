@@ -108,6 +108,8 @@ module rrq #(
   logic              ev_flip_done;
   logic              ev_flip_abort;
   logic              ev_wb_error;
+  logic              ev_return_fill_fail;
+  logic              ev_return_wb_drop;
 
   // slots
   logic              slot_alloc_valid;
@@ -172,6 +174,10 @@ module rrq #(
   logic [1:0]        bias_update_hit_way;
   logic              bias_update_device;
   logic              bias_update_fill_done;
+  logic              bias_update_fill_error;
+  logic              return_fill_last;
+  logic              failed_vector_valid;
+  logic [22:0]       failed_vector;
   logic [7:0]        pinned_query_set;
   logic [3:0]        pinned_ways;
   logic              release_valid;
@@ -303,7 +309,9 @@ module rrq #(
     .ev_unsupported     (ev_unsupported),
     .ev_flip_done       (ev_flip_done),
     .ev_flip_abort      (ev_flip_abort),
-    .ev_wb_error        (ev_wb_error)
+    .ev_wb_error        (ev_wb_error),
+    .ev_return_fill_fail (ev_return_fill_fail),
+    .ev_return_wb_drop  (ev_return_wb_drop)
   );
 
   // ====================================================================
@@ -425,6 +433,10 @@ module rrq #(
     .bias_update_hit_way  (bias_update_hit_way),
     .bias_update_device   (bias_update_device),
     .bias_update_fill_done (bias_update_fill_done),
+    .bias_update_fill_error (bias_update_fill_error),
+    .return_fill_last     (return_fill_last),
+    .failed_vector_valid  (failed_vector_valid),
+    .failed_vector        (failed_vector),
     .pinned_query_set     (pinned_query_set),
     .pinned_ways          (pinned_ways),
     .fill_request_valid   (fill_request_valid),
@@ -475,6 +487,8 @@ module rrq #(
     .ev_flip_done              (ev_flip_done),
     .ev_flip_abort             (ev_flip_abort),
     .ev_wb_error               (ev_wb_error),
+    .ev_return_fill_fail       (ev_return_fill_fail),
+    .ev_return_wb_drop         (ev_return_wb_drop),
     .lookup_page_l2            (lookup_page_l2),
     .lookup_advance_l2         (lookup_advance_l2),
     .lookup_page_l3            (lookup_page_l3),
@@ -500,6 +514,10 @@ module rrq #(
     .bias_update_hit_way       (bias_update_hit_way),
     .bias_update_device        (bias_update_device),
     .bias_update_fill_done     (bias_update_fill_done),
+    .bias_update_fill_error    (bias_update_fill_error),
+    .return_fill_last          (return_fill_last),
+    .failed_vector_valid       (failed_vector_valid),
+    .failed_vector             (failed_vector),
     .lookup_marked             (lookup_marked),
     .replay_marked             (replay_marked),
     .local_waiting             (local_waiting),

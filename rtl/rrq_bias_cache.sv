@@ -66,6 +66,10 @@ module rrq_bias_cache (
   output logic [1:0]     bias_update_hit_way,
   output logic           bias_update_device,
   output logic           bias_update_fill_done,
+  output logic           bias_update_fill_error,
+  input  logic           return_fill_last,
+  input  logic           failed_vector_valid,
+  input  logic [22:0]    failed_vector,
   output logic [7:0]     pinned_query_set,
   input  logic [3:0]     pinned_ways,
 
@@ -125,6 +129,8 @@ module rrq_bias_cache (
   localparam logic [2:0] FILL_WAIT    = 3'd3;
   localparam logic [2:0] FILL_WRITE   = 3'd4;
   localparam logic [2:0] FILL_FAILED  = 3'd5;
+
+  localparam int         FAILED_VECTORS = 4;
 
   // ----------------------------------------------------------------------
   // State declarations
@@ -196,6 +202,10 @@ module rrq_bias_cache (
   logic         fill_request_valid_q;
   logic [1:0]   fill_request_index_q;
   logic [37:0]  fill_request_address_q;
+
+  logic [FAILED_VECTORS-1:0] failed_valid_q;
+  logic [22:0]  failed_vector_q [FAILED_VECTORS];
+  logic         failed_fallback_q;
 
   // Assertions judge nothing before the first reset edge, because a random start leaves the
   // reset synchronizer undefined. Only an assertion's pass action sets the flag, so synthesis
@@ -398,6 +408,7 @@ module rrq_bias_cache (
   logic [1:0]   l3_way;
   logic         l3_device;
   logic         l3_stale;
+  logic         l3_failed;
   logic [3:0]   fill_done_now;
   logic [3:0]   l3_fill_matches;
   logic         l3_fill_match;
@@ -461,10 +472,11 @@ module rrq_bias_cache (
     end
   end
 
-  // Outcome ladder
+  // Outcome ladder. A line of a failed vector, or any window line under the fallback, never
+  // reads locally and starts no flip or fill, but still waits on a flip in flight.
   always_comb begin
     if (l3_outcome_q == OUTCOME_LOCAL) begin
-      l3_kind = KIND_LOCAL;
+      l3_kind = l3_failed ? KIND_HOST : KIND_LOCAL;
     end else if (l3_outcome_q == OUTCOME_HOST) begin
       l3_kind = KIND_HOST;
     end else if (l3_outcome_q == OUTCOME_ERROR) begin
@@ -474,11 +486,13 @@ module rrq_bias_cache (
     end else if (flip_match_valid) begin
       if (flip_match_outcome == FLIP_WAIT) begin
         l3_kind = KIND_WAIT_FLIP;
-      end else if (flip_match_outcome == FLIP_COMPLETE) begin
+      end else if ((flip_match_outcome == FLIP_COMPLETE) && !l3_failed) begin
         l3_kind = KIND_LOCAL;
       end else begin
         l3_kind = KIND_HOST;
       end
+    end else if (l3_failed) begin
+      l3_kind = KIND_HOST;
     end else if (!l3_hit) begin
       if (l3_stale) begin
         l3_kind = KIND_RETRY;
@@ -675,7 +689,7 @@ module rrq_bias_cache (
   always_ff @(posedge clk) begin
     if (rst_core || cfg_load) begin
       return_fill_wait_q <= 1'b0;
-    end else if (clear_write && !bias_update_hit) begin
+    end else if (clear_write && !bias_update_hit && !return_fill_last) begin
       return_fill_wait_q   <= 1'b1;
       return_fill_joined_q <= 1'b0;
     end else if (bias_update_fill_done) begin
@@ -789,6 +803,8 @@ module rrq_bias_cache (
     end
   end
 
+  assign bias_update_fill_error = fill_done_error;
+
   assign fill_rsp_word = fill_vector_q[fill_rsp_index][2:0];
   assign ev_fill_error = fill_rsp_valid & fill_rsp_error;
 
@@ -849,6 +865,71 @@ module rrq_bias_cache (
   assign fill_request_valid   = fill_request_valid_q;
   assign fill_request_index   = fill_request_index_q;
   assign fill_request_address = fill_request_address_q;
+
+  // ----------------------------------------------------------------------
+  // Failed vectors
+  // ----------------------------------------------------------------------
+
+  // A vector whose table copy could not be read or written for a return is held until the
+  // table is cleared, so that no later fill brings its old bits back into use. With every
+  // entry taken, the fallback holds all of them.
+  logic [FAILED_VECTORS-1:0] failed_l3_matches;
+  logic                      failed_held;
+  logic                      failed_free_any;
+  logic [1:0]                failed_free_index;
+  logic                      failed_l3_entering;
+
+  always_comb begin
+    failed_held       = 1'b0;
+    failed_free_any   = 1'b0;
+    failed_free_index = 2'd0;
+    for (int index = FAILED_VECTORS - 1; index >= 0; index--) begin
+      failed_l3_matches[index] = failed_valid_q[index] & (failed_vector_q[index] == l3_vector);
+      failed_held = failed_held | (failed_valid_q[index] & (failed_vector_q[index] == failed_vector));
+      if (!failed_valid_q[index]) begin
+        failed_free_any   = 1'b1;
+        failed_free_index = 2'(index);
+      end
+    end
+  end
+
+  // L3 also sees the entry that is written in this cycle. The line then reaches L4 when the
+  // entry is in the table, so no flip starts on a held vector.
+  assign failed_l3_entering = failed_vector_valid & ((failed_vector == l3_vector) | (!failed_held & !failed_free_any));
+  assign l3_failed          = l3_in_window_q & (failed_fallback_q | (|failed_l3_matches) | failed_l3_entering);
+
+  always_ff @(posedge clk) begin
+    if (rst_core || cfg_load) begin
+      failed_valid_q    <= '0;
+      failed_fallback_q <= 1'b0;
+    end else begin
+      if (failed_vector_valid && !failed_held) begin
+        if (failed_free_any) begin
+          failed_valid_q[failed_free_index] <= 1'b1;
+        end else begin
+          failed_fallback_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < FAILED_VECTORS; index++) begin
+      if (failed_vector_valid && !failed_held && failed_free_any && (failed_free_index == 2'(index))) begin
+        failed_vector_q[index] <= failed_vector;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst_core && flip_alloc_valid) begin
+      assert (!failed_fallback_q) else $error("flip started under the failed-vector fallback");
+      for (int index = 0; index < FAILED_VECTORS; index++) begin
+        assert (!(failed_valid_q[index] && (failed_vector_q[index] == flip_alloc_page[28:6])))
+          else $error("flip started on a failed vector");
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Update port: grant, read, merge and write

@@ -28,6 +28,8 @@ module rrq_flip_tracker (
   output logic           ev_flip_done,
   output logic           ev_flip_abort,
   output logic           ev_wb_error,
+  output logic           ev_return_fill_fail,
+  output logic           ev_return_wb_drop,
 
   input  logic [28:0]    lookup_page_l2,
   input  logic           lookup_advance_l2,
@@ -55,6 +57,10 @@ module rrq_flip_tracker (
   input  logic [1:0]     bias_update_hit_way,
   input  logic           bias_update_device,
   input  logic           bias_update_fill_done,
+  input  logic           bias_update_fill_error,
+  output logic           return_fill_last,
+  output logic           failed_vector_valid,
+  output logic [22:0]    failed_vector,
   input  logic           lookup_marked,
   input  logic           replay_marked,
   input  logic [3:0]     local_waiting,
@@ -101,6 +107,8 @@ module rrq_flip_tracker (
   localparam logic [4:0] RSP_IHIT_SE = 5'b00101;
 
   localparam logic [1:0] LAST_TRY    = 2'd3;
+
+  localparam logic [2:0] RETURN_FILL_TRIES = 3'd4;
 
   // ----------------------------------------------------------------------
   // Entry state
@@ -449,6 +457,8 @@ module rrq_flip_tracker (
   logic         head_found_host;
   logic         head_returned;
   logic         return_ready;
+  logic [2:0]   return_fill_failures_q;
+  logic         return_failed;
 
   logic         return_wb_pending_q;
   logic         return_wb_sent_q;
@@ -466,6 +476,7 @@ module rrq_flip_tracker (
   assign return_cleared  = (return_state_q == RETURN_UPDATE) & bias_update_done & bias_update_hit & bias_update_device;
   assign head_found_host = (return_state_q == RETURN_UPDATE) & bias_update_done & bias_update_hit & !bias_update_device;
   assign head_returned   = (return_state_q == RETURN_FENCE) & (fence_count_q == 4'd0);
+  assign return_failed   = (return_state_q == RETURN_UPDATE) & bias_update_done & !bias_update_hit & return_fill_last;
   assign queue_pop       = head_direct | head_found_host | head_returned;
 
   // The previous return's write-back, and for a completed flip its row write and release, come first
@@ -497,7 +508,7 @@ module rrq_flip_tracker (
         RETURN_UPDATE: begin
           if (bias_update_done) begin
             if (!bias_update_hit) begin
-              return_state_q <= RETURN_FILL;
+              return_state_q <= return_fill_last ? RETURN_DRAIN : RETURN_FILL;
             end else if (bias_update_device) begin
               return_state_q <= RETURN_DRAIN;
             end else begin
@@ -543,6 +554,19 @@ module rrq_flip_tracker (
       fence_count_q <= fence_count_q - 4'd1;
     end
   end
+
+  // Failed fills of the return's vector. After the last one the row is read once more, and a
+  // miss there ends the return as failed. It drains and fences as a clearing return does, so
+  // the marks of that row write apply, and it writes nothing back.
+  always_ff @(posedge clk) begin
+    if (rst_core || (return_state_q == RETURN_IDLE)) begin
+      return_fill_failures_q <= 3'd0;
+    end else if ((return_state_q == RETURN_FILL) && bias_update_fill_done && bias_update_fill_error) begin
+      return_fill_failures_q <= return_fill_failures_q + 3'd1;
+    end
+  end
+
+  assign return_fill_last = (return_fill_failures_q == RETURN_FILL_TRIES);
 
   assign snoop_rsp_valid  = bypass | queue_pop;
   assign snoop_rsp_opcode = bypass ? ((|s2_take) ? RSP_IHIT_SE : RSP_IHIT_I) :
@@ -1057,15 +1081,66 @@ module rrq_flip_tracker (
 
   assign done_event = update_committed;
 
+  // Every failed write-back try counts, of a flip or of a return
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      ev_flip_done  <= 1'b0;
-      ev_flip_abort <= 1'b0;
-      ev_wb_error   <= 1'b0;
+      ev_flip_done        <= 1'b0;
+      ev_flip_abort       <= 1'b0;
+      ev_wb_error         <= 1'b0;
+      ev_return_fill_fail <= 1'b0;
+      ev_return_wb_drop   <= 1'b0;
     end else begin
-      ev_flip_done  <= done_event;
-      ev_flip_abort <= abort_event;
-      ev_wb_error   <= (|writeback_dropped) | return_wb_dropped;
+      ev_flip_done        <= done_event;
+      ev_flip_abort       <= abort_event;
+      ev_wb_error         <= wb_ack_valid & wb_ack_error;
+      ev_return_fill_fail <= return_failed;
+      ev_return_wb_drop   <= return_wb_dropped;
+    end
+  end
+
+  // A flip's write-back dropped after its fourth error leaves the table in host bias while the
+  // entry stays completed, so a refill, a snoop that finds host bias and a later local read of
+  // the page would meet. Its vector is held as failed as well, one cycle later, and waits while
+  // a return error takes the table's write port.
+  logic         flip_wb_drop_q;
+  logic [22:0]  flip_wb_vector_q;
+  logic         flip_wb_taken;
+
+  assign flip_wb_taken = flip_wb_drop_q & !ev_return_fill_fail & !ev_return_wb_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      flip_wb_drop_q <= 1'b0;
+    end else if (|writeback_dropped) begin
+      flip_wb_drop_q <= 1'b1;
+    end else if (flip_wb_taken) begin
+      flip_wb_drop_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|writeback_dropped) begin
+      flip_wb_vector_q <= dpa_page_q[wb_ack_entry][28:6];
+    end
+  end
+
+  // The return errors and the flip's dropped write-back enter their vector in the bias cache's
+  // table of failed vectors. The return's registers still hold the vector in the cycle after
+  // the event.
+  assign failed_vector_valid = ev_return_fill_fail | ev_return_wb_drop | flip_wb_drop_q;
+  assign failed_vector       = ev_return_wb_drop   ? return_wb_vector_q  :
+                               ev_return_fill_fail ? return_page_q[28:6] : flip_wb_vector_q;
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst_core) begin
+      assert (!((|writeback_dropped) && flip_wb_drop_q && !flip_wb_taken))
+        else $error("flip write-back dropped while an earlier drop waits for the failed-vector table");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst_core) begin
+      assert (!(return_failed && return_wb_dropped)) else $error("failed return and write-back drop in one cycle");
     end
   end
 
@@ -1155,6 +1230,16 @@ module rrq_flip_tracker (
     end
   end
 
+  // Completion needs all 64 lines owned and nothing is requested after it, so a completed
+  // entry never waits for a GO. The free condition of the final state relies on it.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (checks_on && !rst_core && entry_done[entry]) begin
+        assert (outstanding_q[entry] == 7'd0) else $error("completed flip entry with ownership requests outstanding");
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
       if (checks_on && !rst_core && flip_alloc_valid && entry_valid[entry]) begin
@@ -1192,7 +1277,7 @@ module rrq_flip_tracker (
     for (int entry = 0; entry < 16; entry++) begin
       if (rst_core || (flip_alloc_valid && (free_entry_q == 4'(entry)))) begin
         returned_q[entry] <= 1'b0;
-      end else if (return_cleared && return_reference_q && (return_entry_q == 4'(entry))) begin
+      end else if ((return_cleared || return_failed) && return_reference_q && (return_entry_q == 4'(entry))) begin
         returned_q[entry] <= 1'b1;
       end
       if (rst_core) begin

@@ -45,10 +45,12 @@ module rrq_regs (
   input  logic              ev_unsupported,
   input  logic              ev_flip_done,
   input  logic              ev_flip_abort,
-  input  logic              ev_wb_error
+  input  logic              ev_wb_error,
+  input  logic              ev_return_fill_fail,
+  input  logic              ev_return_wb_drop
 );
 
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 12;
 
   localparam logic [7:0]  ADDR_CTRL        = 8'h00;
   localparam logic [7:0]  ADDR_STATUS      = 8'h01;
@@ -439,8 +441,9 @@ module rrq_regs (
   logic [COUNTERS-1:0] events;
   logic [15:0]         counter_q [COUNTERS];
 
-  assign events = {ev_wb_error, ev_flip_abort, ev_flip_done, ev_unsupported, ev_fill_error, ev_mem_error,
-                   ev_go_error, ev_poison, ev_ecc_uncorrected, ev_ecc_corrected};
+  assign events = {ev_return_wb_drop, ev_return_fill_fail, ev_wb_error, ev_flip_abort, ev_flip_done,
+                   ev_unsupported, ev_fill_error, ev_mem_error, ev_go_error, ev_poison, ev_ecc_uncorrected,
+                   ev_ecc_corrected};
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
