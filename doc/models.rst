@@ -6,46 +6,62 @@ Proxima-RRQ protocol models
 ========
 
 Two Murphi models check the flip and lookup rules of the Proxima-RRQ specification, section 7.4,
-by exhaustive search. ``protocol/message.m`` models the messages between the block, the host
-and device memory, and ``protocol/pipeline.m`` models the lookup pipeline one clock edge per
-rule. ``make model`` generates each model with rumur, compiles it and runs it on 4 threads with
-a limit of 300 s per run.
+and the error handling of the returns to host bias (sections 7.5 and 13), by exhaustive search.
+``protocol/message.m`` models the messages between the block, the host and device memory, and
+``protocol/pipeline.m`` models the lookup pipeline one clock edge per rule. ``make model``
+generates each model with rumur, compiles it and runs it on 4 threads with a limit of 300 s per
+run.
 
 Every design decision that a model covers is a boolean constant that is true when the decision
 is in force. ``make model`` first runs both models with every decision in force, and the
-pipeline model a second time with two ways and three vectors (the wide run). It then sets each
-constant to false in turn and requires a counterexample within the limit, so every check is
-seen to fail once, and it requires the pipeline model with three vectors and one way (the
-narrow run) to deadlock. A run that ends on the time limit fails.
+pipeline model a second time with two ways and three vectors and without bias errors (the wide
+run). It then sets each constant to false in turn and requires a counterexample within the
+limit, so every check is seen to fail once, and it requires the pipeline model with three
+vectors and one way (the narrow run) to deadlock. A run that ends on the time limit fails.
 
 2 Runs
 ======
 
 The runs with every decision in force are listed below, from the latest ``make model``, which
-took 3 min 56 s in all with the runs of the switched constants.
+passed and took 9 min 43 s in all with the runs of the switched constants. Every switched
+constant gave its counterexample, and the narrow run deadlocked as required. The states of a
+run that stops on an error vary from run to run with the 4 threads.
 
 ===============  ===================================================  =========  ======  =====  ==============================
 Run              Size                                                 States     Rules   Time   Result
                                                                                  fired
 ===============  ===================================================  =========  ======  =====  ==============================
-message          2 pages in one vector (2 lines and 1 line), 2 flip   1,050,350  6.6 M   24 s   no error: safety, deadlock,
+message          2 pages in one vector (2 lines and 1 line), 2 flip   4,699,304  30.6 M  154 s  no error: safety, deadlock,
                  entries, 2 read slots, 1 cached row, 2 write-backs                             liveness
-                 in the memory port
-pipeline         replay depth 3, 2 flip entries, 1 fill buffer,       597,268    6.4 M   55 s   no error: safety, deadlock,
-                 1 way, 2 vectors                                                               liveness
-pipeline_wide    replay depth 2, 2 flip entries, 1 fill buffer,       1,550,444  23.0 M  35 s   no error: safety, stuttering
-                 2 ways, 3 vectors, no liveness check                                           deadlock
-pipeline_narrow  as pipeline with 3 vectors                           347,783    2.8 M   4 s    deadlock, as required (P10)
+                 in the memory port, 2 return fill tries
+pipeline         replay depth 3, 2 flip entries, 1 fill buffer,       772,981    8.1 M   95 s   no error: safety, deadlock,
+                 1 way, 2 vectors, 1 failed-vector entry                                        liveness
+pipeline_wide    replay depth 2, 2 flip entries, 1 fill buffer,       1,550,444  23.0 M  50 s   no error: safety, stuttering
+                 2 ways, 3 vectors, no bias errors, no liveness                                 deadlock
+                 check
+pipeline_narrow  as pipeline with 3 vectors                           577,491    5.2 M   12 s   deadlock, as required (P10)
 ===============  ===================================================  =========  ======  =====  ==============================
+
+The switched runs of M10 and M11 stop after 367,160 states in 2 s and 211,972 states in 1 s.
+The longest switched run is P5 (2,746,177 states in 53 s). Before a flip's dropped write-back entered the
+failed-vector table, the message run stopped on M11 after about 150,000 states in 1 s. Before
+release 1.1 the runs were 1,050,350 states in 26 s (message) and 597,268 states in 55 s
+(pipeline), and the wide run is unchanged because it has no bias errors.
 
 3 Checks
 ========
 
 The message model holds the block (read slots with lookup, flip allocation and join, host and
-local reads, flip entries with owned and asked maps, the cached bias row with its pin and dirty
-flag, fills and write-backs), the host (per line the core's cache state, the directory's view
-of the device and the freshness of memory, one snoop at a time) and device memory (the table,
-write-backs performed in any order, fills that may fail). It checks the points below.
+local reads, flip entries with owned and asked maps and the returned state, the cached bias row
+with its pin and dirty flag, fills and write-backs, the count of failed fills of the return in
+progress and the failed-vector table), the host (per line the core's cache state, the
+directory's view of the device and the freshness of memory, one snoop at a time) and device
+memory (the table, write-backs performed in any order or dropped, fills that may fail). The row
+is pinned while a flip is in flight, while it is dirty and until its write-backs are
+acknowledged or dropped, so a completed entry can still be held after its row is evicted, as in
+the RTL. Software's rewrite of the table is one step, allowed while the block is idle, that
+writes every page as the host directory holds it and clears the cached row and the failed-vector
+table (the enable's cache clear). It checks the points below.
 
 * A local read never finds the host core holding the line modified, and a flip completes only
   while the host directory shows the device owning every line of the page (rule 6).
@@ -57,11 +73,25 @@ write-backs performed in any order, fills that may fail). It checks the points b
 * No message arrives that the block does not expect: data or a GO for a slot that waits for
   none, an ownership GO for a free entry or a line not asked, a second ownership request in
   flight.
+* A return to host bias waits on no more than ``RETURN_FILL_TRIES`` failed fills (2 in the
+  model). After the last one it ends failed if the row is still not cached, and it is answered
+  only after the lines of its page sent local have left for memory, as a clearing return.
+* Once a return has ended failed or a write-back of the vector (a flip's or a return's) has
+  been dropped, no line of the vector reads locally and no flip of it starts until the table is
+  rewritten, so the first two points hold with a table that keeps its old vector.
 
 The pipeline model holds L1 to L4, the memory request register and the local queue, the replay
-queue, the cached set, the update port, the fill buffers and the flip entries. Ownership is
-reduced to events: in each edge one fill return or failure, flip completion or abort, or
-write-back acknowledgement may occur, and a new line may arrive. It checks the points below.
+queue, the cached set, the update port, the fill buffers, the flip entries and the failed-vector
+table with its fallback flag. Ownership is reduced to events: in each edge one fill return or
+failure, flip completion or abort, write-back acknowledgement, failed end of a return or cache
+clear may occur, and a new line may arrive. The failed end of a return stands for a return of a
+device-bias vector that ended after its fill tries or whose write-back was dropped. It is
+allowed when no line, replay entry or flip entry refers to the vector, clears the vector's bit
+in a cached row, leaves the table as it was, takes the vector from the device and enters it in
+the table. The failed-vector table has one entry in the model, so a failure of the second vector
+sets the fallback. The cache clear is allowed with an idle pipeline while a vector is held. It
+invalidates every way, writes the table as ownership allows and clears the failed-vector table.
+It checks the points below.
 
 * No line is queued on a flip that has already released (rule 3).
 * No local read of a host-bias page.
@@ -70,14 +100,17 @@ write-back acknowledgement may occur, and a new line may arrive. It checks the p
   in a way holding another vector, and a refill never reads an old bias bit (rules 5 and 8).
 * A probe line that hits device bias reaches its memory handshake by edge 7, excused only by a
   held L4 on a full set of fill buffers and by released flip waiters ahead of it.
+* A line of a held vector, and every line under the fallback, takes the outcome host at the
+  page compare, starts no fill and no flip, and still parks on a flip in flight. A refill may
+  read an old bias bit only for a held vector.
 * No deadlock (stuttering) and, at the default size, every line leaves the lookup.
 
 4 Counterexamples
 =================
 
-Each constant set to false gives the counterexample listed below. M1, P1 and P10 were found
-with every decision in force and changed the design or its description. The others show that
-the check behind a rule can fail.
+Each constant set to false gives the counterexample listed below. M1, M11, P1 and P10 were
+found with every decision in force and changed the design or its description. The others show
+that the check behind a rule can fail.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +159,31 @@ the check behind a rule can fail.
      - An error GO counts as a grant, a failed fill writes an all-ones row, and a host-read
        slot completes on its data before its GO.
      - Error outcomes (specification, sections 7.3 and 8.3).
+   * - M9
+     - ``RETURN_FILL_LIMIT``
+     - The fills of an unreadable vector fail one after another, and the return of a snoop waits
+       on a third failed fill (more than ``RETURN_FILL_TRIES``), so its response and every
+       response behind it wait without bound.
+     - Return fill limit (release 1.1, specification, sections 7.5 and 7.6).
+   * - M10
+     - ``FAILED_TABLE`` (message)
+     - A flip completes and is written back. A snoop returns the page and the return's
+       write-back is dropped, so the table still shows the page in device bias. The row is evicted and refilled with the old
+       bit, and a read of the page goes local while the host holds the line modified. A return
+       that ends failed after two failed fills gives the same outcome when drops are left out.
+     - Failed-vector table (release 1.1, specification, section 7.7).
+   * - M11
+     - ``FLIP_DROP_FAILED``
+     - A flip completes and its write-back is dropped, so the table keeps the page in host bias.
+       The row is evicted and refilled from the table while the completed entry is still held.
+       A snoop to the page finds host bias in the row and is answered RspIHitI without setting
+       the entry's returned state, and a later line of the page matches the completed entry and
+       reads locally while the host holds the line modified.
+     - A flip's dropped write-back also enters its vector in the failed-vector table (release
+       1.1, specification, sections 7.3 and 7.7). Setting the returned state when a return finds
+       host bias was tried in the model and is not enough: the entry is freed, a new flip of the
+       page starts from the refilled row, and a snoop answered as a flip in flight passes a line
+       still queued locally by the old flip.
    * - P1
      - none (probe rule)
      - A released flip waiter takes the memory port one cycle ahead of a hit that also meets an
@@ -177,6 +235,16 @@ the check behind a rule can fail.
        runs at four ways and five vectors (replay depth 2, no progress check, 2 and 1 flip
        entries) were stopped at the 300 s limit after 12.4 M and 12.0 M states with no error
        found, so they are not a proof.
+   * - P11
+     - ``FAILED_TABLE`` (pipeline)
+     - A return of a device-bias vector ends failed with the table unchanged, and a miss to the
+       vector refills the row with the old device-bias bit.
+     - Failed-vector table (release 1.1).
+   * - P12
+     - ``FULL_FALLBACK``
+     - With the one entry of the failed-vector table taken, the return of the second vector ends
+       failed, the vector is not held, and its refill reads the old bit.
+     - Fallback on a full table (release 1.1).
 
 5 Differences from the RTL and what is left out
 ===============================================
@@ -192,6 +260,13 @@ only as far as these differences allow.
 * A flip entry is freed in the model when its write-back is acknowledged or its flip aborts
   and no line refers to it. The RTL also waits for every ownership GO and for the snoops queued
   on the entry.
+* A return's failed end is one event in the model, allowed only when no line refers to the
+  vector, so the marking and drain of the RTL are not exercised by the pipeline model (the
+  message model checks the drain). The event covers both the ending after the fill tries and
+  the dropped write-back.
+* A line at L4 whose vector is entered in the failed-vector table in the same edge goes to the
+  host in the model. The RTL refuses every flip allocation in the cycle after a table write and
+  parks the line to look up again.
 
 The models leave out the points below to stay within the time limit.
 
@@ -200,10 +275,62 @@ The models leave out the points below to stay within the time limit.
   (SnpInv only), host core reads and the S state, host writes to the second page, D2H credits
   and request order, the memory port queue (a local read samples memory when it issues, so
   the race of M1 with lines waiting in the local queue is not explored), pipeline timing (a
-  lookup is atomic), GO errors and poison on host reads, and write-back errors.
+  lookup is atomic), GO errors and poison on host reads, the write-back tries before a drop (a
+  failed try that is sent again is the same as a later write, so only the drop is modelled),
+  the cycle or two between a flip's dropped write-back and its entry in the failed-vector table
+  (one step in the model, because an eviction, a refill and a snoop take longer),
+  ``RETURN_FILL_TRIES`` (2, not 4), the four entries and the fallback of the failed-vector
+  table (one vector, so one bit), the snoop response opcodes, one return at a time (the count
+  of failed fills is shared by the snoops that wait on the row), and the counters.
 * Pipeline model: four ways (1 and 2, and at four ways no complete run within the limit),
-  four fill buffers (1), the return to host bias and its hold on new fills at L4, replay depths of 8 to 32 (3 and
-  2), 16 flip entries (2), pages within a vector (one bias bit per vector), ownership messages
-  and snoops (events only), memory port contention and the 8-cycle ageing, ``mem_req_ready``
-  low, ``LOCAL_LIMIT``, the host queue and credits, the return buffer and slot order, errors
-  other than the failed fill, and the tag clear. Liveness is checked only at the default size.
+  four fill buffers (1), the return to host bias other than its failed end, and its hold on new
+  fills at L4, replay depths of 8 to 32 (3 and 2), 16 flip entries (2), pages within a vector
+  (one bias bit per vector), ownership messages and snoops (events only), memory port
+  contention and the 8-cycle ageing, ``mem_req_ready`` low, ``LOCAL_LIMIT``, the host queue and
+  credits, the return buffer and slot order, errors other than the failed fill and the failed
+  end of a return (a flip's dropped write-back is in the message model only), four entries of
+  the failed-vector table (1), and the tag clear. Liveness is checked only at the default size,
+  and bias errors only at the default size and in the narrow run.
+
+6 Reference model
+=================
+
+The testbench checks the design against the reference model ``rrq_ref`` (package
+``rrq_ref_pkg``), which predicts every line's route and data, snoop responses, table writes and
+the status counters. For release 1.1 it predicts the counters below, of which the last two are
+new.
+
+=========  =======  ======================  ==============================================
+Index      Address  Counter                 Counted by the model
+=========  =======  ======================  ==============================================
+5          0x25     ``FILL_ERROR``          every fill response with an error
+9          0x29     ``WB_ERROR``            every write-back response with an error (each
+                                            try, where release 1.0 counted drops)
+10         0x2A     ``RETURN_FILL_FAIL``    returns that ended after ``RETURN_FILL_TRIES``
+                                            (4) failed fills
+11         0x2B     ``RETURN_WB_DROP``      return write-backs dropped after four errors
+=========  =======  ======================  ==============================================
+
+The model keeps its own failed-vector table of four vectors and a fallback flag, cleared by the
+core reset and by the copy at the enable rise. A write-back dropped at its fourth error, of a
+flip or of a return, enters its vector, and only a return's drop counts ``RETURN_WB_DROP``. A
+failed return is taken from the snoop response: the snoop needed a return, at least four fills
+of its vector failed after it was sent, none succeeded before the fourth failure, no return
+write-back of the vector followed the fourth failure, and the snoop was answered RspIHitSE. The
+model then counts ``RETURN_FILL_FAIL``, enters the vector and marks its table word as stale.
+From the fourth failed fill on, host reads of the vector's lines are accepted whatever the
+page's state. A local read of a held vector, or a new flip of one of its pages, fails once 40
+cycles (the model's allowance for events that race with a dispatch) have passed since the vector
+was entered. A later snoop to a page that the host holds but whose stale table word still shows
+device bias may be answered RspIHitSE, because its return refills the vector and clears the bit.
+In the same way a snoop to a device-bias page of a held vector whose table word shows host bias
+(a flip's dropped write-back) may be answered RspIHitI, because its return can find the row
+refilled with the old bit. The interface to the testbench is unchanged.
+
+With this model the 12 bench runs of the sign-off pass. None of them reads a page of a vector
+after a flip's dropped write-back (the wb_error case drops one and then only snoops the page and
+reads it from the host), so they pass on an RTL without that table entry as well. The check was
+seen to fail once in a run outside the bench, in which the wb_error case also read a line of the
+flipped page after the drop. On an RTL without the entry the model reported the local read of
+a held vector, and on the RTL with it the case passed. Whether a return in the bench finds a
+refilled row with the old bit, and so answers RspIHitI, was not checked.

@@ -14,6 +14,8 @@ const
   SLOTS   : 2;
   WRITES  : 2;
 
+  RETURN_FILL_TRIES : 2;
+
   SNOOP_RETURNS_PAGE : true;
   FREE_AFTER_ALL_GO  : true;
   ONE_WRITE_BACK     : true;
@@ -24,6 +26,9 @@ const
   FILL_ERROR_NO_ROW  : true;
   SLOT_WAITS_ALL     : true;
   SNOOP_WAITS_LOCAL  : true;
+  RETURN_FILL_LIMIT  : true;
+  FAILED_TABLE       : true;
+  FLIP_DROP_FAILED   : true;
 
 type
   Page  : 0..PAGES-1;
@@ -32,6 +37,7 @@ type
   Slot  : scalarset(SLOTS);
   Write : 0..WRITES-1;
   Depth : 0..1;
+  Tries : 0..RETURN_FILL_TRIES;
 
   CoreState  : enum { CoreI, CoreM };
   DevState   : enum { DevI, DevE };
@@ -45,10 +51,11 @@ type
   BiasVector : array [Page] of boolean;
 
   FlipEntry : record
-    state : EntryState;
-    page  : Page;
-    owned : array [Line] of boolean;
-    asked : array [Line] of boolean;
+    state    : EntryState;
+    page     : Page;
+    owned    : array [Line] of boolean;
+    asked    : array [Line] of boolean;
+    returned : boolean;
   end;
 
   ReadSlot : record
@@ -68,8 +75,9 @@ type
   end;
 
   WriteBack : record
-    state : WriteState;
-    data  : BiasVector;
+    state   : WriteState;
+    data    : BiasVector;
+    cleared : boolean;
   end;
 
   HostLine : record
@@ -86,6 +94,11 @@ var
   row_valid : boolean;
   row       : BiasVector;
   dirty     : boolean;
+  cleared   : boolean;
+
+  -- return in progress and the failed-vector table (one vector)
+  return_tries  : Tries;
+  vector_failed : boolean;
 
   -- device memory
   table     : BiasVector;
@@ -104,6 +117,9 @@ var
   -- second block on the same table
   other_holds : boolean;
   other_data  : BiasVector;
+
+  -- a write-back dropped that the failed table does not hold
+  stale : boolean;
 
 -- ----------------------------------------------------------------------
 -- Functions
@@ -145,7 +161,7 @@ end;
 
 function pinned() : boolean;
 begin
-  if exists e : Entry do flip[e].state = Active | flip[e].state = Done endexists then
+  if exists e : Entry do flip[e].state = Active endexists then
     return true;
   endif;
   if dirty then
@@ -175,6 +191,38 @@ begin
   endexists endexists;
 end;
 
+function return_fills() : boolean;
+begin
+  return snoop_waits_row() & (!RETURN_FILL_LIMIT | return_tries < RETURN_FILL_TRIES);
+end;
+
+function idle() : boolean;
+begin
+  return forall s : Slot do slot[s].state = Idle endforall &
+         forall e : Entry do flip[e].state = Free endforall &
+         forall p : Page do forall l : Line do host[p][l].snoop = SnpNone endforall endforall &
+         !dirty & !writes_outstanding() & fill = FillIdle;
+end;
+
+-- completed entries of a returned page send later lines to the host
+procedure mark_returned(p : Page);
+begin
+  for e : Entry do
+    if flip[e].state = Done & flip[e].page = p then
+      flip[e].returned := true;
+    endif;
+  endfor;
+end;
+
+-- response taken by the host at once
+procedure host_takes(p : Page; l : Line);
+begin
+  host[p][l].snoop := SnpNone;
+  host[p][l].device := DevI;
+  host[p][l].core := CoreM;
+  host[p][l].fresh := false;
+end;
+
 procedure release_slot(s : Slot);
 begin
   slot[s].state := Idle;
@@ -192,6 +240,7 @@ begin
   undefine flip[e].page;
   undefine flip[e].owned;
   undefine flip[e].asked;
+  undefine flip[e].returned;
 end;
 
 procedure local_read(s : Slot);
@@ -215,12 +264,8 @@ procedure lookup(s : Slot);
 var p : Page;
 begin
   p := slot[s].page;
-  if !row_valid then
-    slot[s].state := WaitFill;
-    return;
-  endif;
 
-  -- page compare
+  -- page compare, where a failed vector still waits on a flip in flight
   for e : Entry do
     if flip[e].state = Active & flip[e].page = p then
       slot[s].state := WaitFlip;
@@ -229,6 +274,25 @@ begin
       return;
     endif;
   endfor;
+  for e : Entry do
+    if flip[e].state = Done & flip[e].page = p then
+      if flip[e].returned | vector_failed then
+        host_read(s);
+      else
+        local_read(s);
+      endif;
+      return;
+    endif;
+  endfor;
+
+  if vector_failed then
+    host_read(s);
+    return;
+  endif;
+  if !row_valid then
+    slot[s].state := WaitFill;
+    return;
+  endif;
 
   if row[p] then
     local_read(s);
@@ -241,6 +305,7 @@ begin
       if flip[e].state = Free then
         flip[e].state := Active;
         flip[e].page := p;
+        flip[e].returned := false;
         for l : Line do
           flip[e].owned[l] := !line_used(p, l);
           flip[e].asked[l] := false;
@@ -285,6 +350,10 @@ begin
   row_valid := false;
   undefine row;
   dirty := false;
+  cleared := false;
+  return_tries := 0;
+  vector_failed := false;
+  stale := false;
   for p : Page do
     table[p] := false;
     for l : Line do
@@ -299,6 +368,7 @@ begin
   for w : Write do
     write[w].state := WriteIdle;
     undefine write[w].data;
+    undefine write[w].cleared;
   endfor;
   other_holds := false;
   undefine other_data;
@@ -332,7 +402,7 @@ ruleset s : Slot do
     slot[s].state = WaitFlip & (flip[slot[s].entry].state = Done | flip[slot[s].entry].state = Aborted)
   ==>
   begin
-    if flip[slot[s].entry].state = Done then
+    if flip[slot[s].entry].state = Done & !vector_failed then
       local_read(s);
     else
       host_read(s);
@@ -465,14 +535,28 @@ ruleset p : Page; l : Line do
       if row[p] then
         row[p] := false;
         dirty := true;
+        cleared := true;
+        mark_returned(p);
       endif;
+      return_tries := 0;
     endif;
+    host_takes(p, l);
+    if !snoop_waits_row() then
+      return_tries := 0;
+    endif;
+  end;
 
-    -- response taken by the host at once
-    host[p][l].snoop := SnpNone;
-    host[p][l].device := DevI;
-    host[p][l].core := CoreM;
-    host[p][l].fresh := false;
+  -- The page's bias is unknown, so the return drains as a clearing one
+  -- and answers RspIHitSE.
+  rule "return ends failed"
+    RETURN_FILL_LIMIT & host[p][l].snoop != SnpNone & SNOOP_RETURNS_PAGE & !active_entry(p) &
+    !row_valid & return_tries = RETURN_FILL_TRIES & (!SNOOP_WAITS_LOCAL | !local_pending(p))
+  ==>
+  begin
+    mark_returned(p);
+    vector_failed := FAILED_TABLE;
+    return_tries := 0;
+    host_takes(p, l);
   end;
 end;
 
@@ -482,7 +566,7 @@ end;
 
 rule "fill request"
   !row_valid & fill = FillIdle &
-  ((exists s : Slot do slot[s].state = WaitFill endexists) | snoop_waits_row())
+  ((exists s : Slot do slot[s].state = WaitFill endexists) | return_fills())
 ==>
 begin
   fill := FillData;
@@ -491,7 +575,7 @@ end;
 
 rule "fill request fails"
   !row_valid & fill = FillIdle &
-  ((exists s : Slot do slot[s].state = WaitFill endexists) | snoop_waits_row())
+  ((exists s : Slot do slot[s].state = WaitFill endexists) | return_fills())
 ==>
 begin
   fill := FillError;
@@ -514,6 +598,13 @@ rule "fill error"
 ==>
 begin
   fill := FillIdle;
+  if snoop_waits_row() then
+    assert return_tries < RETURN_FILL_TRIES | RETURN_FILL_LIMIT
+      "return waits on more failed fills than the limit";
+    if return_tries < RETURN_FILL_TRIES then
+      return_tries := return_tries + 1;
+    endif;
+  endif;
   if FILL_ERROR_NO_ROW then
     for s : Slot do
       if slot[s].state = WaitFill then
@@ -545,7 +636,9 @@ ruleset w : Write do
   begin
     write[w].state := WriteSent;
     write[w].data := row;
+    write[w].cleared := cleared;
     dirty := false;
+    cleared := false;
   end;
 end;
 
@@ -561,7 +654,42 @@ ruleset w : Write do
     table := write[w].data;
     write[w].state := WriteIdle;
     undefine write[w].data;
+    undefine write[w].cleared;
   end;
+
+  -- A write that fails and is sent again is the same as a later write, so
+  -- only the drop after the last try is modelled. The table keeps its old
+  -- vector. A flip's drop enters the failed table one or two cycles later
+  -- in the RTL, taken here as one step because an eviction, refill and
+  -- snoop cannot fit in between.
+  rule "write-back dropped"
+    write[w].state = WriteSent
+  ==>
+  begin
+    if (write[w].cleared & FAILED_TABLE) | (!write[w].cleared & FLIP_DROP_FAILED) then
+      vector_failed := true;
+    else
+      stale := true;
+    endif;
+    write[w].state := WriteIdle;
+    undefine write[w].data;
+    undefine write[w].cleared;
+  end;
+end;
+
+-- Software writes the vector as the host directory has it while the block
+-- is disabled, and the enable rise clears the cache.
+rule "vector rewritten"
+  (vector_failed | stale) & idle()
+==>
+begin
+  for p : Page do
+    table[p] := forall l : Line do !line_used(p, l) | host[p][l].device = DevE endforall;
+  endfor;
+  row_valid := false;
+  undefine row;
+  vector_failed := false;
+  stale := false;
 end;
 
 rule "other block copies vector"
@@ -658,7 +786,7 @@ end;
 -- ----------------------------------------------------------------------
 
 invariant "table holds the row once written back"
-  (row_valid & !dirty & !writes_outstanding()) ->
+  (row_valid & !dirty & !writes_outstanding() & !vector_failed & !stale) ->
   forall p : Page do table[p] = row[p] endforall;
 
 invariant "one entry per page"

@@ -8,9 +8,10 @@ MODEL_LIMIT := 300
 
 MESSAGE_SWITCHES  := SNOOP_RETURNS_PAGE SNOOP_WAITS_LOCAL FREE_AFTER_ALL_GO ONE_WRITE_BACK \
                      OWNED_MAP PRIVATE_TABLE PIN_UNTIL_ACK GO_ERROR_ABORTS FILL_ERROR_NO_ROW \
-                     SLOT_WAITS_ALL
+                     SLOT_WAITS_ALL RETURN_FILL_LIMIT FAILED_TABLE FLIP_DROP_FAILED
 PIPELINE_SWITCHES := RESERVE_AT_L1 VICTIM_AT_WRITE RELEASE_TO_L4 RELEASE_OUTCOME \
-                     L3_SEES_NEW_FLIP PIN_UNTIL_ACK UPDATE_SPACING MISS_PARKS
+                     L3_SEES_NEW_FLIP PIN_UNTIL_ACK UPDATE_SPACING MISS_PARKS FAILED_TABLE \
+                     FULL_FALLBACK
 
 # generate, compile and run one model: $(1) run name, $(2) source
 define model_run
@@ -38,16 +39,16 @@ model-message: | $(MODEL_DIR)
 	$(call model_run,message,protocol/message.m)
 	$(call model_pass,message)
 
-# the wide run trades the replay depth and the progress check for a real
-# victim choice (two ways, three vectors)
+# the wide run trades the replay depth, the bias errors and the progress
+# check for a real victim choice (two ways, three vectors)
 model-pipeline: | $(MODEL_DIR)
 	$(call model_run,pipeline,protocol/pipeline.m)
 	$(call model_pass,pipeline)
 	sed -e 's/^\(  DEPTH *:\) 3;/\1 2;/' -e 's/^\(  WAYS *:\) 1;/\1 2;/' \
 	    -e 's/^\(  VECTORS *:\) 2;/\1 3;/' -e 's/^\(  PROGRESS *:\) true;/\1 false;/' \
-	    protocol/pipeline.m > $(MODEL_DIR)/pipeline_wide.m
+	    -e 's/^\(  ERRORS *:\) true;/\1 false;/' protocol/pipeline.m > $(MODEL_DIR)/pipeline_wide.m
 	test "$$(grep -c -e '^  DEPTH *: 2;' -e '^  WAYS *: 2;' -e '^  VECTORS *: 3;' \
-	    -e '^  PROGRESS *: false;' $(MODEL_DIR)/pipeline_wide.m)" = 4
+	    -e '^  PROGRESS *: false;' -e '^  ERRORS *: false;' $(MODEL_DIR)/pipeline_wide.m)" = 5
 	$(call model_run,pipeline_wide,$(MODEL_DIR)/pipeline_wide.m)
 	$(call model_pass,pipeline_wide)
 

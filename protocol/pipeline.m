@@ -7,11 +7,11 @@
 -- below. Setting one to false restores the behaviour that it replaced, and
 -- the checker then finds the counterexample that led to it.
 
--- The wide run sets WAYS 2, VECTORS 3, DEPTH 2 and PROGRESS false, which
--- keeps it within five minutes. With VECTORS 3 at WAYS 1 a fill waits for a
--- victim while the lines in L2 and L3 that hit the only way sit behind a
--- held L4, and the pipeline deadlocks. The way exclusion therefore needs more
--- ways than L2 and L3 hold lines, which four ways meet.
+-- The wide run sets WAYS 2, VECTORS 3, DEPTH 2, ERRORS false and PROGRESS
+-- false, which keeps it within five minutes. With VECTORS 3 at WAYS 1 a fill
+-- waits for a victim while the lines in L2 and L3 that hit the only way sit
+-- behind a held L4, and the pipeline deadlocks. The way exclusion therefore
+-- needs more ways than L2 and L3 hold lines, which four ways meet.
 
 const
   DEPTH    : 3;
@@ -20,6 +20,8 @@ const
   WAYS     : 1;
   VECTORS  : 2;
   LATENCY  : 7;
+  FAILED   : 1;
+  ERRORS   : true;
   PROGRESS : true;
 
   RESERVE_AT_L1    : true;
@@ -30,6 +32,8 @@ const
   PIN_UNTIL_ACK    : true;
   UPDATE_SPACING   : true;
   MISS_PARKS       : true;
+  FAILED_TABLE     : true;
+  FULL_FALLBACK    : true;
 
 type
   Depth  : 0..DEPTH-1;
@@ -41,13 +45,15 @@ type
   Age    : 0..LATENCY+2;
   Count  : 0..DEPTH+1;
   Gap    : 0..5;
+  Held   : 0..FAILED-1;
 
   Result     : enum { Miss, HitHost, HitDevice };
   Outcome    : enum { Pending, GoLocal, GoHost };
   EntryState : enum { Free, Active, Done, Aborted };
   FillState  : enum { FillIdle, FillWait, FillData };
   ReplayState: enum { Empty, Reserved, WaitFlip, WaitFill, Ready, ToLocal };
-  Event      : enum { NoEvent, FillReturns, FillFails, FlipCompletes, FlipAborts, WriteAck };
+  Event      : enum { NoEvent, FillReturns, FillFails, FlipCompletes, FlipAborts, WriteAck,
+                      ReturnFails, CacheClear };
 
   LookupLine : record
     valid   : boolean;
@@ -111,6 +117,11 @@ var
   -- bias table and the bias that ownership allows
   table      : array [Vector] of boolean;
   owned      : array [Vector] of boolean;
+
+  -- failed-vector table
+  failed_valid  : array [Held] of boolean;
+  failed_vector : array [Held] of Vector;
+  fallback      : boolean;
 
   -- latency probe; excused by a full set of fill buffers, or by released
   -- flip waiters that take the memory port ahead of it
@@ -189,6 +200,45 @@ begin
             s >= 3 & stage[s].valid & !isundefined(stage[s].flip) & stage[s].flip = e
           endexists) |
          (exists d : Depth do replay[d].state = WaitFlip & replay[d].flip = e endexists);
+end;
+
+function held(v : Vector) : boolean;
+begin
+  return fallback | exists h : Held do failed_valid[h] & failed_vector[h] = v endexists;
+end;
+
+procedure enter_failed(v : Vector);
+var took : boolean;
+begin
+  if FAILED_TABLE & !held(v) then
+    took := false;
+    for h : Held do
+      if !took & !failed_valid[h] then
+        failed_valid[h] := true;
+        failed_vector[h] := v;
+        took := true;
+      endif;
+    endfor;
+    if !took & FULL_FALLBACK then
+      fallback := true;
+    endif;
+  endif;
+end;
+
+function vector_idle(v : Vector) : boolean;
+begin
+  return !(exists s : Stage do stage[s].valid & stage[s].vector = v endexists) &
+         !(exists d : Depth do !isundefined(replay[d].vector) & replay[d].vector = v endexists) &
+         !(exists e : Entry do flip[e].state != Free & flip[e].vector = v endexists);
+end;
+
+function pipeline_idle() : boolean;
+begin
+  return !(exists s : Stage do stage[s].valid endexists) &
+         (forall d : Depth do replay[d].state = Empty endforall) &
+         (forall f : Fill do fill[f].state = FillIdle endforall) &
+         (forall e : Entry do flip[e].state = Free endforall) &
+         !out_valid & queue = 0;
 end;
 
 function free_replay() : boolean;
@@ -278,6 +328,11 @@ ruleset bias : 0..(1 << VECTORS) - 1 do
       bits := bits / 2;
     endfor;
     owned := table;
+    for h : Held do
+      failed_valid[h] := false;
+      undefine failed_vector[h];
+    endfor;
+    fallback := false;
     probe_on := false;
     probe_age := 0;
     probe_excused := false;
@@ -290,16 +345,19 @@ end;
 
 -- arrive: a new AR line (arrive_vector, arrive_hint) if L1 takes it
 -- event, unit: one message from outside (fill data, ownership outcome,
--- write-back acknowledgement)
+-- write-back acknowledgement, failed end of a return, cache clear)
 ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
-        event : Event; unit : 0..1 do
+        event : Event; unit : 0..VECTORS-1 do
   rule "clock"
     (arrive | arrive_vector = 0 & !arrive_hint) &
     (event = NoEvent & unit = 0 |
      (event = FillReturns | event = FillFails) & unit < FILLS & fill[unit].state = FillWait |
      (event = FlipCompletes | event = FlipAborts) & unit < ENTRIES & flip[unit].state = Active |
      event = WriteAck & unit < ENTRIES & flip[unit].state = Done & flip[unit].written &
-       !flip[unit].acked)
+       !flip[unit].acked |
+     event = ReturnFails & ERRORS & unit < VECTORS & owned[unit] & table[unit] & vector_idle(unit) |
+     event = CacheClear & unit = 0 & !arrive &
+       (fallback | exists h : Held do failed_valid[h] endexists) & pipeline_idle())
   ==>
   var
     w       : Way;
@@ -361,6 +419,32 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
           table[flip[x].vector] := true;
         endif;
       endfor;
+    -- A return of the vector ended after its fill tries or dropped its
+    -- write-back. The host takes the vector and the table keeps its bit.
+    case ReturnFails:
+      for v : Vector do
+        if v = unit then
+          owned[v] := false;
+          for x : Way do
+            if row[x].valid & row[x].vector = v then
+              row[x].device := false;
+            endif;
+          endfor;
+          enter_failed(v);
+        endif;
+      endfor;
+    case CacheClear:
+      for x : Way do
+        row[x].valid := false;
+        undefine row[x].vector;
+        undefine row[x].device;
+      endfor;
+      table := owned;
+      for h : Held do
+        failed_valid[h] := false;
+        undefine failed_vector[h];
+      endfor;
+      fallback := false;
     endswitch;
 
     -- release: replay entries, and lines from L3 until queued
@@ -378,7 +462,7 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
         for s : Stage do
           if s >= 3 & stage[s].valid & !isundefined(stage[s].flip) then
             if stage[s].flip = rel_e & stage[s].outcome = Pending then
-              stage[s].outcome := rel_ok ? GoLocal : GoHost;
+              stage[s].outcome := (rel_ok & !held(stage[s].vector)) ? GoLocal : GoHost;
             endif;
           endif;
         endfor;
@@ -444,7 +528,8 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
             w := fill[f].victim;
             assert !pinned(w) "fill overwrote a pinned way";
             assert !in_use(w) "fill overwrote a way in use by L2 to L4";
-            assert fill[f].data = owned[fill[f].vector] "refill read an old bias bit";
+            assert fill[f].data = owned[fill[f].vector] | held(fill[f].vector)
+              "refill read an old bias bit";
             row[w].valid := true;
             row[w].vector := fill[f].vector;
             row[w].device := fill[f].data;
@@ -475,10 +560,12 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
     -- released flip waiters to the local queue
     for d : Depth do
       if replay[d].state = ToLocal then
-        assert owned[replay[d].vector] "local read of a host-bias page";
-        to_local(false);
-        if probe_on then
-          probe_excused := true;
+        if !held(replay[d].vector) then
+          assert owned[replay[d].vector] "local read of a host-bias page";
+          to_local(false);
+          if probe_on then
+            probe_excused := true;
+          endif;
         endif;
         clear_replay(d);
       endif;
@@ -492,6 +579,11 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
           assert owned[l.vector] "local read of a host-bias page";
           to_local(l.probe);
         elsif l.outcome = GoHost then
+          if l.probe then
+            probe_on := false;
+            probe_excused := false;
+            probe_age := 0;
+          endif;
           l.probe := false;
         elsif !isundefined(l.flip) then
           assert flip[l.flip].state = Active "line queued on a released flip";
@@ -579,7 +671,8 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
           assert !exists e : Entry do flip[e].state = Active & flip[e].vector = l.vector endexists
             "line passed a starting flip";
           took := false;
-          if l.hint & !exists e : Entry do flip[e].state != Free & flip[e].vector = l.vector endexists then
+          if l.hint & !held(l.vector) &
+             !exists e : Entry do flip[e].state != Free & flip[e].vector = l.vector endexists then
             if !RESERVE_AT_L1 & !free_replay() then
               moved := false;
               excuse_probe();
@@ -637,7 +730,10 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
       stage[4] := stage[3];
       clear_line(3);
       alias l : stage[4] do
-        if l.result = HitHost & l.outcome = Pending & isundefined(l.flip) then
+        if held(l.vector) & l.outcome = GoLocal then
+          l.outcome := GoHost;
+        endif;
+        if (l.result = HitHost | held(l.vector)) & l.outcome = Pending & isundefined(l.flip) then
           for e : Entry do
             if flip[e].state != Free & flip[e].vector = l.vector &
                (L3_SEES_NEW_FLIP | !(new_flip & e = new_entry)) then
@@ -645,12 +741,15 @@ ruleset arrive : boolean; arrive_vector : Vector; arrive_hint : boolean;
               case Active:
                 l.flip := e;
               case Done:
-                l.outcome := GoLocal;
+                l.outcome := held(l.vector) ? GoHost : GoLocal;
               case Aborted:
                 l.outcome := GoHost;
               endswitch;
             endif;
           endfor;
+          if held(l.vector) & isundefined(l.flip) & l.outcome = Pending then
+            l.outcome := GoHost;
+          endif;
         endif;
       end;
     endif;
