@@ -74,3 +74,42 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 # Four-state run of one testbench: {files} is an argument file of sources
 # and plusargs, {top} the testbench module.
 SIMULATE = poppy sim --threads $(THREADS) --seed 1 -f {files} --top {top}
+
+# ======================================================================
+# Compare points of a functional change
+# ======================================================================
+
+# Two netlists whose registers pair by name, compared point by point: the
+# run lists every compare point that differs, and eco_points.py turns the
+# report into one point a line. Only a run in which every point is
+# decided counts. $(1) the release's netlist, $(2) the new one, $(3) the
+# points written.
+ECO2_POINTS_DIR = $(realpath $(ECO2_BUILD))/points
+
+define eco2_points
+	@rm -rf $(ECO2_POINTS_DIR) && mkdir -p $(ECO2_POINTS_DIR)/in
+	@cp $(1) $(ECO2_POINTS_DIR)/in/before.v
+	@cp $(2) $(ECO2_POINTS_DIR)/in/after.v
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/before.v']" \
+	    "  - ['in/after.v']" \
+	    "verilog_design1_top: '$(DESIGN_TOP)'" \
+	    "verilog_design2_top: '$(DESIGN_TOP)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
+	    "registers: paired" \
+	    "mode: strict" \
+	    "clock: ['clk', 'cfg_clk']" \
+	    "control_rule: off" \
+	    "search: points" \
+	    "max_reported_differences: 1000000" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    > $(ECO2_POINTS_DIR)/job.yaml
+	@cd $(ECO2_POINTS_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep -h "Verdict" eqcheck.log || tail -n 20 eqcheck.log; \
+	    if [ $$status -ne 0 ] && [ $$status -ne 2 ]; then echo "compare points: FAIL (exit $$status)"; exit 1; fi
+	@sed -n 's/^ *output *\(\[[0-9]*:[0-9]*\]\)\? *\([^ ;]*\).*/\2/p' $(2) > $(ECO2_POINTS_DIR)/ports.txt
+	@python3 tools/eco_points.py $(ECO2_POINTS_DIR)/report.json $(ECO2_POINTS_DIR)/ports.txt $(3)
+endef
