@@ -22,6 +22,7 @@ include checks/checks.mk
 include flow/kit_update.mk
 include protocol/model.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/views.mk
 
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -33,7 +34,7 @@ export REPORTS
 export SDC_FUNC
 export SIGNOFF_SDC_DIR = /opt/signoff
 
-.PHONY: all synth floorplan pdn scan place report picture equivalence early \
+.PHONY: all synth floorplan pdn scan place report picture equivalence equivalence-netlist early \
         check-layout check-cases ci-flow ci ci-function signoff signoff-full signoff-slack signoff-eco eco-checks \
         cts global-route route final gds routed-picture versions clean macro-paths FORCE
 
@@ -193,24 +194,35 @@ eco-checks: eco
 	    check-eco-macros check-eco-cases check-scan check-x-netlist check-clock check-vt check-util \
 	    $(ECO_CHECKS)
 
-# The release run: a clean build of both levels to GDS, every sign-off
-# check of each, the own checks on the final views and sign-off's
-# extracted parasitics, and the hand-off views. Each step runs even when an
-# earlier one failed, so that every miss shows, and the run fails if any
-# step did.
-FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def \
-               CHECK_CLOCK_DESIGN=$(BUILD)/final.def CHECK_RECORD= \
-               CHECK_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef
-
+# The release run: the release-1.0 levels built in the release commit's
+# own tree and signed off there by its own release run (both levels, their
+# own checks and hand-off views), and release 1.1 built from their ECO
+# start, with its sign-off, hand-off views and own checks. The two go side
+# by side once the release-1.0 build has written the ECO's start. Each step
+# runs even when an earlier one failed, so that every miss shows, and the
+# run fails if any step did.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_UPDATE) $(HANDOFF)
+	rm -rf $(R10) $(ECO2_BUILD) $(SIGNOFF_OUT)/eco2
+	@$(MAKE) --no-print-directory release-1.0 || { echo "release run: release-1.0 build failed"; exit 1; }
+	@$(MAKE) --no-print-directory -j 2 release-run-1.0 release-run-1.1
+
+.PHONY: release-run-1.0 release-run-1.1
+
+release-run-1.0:
 	@failed=0; \
-	$(MAKE) --no-print-directory gds routed-picture floorplan-picture || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-full || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -k own-checks $(FINAL_CHECKS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco-checks || failed=$$((failed + 1)); \
-	echo "release run: $$failed steps failed"; test $$failed -eq 0
+	$(MAKE) --no-print-directory -C $(R10_SRC) signoff-full || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -C $(R10_SRC) -k own-checks CHECK_NETLIST=build/rrq/final.v \
+	    CHECK_DEF=build/rrq/final.def CHECK_CLOCK_DESIGN=build/rrq/final.def CHECK_RECORD= \
+	    CHECK_SPEF=build/signoff/full/parasitics/SS.spef || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -C $(R10_SRC) signoff-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -C $(R10_SRC) eco-checks || failed=$$((failed + 1)); \
+	echo "release run 1.0: $$failed steps failed"; test $$failed -eq 0
+
+release-run-1.1:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-eco2 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco2-checks || failed=$$((failed + 1)); \
+	echo "release run 1.1: $$failed steps failed"; test $$failed -eq 0
 
 # ======================================================================
 # Picture, equivalence, early sign-off
@@ -224,6 +236,10 @@ $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
 
 equivalence: $(BUILD)/7_detail_place.odb
 	$(call run_equivalence,$(BUILD)/7_detail_place_func.v)
+
+# A given netlist of a build, such as the functional ECO's synthesized one
+equivalence-netlist:
+	$(call run_equivalence,$(EQUIVALENCE_NETLIST))
 
 early: $(BUILD)/7_detail_place.odb
 	signoff run -j $(THREADS) signoff/rrq.toml --early $(BUILD)/placed.def
@@ -254,10 +270,10 @@ clean:
 # ======================================================================
 
 # Each step runs even when an earlier one failed, and the summary counts them.
-CI_STEPS = ci-function check-internal ci-flow early
+CI_STEPS = ci-function check-internal ci-eco2
 
 ci-function:
-	signoff run -j $(THREADS) signoff/rrq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run -j $(THREADS) signoff/rrq_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci:
 	@passed=0; failed=0; \

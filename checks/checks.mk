@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 .PHONY: own-checks check-scan check-x check-x-rtl check-x-netlist check-clock \
-        check-vt check-util check-own-cases check-internal floorplan-def
+        check-vt check-util check-own-cases check-internal floorplan-def \
+        check-spares check-spares-cases
 
 own-checks: check-scan check-x check-internal check-clock check-vt check-util
 
@@ -172,3 +173,31 @@ check-own-cases: $(CELL_MODELS) floorplan-def
 	$(call own_case,utilization_core_cut,utilization: FAIL,python3 checks/utilization.py \
 	    $(CASE_WORK)/utilization_core_cut.def --lef $(CHECK_LEFS) --core $(FROZEN_CORE) --target 0.53 --tolerance 0.02); \
 	echo "own cases: $$((6 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
+
+# ======================================================================
+# Spare cells
+# ======================================================================
+
+# The views of a design with spares, given on make's command line. The
+# grid and focus must be those that placed the spares, which read the
+# same names from the environment.
+SPARE_DEF          ?= $(ECO_BUILD)/final.def
+SPARE_NETLIST      ?= $(ECO_BUILD)/final.v
+SPARE_GRID         ?= 6x3
+SPARE_FOCUS        ?= u_flip_tracker* u_issue* u_bias_cache*
+SPARE_FOCUS_WEIGHT ?= 4
+
+# DEF, netlist
+spare_check = python3 checks/spare_check.py --def $(1) --netlist $(2) --grid $(SPARE_GRID) \
+    --focus '$(SPARE_FOCUS)' --focus-weight $(SPARE_FOCUS_WEIGHT)
+
+check-spares:
+	@$(call spare_check,$(SPARE_DEF),$(SPARE_NETLIST))
+
+check-spares-cases: private CASE_WORK = $(CHECK_WORK)/spare_cases
+check-spares-cases:
+	@rm -rf $(CASE_WORK) && mkdir -p $(CASE_WORK)
+	@sed -f $(CASES)/spare_input_signal.v.sed $(SPARE_NETLIST) > $(CASE_WORK)/spare_input_signal.v
+	@missed=0; \
+	$(call own_case,spare_input_signal,spare_check: FAIL .*on rst_n,$(call spare_check,$(SPARE_DEF),$(CASE_WORK)/spare_input_signal.v)); \
+	echo "spare cases: $$((1 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
