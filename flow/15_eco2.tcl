@@ -842,24 +842,24 @@ if {$step eq "place"} {
         incr moved_clocks
     }
 
-    # Leaves already at the fanout limit take no more sinks
-    set full_leaves {}
-    foreach {inst peers} $new_flops {
+    # A leaf at the fanout limit takes no more sinks, counted as new flops
+    # join it
+    proc open_peers {peers} {
+        global block
         set open {}
         foreach name $peers {
             set other [$block findInst $name]
             if {$other eq "NULL"} continue
-            set net [[$other findITerm CLK] getNet]
-            if {[llength [$net getITerms]] < $::env(ECO2_LEAF_FANOUT)} {
+            if {[llength [[[$other findITerm CLK] getNet] getITerms]] < $::env(ECO2_LEAF_FANOUT)} {
                 lappend open $name
             }
         }
-        dict set full_leaves [$inst getName] $open
+        return $open
     }
 
     set stitched 0
     foreach {inst peers} $new_flops {
-        set peer [nearest $inst [dict get $full_leaves [$inst getName]]]
+        set peer [nearest $inst [open_peers $peers]]
         if {$peer eq ""} {
             flow_fail "eco2: no clock peer for [$inst getName]"
         }
@@ -1065,7 +1065,7 @@ if {$step eq "repair"} {
     set estimated_after [dict get [read $channel] estimated_edited]
     close $channel
     set round 0
-    while {$round < $::env(ECO_REPAIR_ROUNDS) && ($round == 0 || ![met $estimated_after])} {
+    while {$round < $::env(ECO2_REPAIR_ROUNDS) && ($round == 0 || ![met $estimated_after])} {
         incr round
         global_route -start_incremental
         refresh_timing
@@ -1077,9 +1077,9 @@ if {$step eq "repair"} {
         # The patch's cells may move on their setup paths, since the
         # spreading took some of them away from the logic that they join
         if {$::env(ECO2_SETUP_MOVES)} {
-            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+            repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN)
         } else {
-            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+            repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -skip_cell_moves
         }
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
         end_session "repair $round"

@@ -90,7 +90,14 @@ export ECO2_LEAF_FANOUT = 31
 
 # New cells go to bins of this size in um whose cells fill at most this share
 export ECO2_BIN     = 10.8
-export ECO2_DENSITY = 0.55
+export ECO2_DENSITY = 0.60
+
+# Repair rounds before routing, ended when both corners meet, and their
+# setup margin: the estimates of the spread patch read about 30 ps from
+# its extracted wires either way, so the margin is above the kit-update
+# ECO's 5 ps
+export ECO2_REPAIR_ROUNDS = 6
+export ECO2_SETUP_MARGIN  = 20
 
 # Setup repair may move cells (1) or only size and buffer (0)
 export ECO2_SETUP_MOVES = 1
@@ -105,7 +112,7 @@ export ECO2_ROUTE_THREADS = 6
 export ECO2_ROUTE_CALLS = 3
 
 # Repair on the extracted routed design (1) or none (0), and its margins
-export ECO2_POST_REPAIR       = 1
+export ECO2_POST_REPAIR       = 0
 export ECO2_POST_SETUP_MARGIN = 5
 export ECO2_POST_HOLD_MARGIN  = 5
 
@@ -145,7 +152,7 @@ eco2-patch: eco2-synth
 
 ECO2_COMMON = flow/15_eco2.tcl flow/spares.tcl $(FLOW_COMMON) $(CORNER_COMMON) $(ECO2_KIT)/setRC.tcl \
               $(ECO2_KIT)/rcx_patterns.rules $(ECO2_BANNED)
-ECO2_VARS   = ECO2_SETUP_MOVES ECO2_LEAF_FANOUT ECO2_PADDING ECO2_BIN ECO2_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_ROUNDS DONT_USE SPARE_GATES SPARE_FLOPS
+ECO2_VARS   = ECO2_REPAIR_ROUNDS ECO2_SETUP_MARGIN ECO2_SETUP_MOVES ECO2_LEAF_FANOUT ECO2_PADDING ECO2_BIN ECO2_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_ROUNDS DONT_USE SPARE_GATES SPARE_FLOPS
 
 # step, checkpoint written
 define eco2_run
