@@ -27,12 +27,14 @@ EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 
 # Reference
 # The scan outputs are tied in the RTL and driven by the chains in the
-# layout, so the reference and the netlist both go without them.
+# layout, so the reference and the netlist both go without them. A
+# synthesized netlist, whose scan outputs are still tied, keeps them
+# (EQUIVALENCE_SCAN_TIED set).
 define run_equivalence
 	@echo "equivalence of $(1) with the RTL"
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	@gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/reference.findings \
+	    $(if $(EQUIVALENCE_SCAN_TIED),,--remove-port scan_out) --findings $(EQUIVALENCE_DIR)/in/reference.findings \
 	    --threads $(THREADS) -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) \
 	    > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	@cp $(1) $(EQUIVALENCE_DIR)/in/netlist.v
