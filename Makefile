@@ -272,7 +272,8 @@ clean:
 # Each step runs even when an earlier one failed, and the summary counts them.
 CI_STEPS = ci-function check-internal ci-eco2
 
-ci-function:
+# The corners read the release-1.0 kit update's extraction rules
+ci-function: $(ECO2_BANNED)
 	signoff run -j $(THREADS) signoff/rrq_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci:

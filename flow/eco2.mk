@@ -279,8 +279,18 @@ ci-eco2: $(R10_SRC)/.commit
 	    || { tail -n 20 $(R10)/ci_eco.log; exit 1; }
 	@$(MAKE) --no-print-directory $(ECO2_BUILD)/15_eco2_hold.odb
 	@$(MAKE) --no-print-directory check-eco2-start-case
-	@$(MAKE) --no-print-directory equivalence-netlist BUILD=$(ECO2_BUILD) EQUIVALENCE_NETLIST=$(ECO2_BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory equivalence-netlist BUILD=$(ECO2_BUILD) EQUIVALENCE_NETLIST=$(ECO2_BUILD)/1_synth.v \
+	    EQUIVALENCE_SCAN_TIED=1
 	@ECO_STEP=def RESULTS=$(ECO2_BUILD) REPORTS=$(ECO2_REPORTS) KIT_UPDATE=$(ECO2_KIT) \
 	    $(LAYOUT) -log $(ECO2_LOGS)/15_eco2_def.log flow/15_eco2.tcl > /dev/null 2>&1 \
 	    || { tail -n 20 $(ECO2_LOGS)/15_eco2_def.log; exit 1; }
 	signoff run -j $(THREADS) signoff/rrq_eco2.toml --early $(ECO2_BUILD)/placed.def --out $(SIGNOFF_OUT)/eco2-early
+
+# Pictures of the functional ECO's final layout, as of the frozen design's
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_BUILD)/final.def
+	@RESULTS=$(ECO2_BUILD) $(PYTHON_EXE) flow/floorplan_picture.py > $(ECO2_LOGS)/floorplan_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO2_LOGS)/floorplan_picture.log; exit 1; }
+	@RESULTS=$(ECO2_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_picture.tcl \
+	    > $(ECO2_LOGS)/routed_picture.log 2>&1 || { tail -n 20 $(ECO2_LOGS)/routed_picture.log; exit 1; }
+	@echo "pictures: $(ECO2_BUILD)/floorplan.png $(ECO2_BUILD)/routed.png"
