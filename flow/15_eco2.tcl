@@ -456,8 +456,9 @@ if {$step eq "place"} {
     }
 
     # A reference names a patch net, the output of a released register,
-    # clock gate or macro, a port or a constant. A port with an input
-    # buffer gives the buffer's output.
+    # clock gate or macro, a port or a constant. A port gives the output of
+    # the one buffer that it drives (its input buffer, or a hold buffer in
+    # its place), so that no new gate meets the port itself.
     set ties {}
     proc patch_net {reference} {
         global block ties
@@ -493,10 +494,10 @@ if {$step eq "place"} {
                 }
                 set net [$bterm getNet]
                 set loads [$net getITerms]
-                if {[llength $loads] == 1 && [regexp {^input[0-9]+$} [[[lindex $loads 0] getInst] getName]]} {
-                    return [[output_iterm [[lindex $loads 0] getInst]] getNet]
+                if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    flow_fail "eco2: port $name has no single buffer to take the patch's loads"
                 }
-                return $net
+                return [[output_iterm [[lindex $loads 0] getInst]] getNet]
             }
             c {
                 if {![dict exists $ties $name]} {
@@ -539,8 +540,11 @@ if {$step eq "place"} {
         }
     }
     set new_flops {}
+    # The database keeps the brackets of register names escaped, as the
+    # synthesized netlist's own registers have them
     foreach register [dict get $patch registers] {
-        set inst [odb::dbInst_create $block [master_of $flop_master] [dict get $register name]]
+        set name [string map {[ \\[ ] \\]} [dict get $register name]]
+        set inst [odb::dbInst_create $block [master_of $flop_master] $name]
         lappend added_insts $inst
         lappend new_flops $inst [dict get $register clock_peers]
         [$inst findITerm D] connect [patch_net [dict get $register d]]
@@ -1089,8 +1093,53 @@ if {$step eq "repair"} {
     }
 
 
+    # Repair can hang logic on a port net. Each input then drives one
+    # buffer, and each output is driven by one, as at release 1.0.
+    set core [$block getCoreArea]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports [get_name $clock]
+    }
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+        set pins [$net getITerms]
+        if {[llength $pins] == 1 && [regexp {^(BUF|HB)} [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+        if {[llength $pins] == 0} continue
+        set inner [odb::dbNet_create $block eco2_port_net_$port_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco2_port_buffer_$port_buffers]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $inner
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+        puts "flow: eco2: port $name takes a buffer again"
+    }
+    if {$port_buffers} {
+        global_route -start_incremental
+        end_session "port buffers"
+        refresh_timing
+        set estimated_after [corner_figures]
+        print_figures "port buffers, estimated" $estimated_after
+    }
+
     set channel [open $reports/15_eco2_repair.txt w]
-    puts $channel [list estimated_after $estimated_after repair_rounds $round touched [dict size $touched]]
+    puts $channel [list estimated_after $estimated_after repair_rounds $round port_buffers $port_buffers \
+        touched [dict size $touched]]
     close $channel
     write_db $results/15_eco2_repair.odb
 }

@@ -260,7 +260,8 @@ ECO2_CHECKS = CHECK_NETLIST=$(ECO2_BUILD)/final.v CHECK_DEF=$(ECO2_BUILD)/final.
               CHECK_SPEF=$(SIGNOFF_OUT)/eco2/parasitics/SS.spef CHECK_WORK=$(ECO2_BUILD)/checks \
               ECO_BUILD=$(ECO2_BUILD) ECO_NETLIST=$(ECO2_BUILD)/final.v ECO_DEF=$(ECO2_BUILD)/final.def \
               ECO_BANNED=$(ECO2_BANNED) ECO_FROZEN_DEF=$(R10_BUILD)/rrq_eco/final.def \
-              SPARE_DEF=$(ECO2_BUILD)/final.def SPARE_NETLIST=$(ECO2_BUILD)/final.v
+              SPARE_DEF=$(ECO2_BUILD)/final.def SPARE_NETLIST=$(ECO2_BUILD)/final.v \
+              CHECK_FLOORPLAN=$(R10_BUILD)/rrq/2_floorplan.odb
 
 eco2-checks: eco2
 	$(MAKE) --no-print-directory -k check-eco-banned check-eco-macros check-eco-cases check-spares \
