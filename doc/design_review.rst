@@ -211,9 +211,9 @@ ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected 
      - minor
      - Released flip waiters are listed among the requesters that can win ahead of a hit. The
        7-cycle limit is defined for an unloaded hit (sections 6.6 and 6.7).
-     - pipeline model (latency probe), ``test=released_hit``: the waiter's read went ahead of
-       the hit in 10 cases, worst latency 7 cycles, but edge 8 itself was not reached
-     - specification changed, edge 8 not reached by the testbench
+     - pipeline model (latency probe), ``test=released_hit`` (the waiter's read went ahead of
+       the hit in 10 cases, worst latency 7 cycles), ``test=released_hold`` (C18)
+     - specification changed, edge 8 reached at release 1.1
    * - P10
      - With one way, a fill waits for a victim that a line in L2 or L3 uses, while L4 holds on
        a miss with every fill buffer busy. The pipeline deadlocks.
@@ -275,7 +275,7 @@ known limits and the surviving mutants. Each row names the run that covers it.
        unpinned. The table keeps the old bit of that page until software writes the vector
        (sections 7.3 and 13).
      - ``test=wb_error``: answered in at most 139 cycles
-     - fixed, table left stale (listed)
+     - fixed, table left stale (listed), held as failed at release 1.1 (C15)
    * - C5
      - A RdShared queued before a flip of its page starts reaches the host after the flip's
        RdOwnNoData of the same line (7 of 7 pages). The host snoops the line back and grants it
@@ -320,7 +320,7 @@ known limits and the surviving mutants. Each row names the run that covers it.
        that state.
      - ``make check-internal`` (every bench run with ``RRQ_INTERNAL_CHECKS``, in the own checks
        and CI) on each mutant applied to a copy of the RTL
-     - three caught by internal checks only, one survives
+     - three caught by internal checks only, one equivalent at release 1.1 (C16)
    * - C10
      - Synthesis warned of ``shadow_q`` indexed past its end in the register unit, and of the
        flag written by the assertions that arm the simulation checks.
@@ -366,10 +366,11 @@ section 1). The release 1.1 RTL was run on the release 1.0 testbench. Nine of it
 pass. The other three (``test=flip``, ``test=regs`` and ``test=random``) stop at the counter
 changes of C17, which the release 1.0 reference model does not have. With only those two
 changes reverted in a copy of the RTL, all twelve runs pass with the checks on internal state.
-On the testbench with the first directed cases of release 1.1, eleven of the twelve runs pass.
-Run 11 (``test=fill_fail_snoops``) expects RspIHitI for a second snoop of a page whose return
-ended failed, and the RTL answers RspIHitSE (Proxima-RRQ specification, section 7.7). That
-point is open.
+The release 1.1 testbench adds ten directed cases to the twelve runs. A later snoop of a page
+whose return ended failed runs a return of its own and may answer RspIHitSE (Proxima-RRQ
+specification, section 7.7), and ``test=fill_fail_snoops`` expects that. On the release 1.1 RTL
+all twelve runs pass (sign-off design 14 of 14 and bench 16 of 16 items), and every case named
+below is among them.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +391,9 @@ point is open.
        return that clears the bit, answers RspIHitSE, writes nothing back, counts in
        ``RETURN_FILL_FAIL`` and holds its vector. The response bound no longer assumes that
        fills succeed (sections 7.5, 7.6 and 7.7).
-     - directed cases of release 1.1
-     - fixed in the RTL, cases to be added
+     - ``test=fill_fail_return``, ``test=fill_retry_return``, ``test=fill_fail_drain``,
+       ``test=fill_fail_snoops``, ``test=fill_fail_refill``. Each fails on the release 1.0 RTL.
+     - fixed, pass
    * - C15
      - A return clears a page and its write-back fails four times and is dropped. The table
        keeps the page's device-bias bit. Once the row is evicted and refilled, reads of the
@@ -401,14 +403,16 @@ point is open.
        it is held, lines of its pages never read locally and no flip starts. A full table sets
        a fallback that holds every window line. The enable rise and the core reset clear the
        table (sections 4, 7.5, 7.7 and 13).
-     - directed cases of release 1.1
-     - fixed in the RTL, cases to be added
+     - ``test=wb_drop_refill``, ``test=wb_drop_flip``, ``test=failed_table_full``. Each fails
+       on the release 1.0 RTL.
+     - fixed, pass
    * - C16
      - The mutant that frees a flip entry in its final state with requests outstanding survived
        (C9). It rests on an argument that nothing checked.
      - minor
-     - An RTL assertion, checked in every bench run, that no completed entry (commit to retire)
-       has an ownership request outstanding. The mutant is equivalent under that invariant.
+     - An assertion in ``rtl/rrq_flip_tracker.sv``, checked in every bench run, that no
+       completed entry (commit to retire) has an ownership request outstanding. The mutant is
+       listed as equivalent under that invariant.
      - all twelve bench runs (the assertion holds). It fails on a copy of the RTL in which a GO
        does not lower the count (``test=flip``).
      - checked, mutant equivalent
@@ -420,6 +424,76 @@ point is open.
      - ``RETURN_FILL_FAIL`` (0x2A) and ``RETURN_WB_DROP`` (0x2B) are added, and ``WB_ERROR``
        and ``FILL_ERROR`` count every failed try (specification, section 9.3, and Proxima-RRQ
        interface, section 7).
-     - directed cases of release 1.1. The release 1.0 bench fails on it as expected (runs 2, 9
-       and 12).
-     - changed, bench and model to follow
+     - directed cases of release 1.1, which read all four counters. The release 1.0 bench fails
+       on it as expected (runs 2, 9 and 12).
+     - changed, pass
+   * - C18
+     - Model finding P1 was never reached by the testbench. ``test=released_hit`` uses one flip,
+       whose own row write comes about five cycles before its release, so the hit could not
+       meet edge 8.
+     - minor
+     - A directed case in which two flips complete on GOs in the same cycle. The first flip's
+       waiter re-enters L1 as the second flip's row write starts its update hold, so the hit
+       loses both hold cycles and the waiter's turn (sections 6.6 and 6.7).
+     - ``test=released_hold`` in run 2 (``test=flip``): over 14 timings of the hit, edge 8 is
+       reached twice, each time with the released read at edge 7. The case fails if edge 8 is
+       not reached.
+     - reached, pass
+   * - M11
+     - A flip's write-back is dropped after four errors, so the table keeps the page in host
+       bias. The row is evicted and refilled, and a snoop of the page is answered RspIHitI from
+       the refilled row without a drain. The host writes the line, and a later line of the
+       page matches the completed entry and reads local memory.
+     - serious
+     - The vector of a flip's dropped write-back is also held as failed, one cycle after the
+       drop, so every line of its pages is read from the host (sections 7.3 and 7.7).
+     - message model (``FLIP_DROP_FAILED``, Proxima-RRQ protocol models, section 4),
+       ``test=flip_drop_refill`` in run 4 (``test=roundtrip``), which fails on a copy of the RTL
+       that does not hold the vector
+     - fixed, pass
+
+Release 1.0 record
+------------------
+
+The findings below concern statements in the record of release 1.0, its README and the
+Proxima-RRQ integration notes. They change documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C19
+     - The macro power was stated as the Liberty power of the macros, 80.5 mW, with the
+       specification's figures not applied. The release run's instance power gives 50.0 mW from
+       the Liberty views, and sign-off adds the limits' ``power.macro_mw`` to each instance,
+       30.5 mW for the eleven.
+     - minor
+     - The README and the integration notes, section 5, state both parts, 80.5 mW in all, and
+       that the IR drop is pessimistic against the specification's figures (section 11.2).
+     - power report of run 8 (``power/instances.tsv``)
+     - corrected
+   * - C20
+     - The README named release 1.0 by a tag as well as by its commit, while the rebuild of the
+       release-1.0 levels refers to the commit alone.
+     - minor
+     - Releases are named by commit only, in a release table of the README that gives the
+       commit whose build inputs each release holds and the SHA-256 of its final DEF.
+     - ``make release-1.0``, which checks the release tree against its manifest and the DEF
+       against its SHA-256
+     - corrected
+   * - C21
+     - The README's cell target was the plan's 50,000, against 66,712 synthesized and 86,808
+       placed, with no reason given.
+     - minor
+     - The cell row gives the planned size as corrected in the specification, about 66,000 at
+       ``REPLAY_DEPTH`` 8 (sections 1 and 10.2), because the plan undercounted the flip tracker,
+       whose two 64-bit maps per entry alone give about 2,000 flip-flops (Proxima-RRQ runs, run
+       1 record).
+     - cell counts of the first synthesis (runs 1 and 5)
+     - corrected

@@ -34,10 +34,11 @@ Release 1.1 is a change after the freeze for two limits that release 1.0 listed 
 A failed table fill for a return to host bias was retried without limit, and a return's
 write-back that was dropped after four errors left the page's device-bias bit in the table. The
 reasons are findings C14 and C15 of the Proxima-RRQ design review. Release 1.1 bounds the fill
-tries of a return (section 7.5) and holds the vectors of both errors in a table of failed
-vectors (section 7.7). It is applied as an ECO on the routed layout, so every register, module
-and instance of release 1.0 keeps its name. Synthesis gives 68,068 cells and 17,695
-flip-flops, against 66,712 and 17,497 for release 1.0.
+tries of a return (section 7.5) and holds the vectors of both errors, and of a flip write-back
+dropped after four errors, in a table of failed vectors (section 7.7). It is applied as an ECO on the routed layout, so every register, module
+and instance of release 1.0 keeps its name. Synthesis gives 69,356 cells and 17,719
+flip-flops under the flow's settings and the kit update's banned cells, against 67,558 and
+17,497 for the release-1.0 RTL under the same settings.
 
 2 Clocks, resets and modes
 ==========================
@@ -1126,6 +1127,42 @@ Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind ``r
 with the test enable on ``scan_en``. SLVT cells stay at or below 35% of all cells, and LVT is
 unrestricted.
 
+11.4 Spare cells
+----------------
+
+The functional ECO of release 1.1 places a reserve of spare cells for later metal fixes. It
+holds 400 plain gates in 25 groups of 16, 32 scan flip-flops (``SDFHx1``) and 50 tie cells
+(``TIELOx1``), all RVT, with instance names starting ``spare_``. Each group holds the gates
+listed below. The kit has no 2-input mux, so AOI22 takes its place.
+
+============  =========
+Gate          Per group
+============  =========
+``INVx1``     2
+``INVx2``     1
+``BUFx2``     2
+``NAND2xp5``  2
+``NAND2x1``   1
+``NOR2xp67``  2
+``NOR2x1``    1
+``AND2x2``    1
+``OR2x2``     1
+``XOR2xp5``   1
+``AOI22xp5``  2
+total         16
+============  =========
+
+The groups are shared among the bins of a 6 x 3 grid over the core in proportion to the
+standard cells of each bin, with the cells of the flip tracker, the issue queues and the bias
+cache counted four times. The two bins over the bias macro receive none. Every input is tied
+low through the tie cells, including the clock pins of the flip-flops, and every output is left
+open. The gates and tie cells carry ``dont_touch``. The flip-flops do not, because a
+``dont_touch`` flip-flop stops the clock tree tool when a later ECO clocks it.
+
+The reserve was sized from the release 1.1 patch, which added about 3,600 gates in one region,
+so a typical metal fix of a few tens of gates fits in one or two groups. Spare cells are not
+counted in any cell figure of this specification.
+
 12 Kit update
 =============
 
@@ -1165,9 +1202,9 @@ limit, and the old bit left in the table by a return's write-back dropped after 
   the block's range through a disable and an enable (section 4).
 * A held vector stays held after a later write-back of the vector succeeds, and lines of its
   pages, device-bias pages included, are read from the host until the table is cleared.
-* A flip write-back dropped after four errors leaves the old host-bias bit of its page in the
-  table, which is coherent (section 7.3). It has no counter of its own and shows only as four
-  counts in ``WB_ERROR``.
+* A flip write-back dropped after four errors holds its vector as failed (section 7.3), so every
+  page of the vector is read from the host until the table is cleared. It has no counter of its
+  own and shows only as four counts in ``WB_ERROR``.
 * Lines that an aborted flip already owns stay recorded by the host as held by the device until
   the host snoops them (section 7.3).
 * A fill that finds no allowed way tries again at its next turn on the update port, and each

@@ -65,3 +65,19 @@ The sign-off lists the first survivor as ``l4_mark_q`` stuck at 1 at the assignm
 Forcing the register itself to 1, or the assignment of line 381, is caught at the ports by the
 ``snoop_fill_stream`` run, so the form that passes every port check is taken to be the guard
 forced true. The flip state survivor stays listed, with the reasoning above.
+
+Release 1.1
+===========
+
+The flip-state survivor rests on one premise: no entry is in its completed states with an
+ownership request outstanding. Release 1.1 adds that premise to the RTL as an assertion of the
+flip tracker ("completed flip entry with ownership requests outstanding"), which every bench run
+checks, the sign-off's included. With the assertion holding in all twelve runs, the mutant
+changes nothing that any run can reach, and it is listed as equivalent under the checked
+invariant rather than as a survivor. The assertion was seen failing once on a copy of the RTL
+with the premise broken.
+
+The mutant run on the release 1.1 RTL and testbench gave 28 of 30 and 18 of 20, one mutant
+falling in the new logic and caught; the four survivors are those of release 1.0 above. Line
+coverage is 99.75% and branch coverage 99.19%, and every line and branch of the new logic is
+reached.
