@@ -10,15 +10,18 @@ signal routing on M1 to M7 and its supply on M8 and M9. The chip carries two cop
 function, ports and registers are given in the Proxima-RRQ specification and the Proxima-RRQ
 interface. These notes give what the chip needs to place, clock, supply, reset and test it.
 
-The block handed over is the kit-update ECO (``rrq_eco``) of the frozen design. Each figure
-names its source in the last column of its table, or in its sentence. Both runs below belong to
-the release run of commit b07fe8a (Proxima-RRQ runs, section 1).
+Release 1.0 handed over the kit-update ECO (``rrq_eco``) of the frozen design, and sections 2
+to 10 give its figures. Release 1.1 hands over the functional ECO (``rrq_eco2``) made on that
+layout, described in section 11. Each figure names its source in the last column of its table,
+or in its sentence. Runs 7 and 8 below belong to the release run of commit b07fe8a (Proxima-RRQ
+runs, section 1).
 
 ========  =====================================================================================
 Run       Source
 ========  =====================================================================================
 7         whole sign-off run and own checks of the frozen design (``runs/signoff.csv``)
 8         whole sign-off run, own checks and final DEF of the ECO (``runs/signoff.csv``)
+9   whole sign-off run, own checks and final DEF of the functional ECO of release 1.1
 ========  =====================================================================================
 
 2 Views
@@ -144,11 +147,14 @@ skew at SS.
 ===================
 
 The block draws the power below at SS on the workload run in ``func`` (run 8). The figures
-rest on the typical macro views, so they are estimates. The macros' power is the internal power
-of their Liberty views at the workload's activity, 80.5 mW for the eleven. That is more than the
-30.5 mW that the specification states for them (6 mW, 2 mW and nine times 2.5 mW), so the total
-and the IR drop below are high for the stated figures. Sign-off can only add power to a macro's
-Liberty figure, not replace it, so the stated figures were not applied.
+rest on the typical macro views, so they are estimates. The macros' Liberty views give 50.0 mW
+for the eleven at the workload's activity (``power/instances.tsv`` of the release run). Sign-off
+adds the sign-off limits' ``power.macro_mw``, the figures that the specification states, to
+each instance's Liberty figure:
+6.0 mW per ``fakeram7_256x256``, 2.0 mW per ``fakeram_256x64`` and 2.5 mW per
+``fakeregfile_128x64``, 30.5 mW for the eleven. The macros therefore draw 80.5 mW in the table.
+The IR drop below is computed with the Liberty power plus the stated figures, so it is
+pessimistic against the specification's figures (Proxima-RRQ specification, section 11.2).
 
 =============  ==========
 Group          Power
@@ -246,24 +252,65 @@ two host pages of one copy may map to the same page of device memory.
 10 Known limits
 ===============
 
-The block has the limits below, from the Proxima-RRQ specification, section 13.
+The block of release 1.1 has the limits below, from the Proxima-RRQ specification, section 13.
 
 * The snoop response queue relies on the 8 H2D request credits of section 7, and its overflow
   is caught only by an assertion in simulation.
-* A snoop inside a window to a page without a flip entry takes an update-port operation, and a
-  fill when its vector is not cached. Responses behind it wait, within the bound of the
-  specification, section 7.6.
-* A table fill that returns an error for a return to host bias is retried without limit, so a
-  table that cannot be read holds the responses behind it. The bound of section 7.6 of the
-  specification assumes that fills succeed.
-* A write-back dropped after four errors leaves the table with the old bit of one page until
-  software writes the vector again. It is counted in ``WB_ERROR``.
+* A snoop inside a window to a page without a flip entry takes an update-port operation, and up
+  to four fills when its vector is not cached. Responses behind it wait, within the bound of
+  the specification, section 7.6.
+* A vector whose table line cannot be read, or whose write-back was dropped after four errors,
+  is held as failed, and every line of its pages is read from the host until software writes
+  the vector again through a disable and an enable. The block holds four such vectors, and a
+  fifth sends every line inside a window to the host (specification, section 7.7).
 * Lines that an aborted flip already owns stay recorded by the host as held by the device until
   the host snoops them.
 * Slack through the SRAM macros, the power and the IR drop rest on typical-only macro views and
-  the macros' Liberty power, so their figures are estimates.
-* The timing models are made without input drivers. At FF the worst hold check of the model's
-  session is -0.6 ps, on a ``mem_rsp_data`` input whose edge is then ideal; with the block's
-  own driving cell the same path passes sign-off at +8.9 ps (run 8). The chip must drive these
-  inputs with at least the slew of its own flops through a buffer, or time hold with the
-  block's netlist and parasitics.
+  the macros' Liberty power plus the stated figures of section 5, so their figures are
+  estimates.
+* Hold from the inputs is repaired at FF without input drivers and with a zero minimum input
+  delay in release 1.1. The hand-off FF model has +3.5 ps of hold slack, so no input
+  needs a minimum delay from the chip.
+
+11 Release 1.1
+==============
+
+Release 1.1 hands over the functional ECO ``rrq_eco2``, made by ``make eco2`` on the released
+routed database of the kit-update ECO of release 1.0, and signed off as a level of its own by
+``make signoff-eco2``. Its views are built by ``make
+handoff-eco2`` into ``build/rrq_eco2/handoff/``, with the files of section 2, and the text views
+are kept in ``views/rrq_eco2/``. The views of release 1.0 stay in ``views/``.
+
+The function changes only in the handling of table errors (Proxima-RRQ specification, sections
+7.3 and 7.5 to 7.7). A return to host bias ends after four failed fills of its vector, answers
+RspIHitSE after the usual drain and writes nothing back. Its vector is held in a table of four
+failed vectors, and so is the vector of a write-back, of a return or of a flip, that is dropped
+after four errors. Every line of a held vector is read from the host and starts no flip until the
+next enable rise or core reset. The counters ``RETURN_FILL_FAIL`` (0x2A) and ``RETURN_WB_DROP``
+(0x2B) are added, and ``WB_ERROR`` now counts every failed try.
+
+The layout also holds a reserve of spare cells for later metal fixes: 400 gates, 32 scan
+flip-flops and 50 tie cells (Proxima-RRQ specification, section 11.4). The pins, outline and
+macro placement are those of release 1.0, so sections 3 and 9 apply unchanged.
+
+Sections 4 to 8 give the figures of release 1.0. Those of the release 1.1 layout are listed
+below (run 9).
+
+====================================================  ========================================
+Figure                                                Release 1.1
+====================================================  ========================================
+setup slack of ``clk`` at SS                          +79.1 ps
+hold slack at FF and at SS                            +8.7 ps, +12.1 ps
+hold slack of the hand-off FF model                   +3.5 ps
+``clk`` mean insertion at the port registers, SS      227.8 ps
+``clk`` insertion over all sinks, SS (max)            256.0 ps
+``clk`` skew over all sinks, SS                       36.6 ps
+``clk`` port registers from their mean, SS            14.0 ps
+``cfg_clk`` insertion, SS (max)                       137.8 ps
+power at SS on the workload                           101.2 mW
+static IR drop, VDD and VSS                           2.31% (14.6 mV, worst rail), within the same limit
+flip-flops in chains 0 to 6 and in chain 7            2,449 or 2,450, and 571
+shift setup slack at SS and hold slack at FF          +458.3 ps, +8.7 ps
+standard cells placed, spares not counted             94,920
+sign-off verdict                                      SIGNOFF PASS
+====================================================  ========================================

@@ -39,3 +39,23 @@ rrq_eco,setup_slack_ns,0.054053
 rrq_eco,synth_cells,66712
 rrq_eco,timed_endpoints,73894
 rrq_eco,wire_length_um,679651
+rrq_eco2,bench_cycles,6912
+rrq_eco2,bench_device_hit_latency_cycles,5
+rrq_eco2,bench_line_request_permille,1000
+rrq_eco2,bench_return_permille,1000
+rrq_eco2,bench_round_trip_100_permille,1000
+rrq_eco2,bench_workload_end_ns,6068
+rrq_eco2,bench_workload_start_ns,3802
+rrq_eco2,cell_area_um2,12870.9
+rrq_eco2,core_area_um2,28419.6
+rrq_eco2,die_area_um2,29982.6
+rrq_eco2,excepted_endpoints,1976
+rrq_eco2,exceptions,15
+rrq_eco2,hold_slack_ns,0.008722
+rrq_eco2,max_delays_ns,1.111
+rrq_eco2,period_ns,1.111
+rrq_eco2,power_mw,101.152
+rrq_eco2,setup_slack_ns,0.079111
+rrq_eco2,synth_cells,69345
+rrq_eco2,timed_endpoints,74782
+rrq_eco2,wire_length_um,941189

@@ -10,21 +10,30 @@ one flat hard macro on ASAP7 at 900 MHz with eleven SRAM macros.
 
 ![rrq floorplan](runs/rrq_floorplan.png)
 
-The picture shows the final layout with its routing hidden: the eleven SRAM macros, the
-standard cells coloured by unit and the M9 straps. The routed layout is in `runs/rrq_layout.png`.
+The picture shows the final layout of release 1.0 with its routing hidden: the eleven SRAM
+macros, the standard cells coloured by unit and the M9 straps. The routed layout is in
+`runs/rrq_layout.png`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 326f2a1, tagged `v1.0`. It holds the RTL, testbench, constraints, flow, own checks and sign-off
-configurations of both levels, the kit-update ECO and the hand-off views in `views/`. Its
-figures come from one release run, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of
-commit b07fe8a (runs 7 and 8 in `runs/README.rst`). The commits after b07fe8a up to the tag
-change documents, run records, own checks and a path report only, and no input of a build stage
-or of a sign-off configuration.
+Releases are named by commit. Each release also names the commit whose build inputs it holds,
+whose release run gave its figures. The commits between the two change no input of a build
+stage or of a sign-off configuration. The releases are listed below.
+
+| release | commit | build inputs of | levels and verdicts | what changed | rrq_eco final DEF SHA-256 |
+|---|---|---|---|---|---|
+| 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
+| 1.1 | the commit that adds this row | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | unchanged, the functional ECO's start |
+
+Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
+of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
+release run, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of commit b07fe8a (runs
+7 and 8 of the Proxima-RRQ runs, section 1). The commits after b07fe8a up to 326f2a1 change
+documents, run records, own checks and a path report only.
 
 - **rrq** (the frozen design): **SIGNOFF PASS**, 27 checks passed (run 7).
-- **rrq_eco** (the kit-update ECO, the design handed over): **SIGNOFF PASS**, 29 checks passed
-  (run 8).
+- **rrq_eco** (the kit-update ECO, the design handed over at 1.0): **SIGNOFF PASS**, 29 checks
+  passed (run 8).
 - Own checks on both: scan shift, four-state reset, clock report, Vt share, utilization, the
   checks on internal state, and for the ECO the banned-cell and macro checks and the kit-update
   check. All pass. The checks on internal state, and the ECO's scan shift and four-state run,
@@ -32,60 +41,99 @@ or of a sign-off configuration.
 - The lock (`signoff lock`) passes in the working copy. The clean checkout has no lock beside it,
   so the release run shows the lock as not applicable.
 
+## Release 1.1
+
+Release 1.1 is a change of the RTL after the freeze, applied as a functional ECO on the released
+layout. Its changes are listed below.
+
+- **Function.** A return to host bias ends after four failed fills of its vector. The vectors of
+  such a return and of every write-back dropped after four errors, of a return or of a flip, are
+  held in a table of four failed vectors, and lines of a held vector are read from the host.
+  `RETURN_FILL_FAIL` (0x2A) and `RETURN_WB_DROP` (0x2B) are added, and `WB_ERROR` counts every
+  failed try (Proxima-RRQ specification, sections 1, 7.3, 7.5 to 7.7 and 9.3). Every register,
+  module and instance of release 1.0 keeps its name.
+- **Functional ECO.** `make eco2` (`flow/15_eco2.tcl`) patches the changed cones into the
+  released routed database of the kit-update ECO, whose final DEF must match the SHA-256 above.
+  It keeps the pins, outline and macros, and is signed off as the level `rrq_eco2`.
+- **Spare cells.** 400 gates in 25 groups, 32 scan flip-flops and 50 tie cells are placed for
+  later metal fixes (Proxima-RRQ specification, section 11.4).
+- **Input hold.** Hold from the inputs is repaired at FF without input drivers and with zero
+  minimum input delay, as the hand-off timing model sees it (FF model hold +3.5 ps),
+  so no input needs a minimum delay from the chip.
+- **Hand-off views per level.** The views of release 1.1 are built into
+  `build/rrq_eco2/handoff/` and kept in `views/rrq_eco2/`. Those of release 1.0 stay in
+  `views/`.
+
+The verdicts of release 1.1 are listed below.
+
+- **rrq_eco2** (the functional ECO, the design handed over): **SIGNOFF PASS**,
+  30 checks passed (run 9; not applicable: antenna, levels, faults, record). Final DEF SHA-256 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb`.
+- Own checks (`make eco2-checks`): all pass on the final views and sign-off's SS parasitics: no banned cell (95,402 netlist instances), the 11 macros as released, spares (400 gates, 32 flops and 50 ties in 25 groups, every input tied), scan shift through 8 chains of 2,449 to 2,450 and 571 flops, four-state on RTL and netlist, the checks on internal state (12 runs), clock report (clk max 256.0 ps, skew 36.6 ps over 17,159 sinks; port registers 12.3 ps from their mean), SLVT 8.5%, utilization 66.48%; each bad-input case fails as it must (banned cells, moved macro, spare input on a signal, altered start, changed release file).
+- Listed misses: `make signoff`, which builds and signs off all three levels side by side, was not run end to end in this session. The release-1.0 level `rrq_eco` was signed off again from its rebuilt tree on main (SIGNOFF PASS, 30 checks, lock not applicable, figures equal to run 8's); `rrq` was rebuilt to the same final database but not signed off again. See Status.
+
 ## Status
 
-Closed: every target below, at both levels, with the sign-off command's verdict. Open or listed:
+Release 1.0 meets every target below at both levels, with the sign-off command's verdict.
+Release 1.1 has the verdict SIGNOFF PASS. Open or listed:
 
 - Power, IR drop and every slack through an SRAM macro are estimates. The macros have typical
   timing views only, derated from the kit's corner ratios (Proxima-RRQ constraints, section 3.2).
-  The macros' power is their Liberty power (80.5 mW at the workload), not the 30.5 mW that the
-  specification states, because sign-off can only add to a macro's Liberty figure. The IR drop
-  is therefore pessimistic.
+  Their Liberty views give 50.0 mW at the workload, and sign-off adds the figure that the
+  specification states for each macro (30.5 mW for the eleven), 80.5 mW in all. The IR drop is
+  computed with both, so it is pessimistic against the specification's figures.
 - The DRC deck ran on 65 of the die's 325 windows, as the command samples a large die.
-- One mutant survives (the flip state freed in its final state). Three others are caught only by
-  the testbench's checks on internal state (`make check-internal`), which the sign-off bench
-  leaves out. See `runs/07_mutants.rst`.
-- Model finding P1 (edge 8 with a released waiter ahead of a hit) was not reached by the
-  testbench. P10 at four ways rests on an argument; the model ran 300 s without an error and
+- Three mutants are caught only by the testbench's checks on internal state
+  (`make check-internal`), which the sign-off bench leaves out. The flip-state mutant (an entry
+  freed in its final state with requests outstanding) is listed as equivalent under an
+  assertion in `rtl/rrq_flip_tracker.sv`, which every bench run checks, that no completed entry
+  has an ownership request outstanding (Proxima-RRQ design review, C16).
+- Release 1.1's patch copies whole fan-in cones (3,588 gates for 40 changed register inputs),
+  because the new netlist's inner nets cannot be matched to the layout's, and its repair changes
+  every layer: 7,459 cells moved and 31,650 nets rerouted (`runs/10_eco2.rst`). The spare
+  reserve is for later fixes of a few tens of gates.
+- After the repair, 81 input ports took an extra buffer ahead of the two buffers they drove,
+  which sign-off does not need (about 15 ps of setup on those inputs).
+- `make signoff` for all three levels was not run end to end in this session (about two hours).
+  `rrq_eco` of release 1.0 was signed off again from the rebuilt release tree (SIGNOFF PASS);
+  `rrq` was rebuilt to the released database but its sign-off was not repeated.
+- Model finding P10 at four ways rests on an argument. The model ran 300 s without an error and
   did not finish.
-- A write-back dropped after four errors leaves the table with the old bit of one page, counted
-  in `WB_ERROR`. A table fill that fails for a return to host bias is retried without limit.
-  Both are listed in the specification's section 13.
-- Hold at FF has 8.2 ps to spare (ECO), on input paths with a zero minimum input delay. The
-  hand-off timing model, made without input drivers, shows -0.6 ps at FF on a `mem_rsp_data`
-  input (Proxima-RRQ integration notes, section 10).
+- The table of failed vectors holds four vectors, a fifth sends every window line to the host,
+  and a held vector stays held until software rewrites it through a disable and an enable
+  (Proxima-RRQ specification, section 13).
 
 ## Targets
 
-The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a,
-timed by the sign-off command. The own clock report covers all clock sinks, the SRAM clock
-pins included, on the sign-off's extracted SS parasitics.
+The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, and
+the functional ECO from run 9, all timed by the sign-off command. The own clock report
+covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
+The targets are listed below.
 
-| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 |
-|---|---|---|---|
-| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz | setup +61.8 ps | setup +54.1 ps |
-| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) |
-| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps |
-| register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass |
-| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps |
-| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps |
-| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps |
-| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks |
-| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps |
-| SLVT share | 35% | 2.9% | 3.0% |
-| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros |
-| die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 |
-| signal layers M1 to M7, power M8 and M9 | | pass | pass |
-| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) |
-| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW |
-| AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 |
-| line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 |
-| cells | about 50,000 | 66,712 synthesized, 82,161 placed | 86,808 placed |
-| banned cells of the kit update | 0 | 31,530 instances | 0 |
-| DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 |
-| coverage, lines and branches | 90% | 99.56%, 99.03% | same |
-| mutants, all and control | 85%, 70% | 28/30, 18/20 | same |
-| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted |
+| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 |
+|---|---|---|---|---|
+| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps |
+| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) |
+| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps |
+| register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass |
+| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps |
+| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps |
+| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps |
+| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks |
+| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps |
+| SLVT share | 35% | 2.9% | 3.0% | 8.5% |
+| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO |
+| die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
+| signal layers M1 to M7, power M8 and M9 | | pass | pass | pass |
+| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) |
+| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW |
+| AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 |
+| line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
+| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted |
+| banned cells of the kit update | 0 | 31,530 instances | 0 | 0 |
+| DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% |
+| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 |
+| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted |
 
 ## Kit-update ECO
 
@@ -105,42 +153,64 @@ on the frozen routed database (`flow/14_eco.tcl`).
 The ECO resized 27,963 instances and remapped 3,567 into 7,315 allowed gates. Against the frozen
 design it added 8,446 cells, removed 3,799, resized 29,446 and moved 4,935, and rerouted 47,980
 nets, with no route, antenna or electrical violation. Under the updated RC the frozen design
-had +32.0 ps of setup at SS by the flow's timer; the ECO ends at +34.1 ps (`runs/09_eco.rst`).
+had +32.0 ps of setup at SS by the flow's timer, and the ECO ends at +34.1 ps (Proxima-RRQ
+runs, record of run 8).
 
 ## Hand-off views
 
-`make handoff` builds the views from the ECO database into `build/handoff/`: GDS, LEF
-abstract, Liberty timing models at SS, TT and FF (each in its own session, without input
-drivers), netlists with and without physical cells, SPEF per corner, and the SDC of `func` and
-`shift`. The LEF, Liberty and SDC files are committed in `views/` (generated, with their
+Each handed-over level has its own views, built from its final database: GDS, LEF abstract,
+Liberty timing models at SS, TT and FF (each in its own session, without input drivers),
+netlists with and without physical cells, SPEF per corner, and the SDC of `func` and `shift`.
+The views are listed below. The LEF, Liberty and SDC files are committed (generated, with their
 generator named in their first line), and sign-off holds them equal to the built ones. The
-chip-level notes are in `doc/integration.rst`.
+chip-level notes are in the Proxima-RRQ integration notes.
+
+| release | level | target | built into | committed in |
+|---|---|---|---|---|
+| 1.0 | rrq_eco | `make handoff` | `build/handoff/` | `views/` |
+| 1.1 | rrq_eco2 | `make handoff-eco2` | `build/rrq_eco2/handoff/` | `views/rrq_eco2/` |
 
 ## Building and testing
+
+The release-1.0 levels are built from the release commit's own tree, so that no later edit can
+change them. `make release-1.0` takes commit 326f2a1 by `git archive` into
+`build/release-1.0/src`, checks every file against `flow/release_1.0.sha256`, builds both
+levels, the kit-update ECO and its views there with the release's own makefile, and compares
+the final DEF of `rrq_eco` with the SHA-256 of the release table. `make signoff-1.0` signs off
+both levels as released. The functional ECO of release 1.1 starts from that database.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/rrq.toml --only lock,design,bench,mutants,coverage`, the
-testbench with its checks on internal state, the flow from synthesis through placement with its
-own checks, their bad-input cases and the equivalence proof of the placed netlist, and
-`signoff run --early` on the placed design (about 12 minutes on commit 7cc0527). Other
-targets:
+It runs `signoff run signoff/rrq_eco2.toml --only lock,design,bench,mutants,coverage` on main's
+RTL, the testbench with its checks on internal state, and `make ci-eco2`: the release-1.0 tree
+against its manifest and that check's bad-input case, both release-1.0 levels built to the
+functional ECO's start, main's RTL synthesized and proved equal to the RTL, the patch through
+placement and input hold, the case of a start whose DEF is not the release's, and
+`signoff run --early` on the placed patch (18.5 minutes on commit 33413f3, on a clean clone
+with an empty HOME). Other targets are listed below.
 
 | target | what it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan, placement (`build/rrq/`) |
+| `make place` | synthesis, floorplan, power grid, scan, placement of the checked-out RTL (`build/rrq/`) |
 | `make final gds` | clock tree, routing, fill, final DEF and GDS |
 | `make own-checks` | scan shift, four-state reset run, checks on internal state, clock report, Vt share, utilization |
-| `make kit-update eco` | the late kit release and the ECO on the frozen routed database (`build/rrq_eco/`) |
-| `make eco-checks` | own checks of the ECO |
-| `make handoff` | hand-off views of the ECO (`build/handoff/`) |
+| `make kit-update eco` | the late kit release and the kit-update ECO on the routed database (`build/rrq_eco/`) |
+| `make eco-checks` | own checks of the kit-update ECO |
+| `make handoff` | hand-off views of the kit-update ECO (`build/handoff/`) |
+| `make release-1.0` | both release-1.0 levels, the kit-update ECO and its views, in the release's own tree |
+| `make signoff-1.0` | sign-off of both release-1.0 levels as released |
+| `make eco2` | the functional ECO on the released routed database of the kit-update ECO (`build/rrq_eco2/`) |
+| `make handoff-eco2` | hand-off views of the functional ECO (`build/rrq_eco2/handoff/`) |
+| `make signoff-eco2` | sign-off of `rrq_eco2`, after its hand-off views |
+| `make eco2-checks` | own checks of the functional ECO, the spares included, with their bad-input cases |
+| `make ci-eco2` | landing check of the functional ECO: release tree, patch through the hold step, equivalence of the new netlist, early sign-off |
 | `make macro-paths` | worst paths through the SRAM macro pins |
-| `make model` | the message and pipeline models of the bias flip (outside CI, about 4 minutes) |
-| `make signoff` | the release run: both levels from a clean build to GDS, both sign-offs, the own checks and the hand-off views (about 1 h 45 min) |
+| `make model` | the message and pipeline models of the bias flip (outside CI, about 10 minutes) |
+| `make signoff` | both levels of the checked-out tree from a clean build to GDS, both sign-offs, the own checks and the hand-off views (about 1 h 45 min for release 1.0) |
 
-`build/` may be a link to a cache folder; every result rebuilds from the committed files.
+`build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
 ## Tools
 
@@ -162,6 +232,6 @@ flow platform are read where they are installed.
 | `tools/` | everything that names the team's tools |
 | `checks/`, `tests/cases/` | own checks and the bad inputs that each is seen to fail on |
 | `signoff/` | sign-off configurations of `rrq` and `rrq_eco`, locked limits and the open items |
-| `views/` | generated hand-off views of the ECO: LEF, Liberty at SS, TT and FF, SDC of each mode |
+| `views/` | generated hand-off views (LEF, Liberty at SS, TT and FF, SDC of each mode) of release 1.0, and of release 1.1 in `views/rrq_eco2/` |
 | `doc/` | specification, interface, design review, constraints, integration notes |
 | `runs/` | run table, run records, floorplan and layout pictures, report excerpts, recorded figures |
