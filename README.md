@@ -23,7 +23,7 @@ stage or of a sign-off configuration. The releases are listed below.
 | release | commit | build inputs of | levels and verdicts | what changed | rrq_eco final DEF SHA-256 |
 |---|---|---|---|---|---|
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
-| 1.1 | the commit that adds this row | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | unchanged, the functional ECO's start |
+| 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | unchanged, the functional ECO's start |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
