@@ -86,6 +86,8 @@ module rrq #(
   logic              rst_core;
   logic              core_enable;
   logic              cfg_load;
+  logic              failed_fallback;
+  logic              failed_any;
   logic [3:0]        win_enable;
   logic [3:0][23:0]  win_base;
   logic [3:0][23:0]  win_limit;
@@ -300,6 +302,8 @@ module rrq #(
     .inject_mode        (inject_mode),
     .core_busy          (core_busy),
     .rb_busy            (rb_busy),
+    .failed_fallback    (failed_fallback),
+    .failed_any         (failed_any),
     .ev_ecc_corrected   (ev_ecc_corrected),
     .ev_ecc_uncorrected (ev_ecc_uncorrected),
     .ev_poison          (ev_poison),
@@ -437,6 +441,8 @@ module rrq #(
     .return_fill_last     (return_fill_last),
     .failed_vector_valid  (failed_vector_valid),
     .failed_vector        (failed_vector),
+    .failed_fallback      (failed_fallback),
+    .failed_any           (failed_any),
     .pinned_query_set     (pinned_query_set),
     .pinned_ways          (pinned_ways),
     .fill_request_valid   (fill_request_valid),

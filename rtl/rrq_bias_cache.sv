@@ -70,6 +70,8 @@ module rrq_bias_cache (
   input  logic           return_fill_last,
   input  logic           failed_vector_valid,
   input  logic [22:0]    failed_vector,
+  output logic           failed_fallback,
+  output logic           failed_any,
   output logic [7:0]     pinned_query_set,
   input  logic [3:0]     pinned_ways,
 
@@ -912,6 +914,9 @@ module rrq_bias_cache (
       end
     end
   end
+
+  assign failed_fallback = failed_fallback_q;
+  assign failed_any      = |failed_valid_q;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < FAILED_VECTORS; index++) begin

@@ -34,6 +34,8 @@ module rrq_regs (
   // status in clk
   input  logic              core_busy,
   input  logic              rb_busy,
+  input  logic              failed_fallback,
+  input  logic              failed_any,
 
   // events in clk
   input  logic              ev_ecc_corrected,
@@ -103,6 +105,7 @@ module rrq_regs (
   logic echo_sync;
   logic snapshot_ack_sync;
   logic [15:0] snapshot_q [COUNTERS];
+  logic [2:0]  snapshot_status_q;
 
   // cfg_clk to clk
   rrq_sync u_enable_sync (
@@ -155,6 +158,7 @@ module rrq_regs (
   logic [7:0]        cfg_local_limit_q;
   logic [1:0]        cfg_inject_mode_q;
   logic [15:0]       shadow_q [COUNTERS];
+  logic [2:0]        shadow_status_q;
 
   // port inputs
   logic        request_q;
@@ -227,6 +231,7 @@ module rrq_regs (
     if (is_status) begin
       read_value[0] = ctrl_enable_q;
       read_value[1] = static_open;
+      read_value[4:2] = shadow_status_q;
     end
     if (is_window) begin
       case (window_field)
@@ -343,6 +348,14 @@ module rrq_regs (
       for (int index = 0; index < COUNTERS; index++) begin
         shadow_q[index] <= snapshot_q[index];
       end
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst_cfg) begin
+      shadow_status_q <= 3'd0;
+    end else if (snapshot_request_q && snapshot_ack_sync) begin
+      shadow_status_q <= snapshot_status_q;
     end
   end
 
@@ -470,6 +483,20 @@ module rrq_regs (
       for (int index = 0; index < COUNTERS; index++) begin
         snapshot_q[index] <= counter_q[index];
       end
+    end
+  end
+
+  // Status held with the counters
+  // The failed-vector table is cleared in the cycle in which cfg_load is
+  // high, so the enabled bit is taken from the next cycle on. One snapshot
+  // then never pairs the enabled state with a flag from before the clear.
+  logic status_enabled;
+
+  assign status_enabled = core_enable && !cfg_load;
+
+  always_ff @(posedge clk) begin
+    if (snapshot_request_sync && !snapshot_ack_q) begin
+      snapshot_status_q <= {status_enabled, failed_any, failed_fallback};
     end
   end
 
