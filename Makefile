@@ -23,6 +23,7 @@ include flow/kit_update.mk
 include protocol/model.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/views.mk
 
 RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

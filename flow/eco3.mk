@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------
+# eco3.mk
+# Release-1.1 level and the metal-only ECO of release 1.2
+# ----------------------------------------------------------------------
+
+.PHONY: release-1.1 release-1.1-tree check-release-1.1-inputs check-release-1.1-inputs-case \
+        release-1.1-manifest signoff-1.1
+
+# ======================================================================
+# Release 1.1
+# ======================================================================
+
+# The functional ECO of release 1.1 is built in the release commit's own
+# tree, on the release-1.0 build of main, so that no edit on main can
+# change the metal-only ECO's start.
+RELEASE_1_1            = e92378b5cdb945d8a0802c7e310fb90fa659556f
+RELEASE_1_1_DEF_SHA256 = 5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb
+RELEASE_1_1_MANIFEST   = flow/release_1.1.sha256
+
+R11      ?= build/release-1.1
+R11_SRC   = $(R11)/src
+R11_BUILD = $(R11_SRC)/build
+
+# The release tree's own release-1.0 folder is main's, so that both
+# releases share one build of release 1.0.
+$(R11_SRC)/.commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" = $(RELEASE_1_1) ] && python3 checks/release_inputs.py \
+	        --manifest $(RELEASE_1_1_MANIFEST) --tree $(R11_SRC) > /dev/null; then exit 0; fi; \
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC); \
+	git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null \
+	    || { echo "release 1.1: commit $(RELEASE_1_1) is not in this clone"; exit 1; }; \
+	echo "release 1.1: tree of $(RELEASE_1_1) taken into $(R11_SRC)"; \
+	git archive $(RELEASE_1_1) | tar -x -C $(R11_SRC) && \
+	python3 checks/release_inputs.py --manifest $(RELEASE_1_1_MANIFEST) --tree $(R11_SRC) && \
+	echo $(RELEASE_1_1) > $@
+
+$(R11_BUILD)/release-1.0: $(R11_SRC)/.commit
+	@mkdir -p $(R11_BUILD)
+	@ln -sfn $(abspath $(R10)) $@
+
+release-1.1-tree: $(R11_SRC)/.commit $(R11_BUILD)/release-1.0
+
+check-release-1.1-inputs:
+	@python3 checks/release_inputs.py --manifest $(RELEASE_1_1_MANIFEST) --tree $(R11_SRC)
+
+# Bad input: one byte of the release's spare script changed in a copy
+check-release-1.1-inputs-case: private CASE_WORK = $(R11)/case_logs
+check-release-1.1-inputs-case: $(R11_SRC)/.commit
+	@mkdir -p $(R11)/case_logs
+	@rm -rf $(R11)/case && mkdir -p $(R11)/case && cp -r $(R11_SRC)/. $(R11)/case/ && rm -rf $(R11)/case/build
+	@sed -i '0,/SPARE_GATES        400/s//SPARE_GATES        401/' $(R11)/case/flow/spares.tcl
+	@missed=0; \
+	$(call own_case,release_1.1_input_changed,release_inputs: FAIL .*flow/spares.tcl,python3 checks/release_inputs.py \
+	    --manifest $(RELEASE_1_1_MANIFEST) --tree $(R11)/case); \
+	[ $$missed -eq 0 ]
+
+# Written once from the release commit; the committed copy is checked
+release-1.1-manifest:
+	@rm -rf $(R11)/manifest && mkdir -p $(R11)/manifest
+	git archive $(RELEASE_1_1) | tar -x -C $(R11)/manifest
+	python3 checks/release_inputs.py --write --manifest $(RELEASE_1_1_MANIFEST) --tree $(R11)/manifest \
+	    --commit $(RELEASE_1_1) --generator "make release-1.1-manifest"
+
+# The functional ECO to GDS and its hand-off views, in the release's tree
+# with its own makefile, and its final DEF held to the release's checksum
+release-1.1: release-1.0 release-1.1-tree
+	$(MAKE) -C $(R11_SRC) --no-print-directory eco2 handoff-eco2 THREADS=$(THREADS)
+	@sum=$$(sha256sum $(R11_BUILD)/rrq_eco2/final.def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_1_1_DEF_SHA256)" ]; then \
+	    echo "release 1.1: rrq_eco2 final DEF has SHA-256 $$sum, the release recorded $(RELEASE_1_1_DEF_SHA256)"; exit 1; fi; \
+	echo "release 1.1: rrq_eco2 final DEF matches the release (SHA-256 $$sum)"
+
+# Sign-off of the release-1.1 level as released, in the release's tree
+signoff-1.1: release-1.1
+	cd $(R11_SRC) && signoff run signoff/rrq_eco2.toml --out build/signoff/eco2 -j 4 $(SIGNOFF_RECORD)
+
+# ======================================================================
+# 16 Metal-only ECO
+# ======================================================================
+
+ECO3_BUILD   ?= build/rrq_eco3
+ECO3_REPORTS  = $(ECO3_BUILD)/reports
+ECO3_LOGS     = $(ECO3_BUILD)/logs
+
+$(ECO3_BUILD)/%: private REPORTS = $(ECO3_REPORTS)
+$(ECO3_BUILD)/%: private LOGS    = $(ECO3_LOGS)
+
+.PHONY: eco3-synth eco3-points
+
+# Synthesis
+# Main's RTL under the flow's settings with the kit update's banned cells:
+# the new level's synthesized netlist, which equivalence holds the layout to
+eco3-synth: $(ECO2_BANNED)
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO3_BUILD) \
+	    DONT_USE="$(DONT_USE) $$(tr '\n' ' ' < $(ECO2_BANNED))"
+
+# Compare points
+# The release's synthesized netlist and main's, registers paired by name:
+# the points that differ, and the registers that only main's has, are the
+# change that the spare cells must carry.
+ECO3_BEFORE = $(R11_BUILD)/rrq_eco2/1_synth.v
+
+eco3-points: private ECO2_POINTS_DIR = $(realpath $(ECO3_BUILD))/points
+eco3-points: eco3-synth
+	@mkdir -p $(ECO3_REPORTS)
+	python3 flow/eco2_patch.py cut --before $(ECO3_BEFORE) --after $(ECO3_BUILD)/1_synth.v \
+	    --lef $(ECO2_LEFS) --before-out $(ECO3_BUILD)/cut_before.v --after-out $(ECO3_BUILD)/cut_after.v
+	$(call eco2_points,$(ECO3_BUILD)/cut_before.v,$(ECO3_BUILD)/cut_after.v,$(ECO3_BUILD)/points.txt)
+
+# Start: the released routed design of release 1.1, checked by its sum
+export ECO3_START        = $(R11_BUILD)/rrq_eco2/final.def
+export ECO3_START_SHA256 = $(RELEASE_1_1_DEF_SHA256)
+ECO3_START_NETLIST       = $(R11_BUILD)/rrq_eco2/final.v
+export ECO3_PATCH        = $(ECO3_BUILD)/patch_mapped.txt
+
+# Clock leaves take new flops up to one below the SDC's fanout limit of 32
+export ECO3_LEAF_FANOUT = 31
+
+ECO3_COMMON = flow/16_eco3.tcl $(FLOW_COMMON) $(CORNER_COMMON) $(ECO2_KIT)/setRC.tcl $(ECO2_KIT)/rcx_patterns.rules
+
+# Map
+# Each patch cell to the nearest free spare of its function, each flop to
+# a leaf and a chain link of its own clock
+$(ECO3_BUILD)/16_eco3_map.stamp: FORCE
+	$(call stamp,$(ECO3_START) $(ECO3_START_NETLIST) flow/eco3_patch.txt flow/eco3_map.py,ECO3_LEAF_FANOUT)
+
+$(ECO3_BUILD)/patch_mapped.txt: $(ECO3_BUILD)/16_eco3_map.stamp
+	@echo "stage 16_eco3 map"
+	python3 flow/eco3_map.py --def $(ECO3_START) --netlist $(ECO3_START_NETLIST) --patch flow/eco3_patch.txt \
+	    --leaf-fanout $(ECO3_LEAF_FANOUT) --out $@ --report $(ECO3_REPORTS)/16_eco3_spares.rpt \
+	    --nets $(ECO3_BUILD)/patch_nets.txt --registers $(ECO3_BUILD)/patch_registers.txt
+
+# step, file written
+define eco3_run
+	@echo "stage 16_eco3 $(1)"
+	@mkdir -p $(ECO3_LOGS) $(ECO3_REPORTS)
+	@start=$$SECONDS; \
+	ECO_STEP=$(1) RESULTS=$(ECO3_BUILD) REPORTS=$(ECO3_REPORTS) KIT_UPDATE=$(ECO2_KIT) $(3) \
+	    $(LAYOUT) -log $(ECO3_LOGS)/16_eco3_$(1)$(4).log flow/16_eco3.tcl > /dev/null 2>&1 \
+	    || { grep -h "^flow:" $(ECO3_LOGS)/16_eco3_$(1)$(4).log; tail -n 20 $(ECO3_LOGS)/16_eco3_$(1)$(4).log; exit 1; }; \
+	grep -h "^flow:" $(ECO3_LOGS)/16_eco3_$(1)$(4).log; \
+	test -f $(2) || { echo "stage 16_eco3 $(1) wrote no $(2)"; exit 1; }; \
+	echo "stage 16_eco3 $(1)$(4) took $$((SECONDS - start)) s"
+endef
+
+# Patch
+$(ECO3_BUILD)/16_eco3_patch.stamp: $(ECO3_BUILD)/patch_mapped.txt FORCE
+	$(call stamp,$(ECO3_START) $(ECO3_PATCH) $(ECO3_COMMON),$(CORNER_VARS))
+
+$(ECO3_BUILD)/patched.def: $(ECO3_BUILD)/16_eco3_patch.stamp
+	$(call eco3_run,patch,$@)
+
+# Timing before any wire is drawn: the released design extracted, and the
+# patched one with its held nets extracted and its changed nets estimated
+# from placement, each mode at both corners
+ECO3_TIMES = released-func released-shift patched-func patched-shift
+
+$(ECO3_BUILD)/reports/16_eco3_released_%.txt: $(ECO3_BUILD)/patched.def
+	$(call eco3_run,time,$@,ECO3_TIME_DEF=$(ECO3_START) ECO3_TIME_LABEL=released ECO3_MODE=$* ECO3_PARASITICS=extracted,_released_$*)
+
+$(ECO3_BUILD)/reports/16_eco3_patched_%.txt: $(ECO3_BUILD)/patched.def
+	$(call eco3_run,time,$@,ECO3_TIME_DEF=$(ECO3_BUILD)/patched.def ECO3_TIME_LABEL=patched ECO3_MODE=$* ECO3_PARASITICS=patched ECO3_NETS=$(ECO3_BUILD)/patch_nets.txt,_patched_$*)
+
+.PHONY: eco3-patch eco3-estimate
+eco3-patch: $(ECO3_BUILD)/patched.def
+
+eco3-estimate: $(foreach time,$(ECO3_TIMES),$(ECO3_BUILD)/reports/16_eco3_$(subst -,_,$(time)).txt)
