@@ -49,13 +49,25 @@ set register_synchronizers [get_cells {
 }]
 set counter_shadows [get_cells u_regs.shadow_q*]
 
+# Status copies of release 1.2. The metal-only ECO carries them on spare
+# flip-flops (shadow_status_q[0] to [2] in this order), which keep their
+# spare names; a synthesized netlist has the RTL names instead.
+set status_copies [get_cells -quiet {
+    u_regs.shadow_status_q*
+    spare_g01_sdfhx1_1
+    spare_g09_sdfhx1_0
+    spare_g02_sdfhx1_0
+}]
+set counter_shadows [concat $counter_shadows $status_copies]
+
 # Idle report, sequence echo and snapshot acknowledge enter two-flop synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $register_synchronizers
 # A synchronizer input has no hold relation to the sampling clock
 set_false_path -hold -from [get_clocks clk] -to $register_synchronizers
 
-# The counter snapshot is held from the acknowledge rise until the request
-# falls, and the shadow takes it while the synchronized acknowledge is high.
+# The counter and status snapshot is held from the acknowledge rise until
+# the request falls, and the shadow takes it while the synchronized
+# acknowledge is high.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $counter_shadows
 # Held snapshot words have no hold relation to the shadow clock
 set_false_path -hold -from [get_clocks clk] -to $counter_shadows
