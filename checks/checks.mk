@@ -5,7 +5,7 @@
 
 .PHONY: own-checks check-scan check-x check-x-rtl check-x-netlist check-clock \
         check-vt check-util check-own-cases check-internal floorplan-def \
-        check-spares check-spares-cases
+        check-spares check-spares-cases check-wire check-wire-cases
 
 own-checks: check-scan check-x check-internal check-clock check-vt check-util
 
@@ -175,6 +175,32 @@ check-own-cases: $(CELL_MODELS) floorplan-def
 	echo "own cases: $$((6 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
 
 # ======================================================================
+# Wire length
+# ======================================================================
+
+# Routed length of the functional ECO against the released design that it
+# starts from, with the new nets split by name prefix
+WIRE_BEFORE ?= $(R10_BUILD)/rrq_eco/final.def
+WIRE_AFTER  ?= $(ECO2_BUILD)/final.def
+WIRE_GROUPS ?= eco2_ spare_
+
+# before DEF, after DEF
+wire_compare = python3 checks/wire_compare.py $(1) $(2) $(foreach prefix,$(WIRE_GROUPS),--group $(prefix))
+
+check-wire:
+	@$(call wire_compare,$(WIRE_BEFORE),$(WIRE_AFTER))
+
+check-wire-cases: private CASE_WORK = $(CHECK_WORK)/wire_cases
+check-wire-cases:
+	@rm -rf $(CASE_WORK) && mkdir -p $(CASE_WORK)
+	@sed -f $(CASES)/wire_compare_unparsed.def.sed $(WIRE_AFTER) > $(CASE_WORK)/wire_compare_unparsed.def
+	@missed=0; \
+	$(call own_case,wire_compare_truncated,wire_compare: FAIL .*cut short,$(call wire_compare,$(WIRE_BEFORE),$(CASES)/wire_compare_truncated.def)); \
+	$(call own_case,wire_compare_unparsed,wire_compare: FAIL .*unparsed line,$(call wire_compare,$(WIRE_BEFORE),$(CASE_WORK)/wire_compare_unparsed.def)); \
+	$(call own_case,wire_compare_missing,wire_compare: FAIL cannot read,$(call wire_compare,$(WIRE_BEFORE),$(CASE_WORK)/missing.def)); \
+	echo "wire cases: $$((3 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
+
+# ======================================================================
 # Spare cells
 # ======================================================================
 
@@ -187,9 +213,13 @@ SPARE_GRID         ?= 6x3
 SPARE_FOCUS        ?= u_flip_tracker* u_issue* u_bias_cache*
 SPARE_FOCUS_WEIGHT ?= 4
 
+# A metal-only ECO's mapped patch names the spares in use
+SPARE_USED         ?=
+SPARE_UNUSED_NETLIST ?=
+
 # DEF, netlist
 spare_check = python3 checks/spare_check.py --def $(1) --netlist $(2) --grid $(SPARE_GRID) \
-    --focus '$(SPARE_FOCUS)' --focus-weight $(SPARE_FOCUS_WEIGHT)
+    --focus '$(SPARE_FOCUS)' --focus-weight $(SPARE_FOCUS_WEIGHT) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 check-spares:
 	@$(call spare_check,$(SPARE_DEF),$(SPARE_NETLIST))
@@ -200,4 +230,5 @@ check-spares-cases:
 	@sed -f $(CASES)/spare_input_signal.v.sed $(SPARE_NETLIST) > $(CASE_WORK)/spare_input_signal.v
 	@missed=0; \
 	$(call own_case,spare_input_signal,spare_check: FAIL .*on rst_n,$(call spare_check,$(SPARE_DEF),$(CASE_WORK)/spare_input_signal.v)); \
-	echo "spare cases: $$((1 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
+	$(if $(SPARE_USED),$(call own_case,spare_used_tied,spare_check: FAIL .*used spare .* still tied,$(call spare_check,$(SPARE_DEF),$(SPARE_UNUSED_NETLIST)));) \
+	echo "spare cases: $$(($(if $(SPARE_USED),2,1) - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]

@@ -116,3 +116,90 @@ router and antenna violations        0, 0            0, 0
 Against the released design the ECO added 9,278 cells (the patch, repair buffers, input hold
 buffers and port buffers), removed 1,166, resized 6,891 and moved 7,459, and rerouted 31,650 nets; the
 repair rounds account for most of the resized and moved cells. Sign-off: `signoff run signoff/rrq_eco2.toml --record` gave SIGNOFF PASS rrq_eco2, 30 checks passed (antenna, levels, faults and record not applicable): setup +79.1 ps at SS and hold +8.7 ps at FF by its own extraction (the flow's timer read +60.1 ps), DRC 0 beyond stock, IR and power within limits.
+
+5 Wire length
+=============
+
+The routed wire length grew by 38.5%, from 679,651 um in ``rrq_eco`` to 941,189 um in
+``rrq_eco2``. The ``rrq_eco`` figures are from the final DEF of release 1.0's build of the tree of
+commit 326f2a1 (SHA-256 ``ed2316e0...e389e63``, run 8's layout), and the ``rrq_eco2`` figures
+from the final DEF of the release 1.1 build (SHA-256 ``5415fa23...1cfb``, run 9).
+``checks/wire_compare.py`` (``make check-wire``) adds up the segments between consecutive points
+of the regular routing of NETS. Special nets, vias and RECT patches are not counted. Its totals
+and its figures per layer equal the sign-off's to the nanometre (679,651.442 and 941,189.318 um),
+since the sign-off counts the same segments and leaves the power grid out as well.
+
+The table below splits the nets of the two layouts by name.
+
+=================================  ======  ============  =============  ============
+Nets                               Count   rrq_eco (um)  rrq_eco2 (um)  Change (um)
+=================================  ======  ============  =============  ============
+new, patch (``eco2_*``)            3,344   --            43,599         +43,599
+new, driven by repair cells        5,829   --            211,134        +211,134
+new, spare ties (``spare_*``)      50      --            480            +480
+kept, pins changed                 4,188   72,973        83,145         +10,173
+kept, pins as before               84,009  597,680       602,831        +5,151
+removed                            1,061   8,999         --             -8,999
+all                                98,481  679,651       941,189        +261,538
+=================================  ======  ============  =============  ============
+
+Nearly all of the growth is in new nets. Each changed register input took its whole cone
+(section 1), so the copied gates read registers from the whole core (the 1,285 released registers
+that feed them lie between x = 42 and 225 um of a core 238 um wide). The gates were then spread
+into bins with room (section 2) rather than placed beside those registers, and the repair
+buffered the long inputs that resulted. The table below gives the figures that show it, measured
+on the two final DEFs. Distances are taken between cell origins, from a register's output through
+any buffers to a logic gate's input, by a one-off script that is not kept in the project.
+
+==================================================  ================  ================
+Figure                                              rrq_eco           rrq_eco2
+==================================================  ================  ================
+register to patched logic, median (inputs)          2.4 um (498)      35.2 um (1,997)
+register to patched logic, longer than 20 um        2.4%              72.6%
+register to gate, logic outside the patch, median   1.8 um            1.8 um
+new net of a repair cell, mean length (nets)        --                36.2 um (5,829)
+routed net, mean length                             7.6 um            9.7 um
+M7 wire                                             31,291 um         74,744 um
+==================================================  ================  ================
+
+Patched logic is, in ``rrq_eco``, the gates that the ECO removed and, in ``rrq_eco2``, the
+copied gates. A third of the copied gates' register inputs are longer than 50 um, and the 222 new flops,
+which hang on clock leaves, are a median 89 um from the copied gates they feed. The repair cells
+(2,685 ``rebuffer``, 1,632 ``load_slew``, 801 ``remap`` and 711 ``hold`` by name) drive 4,050
+pins of copied gates. The long wires went to the upper layers, so M7 grew 2.4 times and M5 and
+M6 by 58%, against 18% on M2.
+
+This is a weakness of release 1.1. The added length follows from where the copied cells and
+their buffers stand, and a metal-only ECO (``rrq_eco3``) keeps every cell in place, so it cannot
+recover the length. Only a new placement of the cones near their registers, or a patch smaller
+than whole cones, would. Setup still meets (+79.1 ps at SS by sign-off), and the workload power
+rose from 100.4 to 101.2 mW.
+
+6 Counts
+========
+
+The stage's report (``build/rrq_eco2/reports/15_eco2.rpt``) and the sign-off's frozen check count added cells and
+rerouted nets over different populations of the same start and final layouts. The table below
+gives both.
+
+=============  ============  ========  =================================================
+Figure         Stage report  Sign-off  Difference
+=============  ============  ========  =================================================
+cells added    9,278         9,760     482 spare cells
+cells removed  1,166         1,166     none
+nets rerouted  31,650        32,706    1,061 removed nets, less 5 reordered nets
+=============  ============  ========  =================================================
+
+The stage counts the instances of the final design that the start lacks, with fillers and spares
+left out, and gives the 482 spares on a line of their own. The sign-off leaves out only the
+physical cells (fillers and taps), so 9,278 and 482 make its 9,760.
+
+The stage counts as rerouted each net of the final design that is new (9,223) or whose wiring
+signature differs from the start's (22,427). The signature is a sum over the net's wire shapes in
+the order that the database holds them, so 5 nets whose paths are the same but written in another
+order count as rerouted. The sign-off compares each net's shapes as a set on each layer, over the
+nets of both layouts, so it counts the 1,061 removed nets and not the 5 reordered ones, which
+gives 9,223 + 22,422 + 1,061 = 32,706. Neither figure counts nets by their pins. Of the kept nets, 4,188
+changed their pins, and all but one of them were rerouted. ``checks/wire_compare.py`` gives both
+counts from the DEFs, and its bad inputs (a truncated DEF, an unparsed wiring line and a missing
+file) are seen failing by ``make check-wire-cases``.
