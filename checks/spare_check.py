@@ -44,6 +44,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--grid", default="6x3", help="bins as COLUMNSxROWS")
 parser.add_argument("--focus", default="u_flip_tracker* u_issue* u_bias_cache*")
 parser.add_argument("--focus-weight", type=int, default=4)
+parser.add_argument("--used", help="mapped patch of a metal-only ECO: the spares that it connects are in use")
 args = parser.parse_args()
 
 
@@ -352,8 +353,37 @@ def tie_level(bit):
     return levels[0] if len(levels) == 1 else None
 
 
+# Spares taken by a metal-only ECO: every signal pin joins the patch, and
+# nothing is left on a tie
+used = set()
+if args.used:
+    for number, line in enumerate(read(args.used).splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4 or words[0] != "connect":
+            fail(f"unparsed line {number} of {args.used}: {line.strip()[:80]}")
+        if words[1].startswith(PREFIX):
+            used.add(words[1])
+    if not used:
+        fail(f"{args.used} uses no spare")
+    for name in sorted(used - set(spares)):
+        faults.append(f"{name} is used by the patch and is no spare of {args.netlist}")
+
+for name in sorted(used & set(spares)):
+    master, pins = spares[name]
+    inputs, outputs = PINS[family_of(master)]
+    for pin in inputs + outputs:
+        bits = pins.get(pin, [])
+        if len(bits) != 1:
+            faults.append(f"used spare {name} pin {pin} is not connected")
+        elif pin in inputs and tie_level(bits[0]) is not None:
+            faults.append(f"used spare {name} pin {pin} is still tied")
+        elif pin in outputs and not [owner for owner in connections[bits[0]] if owner != (name, pin)]:
+            faults.append(f"used spare {name} output {pin} drives nothing")
+
 for name, (master, pins) in sorted(spares.items()):
-    if kinds[name] == "tie":
+    if kinds[name] == "tie" or name in used:
         continue
     inputs, outputs = PINS[family_of(master)]
     for pin in inputs:
@@ -441,6 +471,17 @@ if faults:
     shown = "; ".join(faults[:10])
     fail(f"{len(faults)} faults: {shown}" + (" ..." if len(faults) > 10 else ""))
 totals = Counter(kinds.values())
+if args.used:
+    taken = Counter(kinds[name] for name in used)
+    by_bin = defaultdict(Counter)
+    for name in spares:
+        if name in components and components[name][1] is not None and kinds[name] != "tie":
+            by_bin[bin_of(components[name][1])]["used" if name in used else "free"] += 1
+    for index in range(bins):
+        if by_bin[index]:
+            print(f"spare_check: {bin_name(index):<6} used {by_bin[index]['used']:>3}, free {by_bin[index]['free']:>3}")
+    print(f"spare_check: used {taken['gate']} gates and {taken['flop']} flops; free {totals['gate'] - taken['gate']} "
+          f"gates, {totals['flop'] - taken['flop']} flops and {totals['tie']} ties")
 print(f"spare_check: PASS {totals['gate']} gates, {totals['flop']} flops and {totals['tie']} ties in "
       f"{len(gate_groups)} groups over {sum(1 for index in range(bins) if found[index]['gate'])} of {bins} bins, "
-      f"every input tied and every output open")
+      f"every free input tied and every free output open" + (f", {len(used)} in use" if used else ""))

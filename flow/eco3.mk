@@ -165,3 +165,14 @@ $(ECO3_BUILD)/reports/16_eco3_patched_%.txt: $(ECO3_BUILD)/patched.def
 eco3-patch: $(ECO3_BUILD)/patched.def
 
 eco3-estimate: $(foreach time,$(ECO3_TIMES),$(ECO3_BUILD)/reports/16_eco3_$(subst -,_,$(time)).txt)
+
+# Equivalence of the patched netlist with main's RTL, before any wire: the
+# spare flops take the names of the registers that they hold, so that the
+# checker pairs them as it pairs every other register
+$(ECO3_BUILD)/patched_named.v: $(ECO3_BUILD)/patched.def flow/eco3_rename.py
+	python3 flow/eco3_rename.py $(ECO3_BUILD)/patch_registers.txt $(ECO3_BUILD)/patched.v $@
+
+.PHONY: eco3-equivalence
+eco3-equivalence: $(ECO3_BUILD)/patched_named.v
+	@$(MAKE) --no-print-directory equivalence-netlist BUILD=$(ECO3_BUILD) EQUIVALENCE_NETLIST=$(ECO3_BUILD)/patched_named.v \
+	    SS_LIBS="$(SLOW_LIBS)"
