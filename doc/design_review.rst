@@ -497,3 +497,114 @@ Proxima-RRQ integration notes. They change documents only.
        1 record).
      - cell counts of the first synthesis (runs 1 and 5)
      - corrected
+
+Release 1.2
+-----------
+
+The finding below led to release 1.2, a change after the freeze made as a metal-only ECO on the
+release 1.1 layout (Proxima-RRQ specification, sections 1 and 11.5). The cases named below
+belong to the release 1.2 testbench and had not been run when this section was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C22
+     - Software cannot see the fallback or a held vector. Under the fallback, or with a vector
+       held, it sees only that device-bias reads stop. ``FILL_ERROR``, ``RETURN_FILL_FAIL`` and
+       ``RETURN_WB_DROP`` are cumulative and cleared only by the core reset, so software cannot
+       tell a new failure from an old one or know whether the fallback is active.
+     - moderate
+     - ``STATUS[2]`` (fallback), ``STATUS[3]`` (a failed vector held) and ``STATUS[4]`` (core
+       enabled), taken in the counter snapshot. After an enable, software waits for
+       ``STATUS[4]`` before it trusts ``STATUS[3:2]`` (sections 7.7, 9.3 and 13, and
+       Proxima-RRQ interface, section 7).
+     - ``test=status_fallback``, ``test=status_held``, ``test=status_reenable``,
+       ``test=status_reset_cfg``, ``test=status_reset_core``
+     - fixed in the RTL, not yet run
+
+Review of the release 1.2 plan
+------------------------------
+
+The findings below come from the review of the release 1.2 plan. The plan first exposed five
+bits, the fallback and the four valid bits, and was cut to three (S2). Each row names the check
+or run that covers it. None had run when this section was written, and the figures will stand
+in the record of the metal-only ECO (Proxima-RRQ runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A new flip-flop's clock pin joins a ``clk`` leaf of up to 30 sinks. The usual metal-only
+       round deletes and reroutes every touched net, so the whole leaf is rewired, and the
+       router also moves neighbouring wires. Hold at FF is +8.7 ps, and the functional ECO's
+       one repair after routing rerouted 120 nets and lost 24 ps. A sink that arrives 10 ps
+       later goes negative, and no hold buffer can be added.
+     - serious
+     - Only the patch's nets are routed, with every other net held as released, and each new
+       clock branch is added without rewiring its leaf. The frozen check's ``nets_rerouted``
+       must equal the patch's net list. Leaves are chosen whose sinks keep their hold (section
+       11.5).
+     - the frozen check's figures against the patch list, FF hold before and after (record of
+       the metal-only ECO)
+     - open
+   * - S2
+     - The south-west bins hold one group of 16 gates and one or two flip-flops each. Five hold
+       and five copy bits need ten flip-flops and about 25 gates there, so most would stand 40
+       to 80 um from the ``cfg_clk`` tree, whose leaves were built for flip-flops within 15 um.
+       The functional ECO saw 335 ps of clock slew and 132 slew violations on flip-flops hung
+       on far leaves, and here nothing can move.
+     - serious
+     - The change is cut to three bits (six flip-flops). Every patch cell is mapped to a named
+       spare and timed before routing. A far clock pin is driven through a spare buffer, with
+       its slew and skew checked. A change that does not fit is recorded as not metal-only
+       (section 11.5).
+     - spare map with distances, clock pin slews and skews (record of the metal-only ECO)
+     - open
+   * - S3
+     - The crossing bound and the hold exception select ``u_regs.shadow_q*``, and the sign-off
+       crossing entry names the snapshot registers. The copy flip-flops keep their spare names,
+       so the path from the hold bits to the copy bits is timed as a synchronous path between
+       900 MHz and 100 MHz edges and fails, and the crossing check finds ``cfg_clk`` flip-flops
+       sampling ``clk`` flip-flops that no entry names.
+     - serious
+     - The constraints, the crossing entries of ``rrq_eco3`` and the hand-off SDC name the
+       spare flip-flops beside the shadow registers, with the same reason (Proxima-RRQ
+       constraints, sections 5 and 7).
+     - crossings, exceptions and slack checks of the ``rrq_eco3`` sign-off
+     - open
+   * - S4
+     - Software sees the fallback and writes the enable to 0 and then to 1. The core clears the
+       table only when it acts on the rise, after it has drained, and snoops still start
+       returns while the block is disabled, so the clear can wait up to the snoop bound (about
+       71 us). Meanwhile ``STATUS[0]`` reads 1 and the fallback bit still reads 1.
+     - serious
+     - ``STATUS[4]`` carries the core's enabled state in the same snapshot, and software waits
+       for it. The enabled bit is masked in the clear cycle, so no snapshot pairs it with a
+       flag from before the clear (section 9.3, and Proxima-RRQ interface, section 7).
+     - ``test=status_reenable``, which reads ``STATUS`` back to back after the enable write,
+       with a fallback set before the disable and a snoop return in progress
+     - fixed in the RTL, not yet run
+   * - S5
+     - Stitching a spare flip-flop between chain neighbours A and B makes two bare links. A
+       link of a few microns has about 15 to 20 ps at FF against the scan-input hold time,
+       8 ps of uncertainty and a later leaf at the receiver, so shift hold fails.
+     - serious
+     - A spare flip-flop is stitched where its neighbours share its leaf or the links are long
+       enough. Shift hold is timed at FF for each new link before routing, and a spare buffer
+       is used where a link is short (section 11.5).
+     - shift-mode hold in sign-off, scan shift check on the ECO netlist
+     - open

@@ -317,7 +317,9 @@ register only from the copy that it takes when it acts on an enable rise.
 Address                Name                    Access  Reset       Bits
 =====================  ======================  ======  ==========  ===============================================
 0x00                   ``CTRL``                RW      0           [0] enable
-0x01                   ``STATUS``              RO      0           [0] ``CTRL.enable``, [1] static registers open
+0x01                   ``STATUS``              RO      0           [0] ``CTRL.enable``, [1] static registers open,
+                                                                   [2] fallback, [3] failed vector held,
+                                                                   [4] core enabled
 0x04 + 4w (w = 0..3)   ``WIN_BASE_w``          RW      0           [23:0] first host address bits [51:28]
 0x05 + 4w              ``WIN_LIMIT_w``         RW      0           [23:0] last host address bits [51:28]
 0x06 + 4w              ``WIN_DPA_w``           RW      0           [12:0] DPA bits [40:28] of the window base
@@ -350,11 +352,30 @@ reset it rises once the core's report for sequence value 0 is seen. An enable wr
 still drains an earlier disable takes effect once the core is idle.
 
 The counters are 16 bits wide, saturate at 65,535 and are cleared only by ``rst_n``. A read
-returns the latest snapshot taken from the core, which is up to about 6 ``cfg_clk`` cycles old,
+returns the latest snapshot taken from the core, which is up to about 9 ``cfg_clk`` cycles old,
 or 0 after a register-port reset until the first snapshot arrives. What each counter counts is in
 the Proxima-RRQ specification, section 9.3. Release 1.1 added ``RETURN_FILL_FAIL`` and
 ``RETURN_WB_DROP``, and from it ``WB_ERROR`` counts every failed write-back try instead of
 every dropped write-back. Addresses 0x2C to 0x2F are not in the map.
+
+Release 1.2 added ``STATUS[4:2]``. ``STATUS[2]`` is the fallback flag of the table of failed
+vectors, and ``STATUS[3]`` is 1 while at least one failed vector is held. ``STATUS[4]`` is 1
+while the core is enabled, from the cycle after the one in which it acts on an enable rise and
+clears the table until it acts on a disable (Proxima-RRQ specification, sections 7.7 and 9.3).
+The three bits come from the core in the same snapshot as the counters. They are as old as a
+counter read, and they read 0 after a register-port reset until the first snapshot arrives. A
+core reset clears the core's enable, the table and the fallback flag. The bits read 0 once a
+snapshot taken in the reset arrives, and show the previous snapshot until then. A disable does
+not clear the table. After it ``STATUS[4]`` reads 0 and ``STATUS[3:2]`` keep their values,
+unless a new table error sets them meanwhile.
+
+After software writes ``CTRL.enable`` to 0, it must wait until ``STATUS[4]`` reads 0 before it
+writes the enable to 1 again, and after it writes ``CTRL.enable`` to 1, it must wait until
+``STATUS[4]`` reads 1 before it trusts ``STATUS[3:2]``. Until then the bits show the table from
+before the enable. The core acts
+on the rise only once it is idle, and snoops still start returns to host bias while the block is
+disabled, so the wait can last as long as the snoop response bound (about 71 us, Proxima-RRQ
+specification, section 7.6).
 
 A window must have ``WIN_BASE_w`` no greater than ``WIN_LIMIT_w``. No two host pages may map to
 one DPA page. The two copies of the block on the chip must be given disjoint DPA ranges, so that

@@ -40,6 +40,12 @@ and instance of release 1.0 keeps its name. Synthesis gives 69,356 cells and 17,
 flip-flops under the flow's settings and the kit update's banned cells, against 67,558 and
 17,497 for the release-1.0 RTL under the same settings.
 
+Release 1.2 adds three read-only bits to ``STATUS``, which show the fallback of the table of
+failed vectors, whether a failed vector is held and whether the core is enabled (section 9.3).
+The reason is finding C22 of the Proxima-RRQ design review. The change is made as a metal-only
+ECO on the released routed layout of release 1.1, with spare cells alone, and is signed off as
+the level ``rrq_eco3`` (section 11.5).
+
 2 Clocks, resets and modes
 ==========================
 
@@ -98,16 +104,16 @@ after the last register write. The core reset needs no such wait, because the id
 the counter handshake recover from any state of the ``clk`` side. The table below derives both
 lengths in cycles of the reset's own clock.
 
-===================================================================  =========  =============
-Step                                                                 ``rst_n``  ``cfg_rst_n``
-===================================================================  =========  =============
-cycle lost in the synchronizer                                       1          1
-edges of synchronized reset that reach every flip-flop               2          2
+==================================================================  =========  =============
+Step                                                                ``rst_n``  ``cfg_rst_n``
+==================================================================  =========  =============
+cycle lost in the synchronizer                                      1          1
+edges of synchronized reset that reach every flip-flop              2          2
 idle report made again in ``clk`` for the new sequence (10 cycles)  0          2
-idle report through the ``cfg_clk`` synchronizer, one cycle late     0          3
-required                                                             3          8
-specified minimum                                                    8          8
-===================================================================  =========  =============
+idle report through the ``cfg_clk`` synchronizer, one cycle late    0          3
+required                                                            3          8
+specified minimum                                                   8          8
+==================================================================  =========  =============
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles (8.9 ns) and ``cfg_rst_n`` for at least 8
 ``cfg_clk`` cycles (80 ns). The five spare core cycles cover the distribution of ``rst_core``,
@@ -128,8 +134,9 @@ A core reset alone leaves the register port running. Its effects are listed belo
 
 * Register values and register accesses are unaffected.
 * Every line, flip, fill and write-back in flight is dropped, together with its returns.
-* The status counters return to 0. A read shows the latest completed snapshot until the first
-  snapshot after the reset arrives (section 9.3).
+* The status counters return to 0, and so do the core's enable, the table of failed vectors and
+  the fallback flag that ``STATUS[4:2]`` show. A read shows the latest completed snapshot until
+  the first snapshot after the reset arrives (section 9.3).
 * ``STATUS[1]`` falls to 0 within 4 ``cfg_clk`` cycles of the assertion of ``rst_n`` and stays 0
   until 5 ``cfg_clk`` cycles after its release, and a static write gets ``reg_err`` meanwhile.
   After that it reads 1 again if ``CTRL.enable`` is 0.
@@ -143,8 +150,9 @@ A register-port reset alone leaves the core running. Its effects are listed belo
   It accepts no new AR, completes every line, flip and write-back in flight, answers snoops and
   then reports idle. No traffic is lost.
 * The core keeps its copies of the static registers until the next enable rise.
-* The counters keep counting in the core. Reads return 0 until the first snapshot after the
-  reset arrives, at most 10 ``cfg_clk`` cycles after the reset ends.
+* The counters keep counting in the core. Reads of the counters and of ``STATUS[4:2]`` return 0
+  until the first snapshot after the reset arrives, at most 10 ``cfg_clk`` cycles after the
+  reset ends.
 * The sequence bit returns to 0. The static registers become writable when the core reports
   disabled and idle for sequence value 0.
 * A register access that had not been acknowledged when the reset began is executed after it.
@@ -211,8 +219,8 @@ and the block is the only writer of bias bits in its range. No two host pages of
 map to the same DPA page. Software that changes the table itself clears the enable bit, waits
 for ``STATUS[1]``, rewrites the vectors and sets the enable again. The enable rise clears the
 cache and the table of failed vectors (section 7.7), because the block takes it as the sign
-that software has rewritten the table. Software that sees ``RETURN_FILL_FAIL`` or
-``RETURN_WB_DROP`` count restores the vectors of the block's range in this way. Note that a
+that software has rewritten the table. Software that sees ``STATUS[2]`` or ``STATUS[3]`` set
+(section 9.3) restores the vectors of the block's range in this way. Note that a
 disabled block still answers snoops, and a snoop can still return a page to host bias and write
 its vector (section 7.5). Such a write can overwrite a change that software has just made, so
 software must not change the vector of a device-bias page while the host can still snoop its
@@ -705,8 +713,11 @@ finds. If a fill then succeeds with the page's old device-bias bit, the return c
 writes the vector back and answers RspIHitSE, and not RspIHitI as after a return that cleared
 the bit (section 7.2). The table and the fallback flag are cleared by the
 core reset and by the enable rise that the core acts on, together with the tag clear (sections
-2.2 and 9.1), and by nothing else. They cannot be read at the register port. The counters
-``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` show that an entry was made.
+2.2 and 9.1), and by nothing else. The held vectors cannot be read at the register port. From
+release 1.2, ``STATUS[2]`` shows the fallback flag, ``STATUS[3]`` shows whether any entry is
+valid, and ``STATUS[4]`` shows whether the core is enabled, which it is only after the clear
+(section 9.3). The counters ``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` count the failed
+endings and dropped write-backs of returns.
 
 The outcomes where an ending meets other work on the same page or row are listed below. The
 failed ending is the return's row write after its fourth failed fill, and the drop is the
@@ -925,7 +936,7 @@ enable, sequence bit                 cfg to clk   two-flop synchronizers
 static registers                     cfg to clk   copied when the core acts on the synchronized enable
                                                   rise, stable because static writes are refused meanwhile
 idle report, sequence echo           clk to cfg   two-flop synchronizers
-counter snapshot                     clk to cfg   four-phase request and acknowledge, each through a
+counter and status snapshot          clk to cfg   four-phase request and acknowledge, each through a
                                                   two-flop synchronizer, data held while the request is high
 ===================================  ===========  ========================================================
 
@@ -939,18 +950,24 @@ the core. A disable, an enable and a second disable take at least three register
 (60 ns), so a one-bit sequence value is enough.
 
 The counter handshake runs without pause. The register port raises the request, and the core
-captures all twelve counters into a hold register when it sees the request and raises the
-acknowledge. The register port copies the hold register when it sees the acknowledge and then
+captures all twelve counters and the three status bits of section 9.3 into a hold register when
+it sees the request and raises the acknowledge. The register port copies the hold register when it sees the acknowledge and then
 lowers the request, so the hold register is stable while it is copied. The register port raises
 the next request only while the synchronized acknowledge is low. The core's acknowledge and hold
 register have no reset, so the handshake recovers from a reset of either side.
 
-9.3 Status counters
--------------------
+9.3 Status counters and bits
+----------------------------
 
-Twelve event counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core
-reset clears them, and nothing else does. A read returns the latest completed snapshot, which
-is up to about 6 ``cfg_clk`` cycles old. The counters are listed below.
+Twelve event counters and three status bits are read back from the core. The core captures all
+fifteen values in one ``clk`` cycle into the hold register of the snapshot handshake (section
+9.2), and the register port copies them together. Every snapshot therefore shows one cycle of
+the core. A read of a counter or of ``STATUS[4:2]`` returns the latest completed snapshot. A
+snapshot is taken about every 6 ``cfg_clk`` cycles and reaches the register port about 3
+``cfg_clk`` cycles after the core captures it, so a read is up to about 9 ``cfg_clk`` cycles old.
+
+The counters are kept in ``clk``. Each is 16 bits wide and saturates at 65,535. The core reset
+clears them, and nothing else does. The counters are listed below.
 
 =====================  ============================================================
 Counter                Counts
@@ -974,6 +991,47 @@ every failed try, so a dropped write-back adds four. ``RETURN_FILL_FAIL`` and ``
 count the errors that enter a vector in the table of failed vectors (section 7.7), also when the
 vector is already held or the table is full. Their addresses are in the Proxima-RRQ interface,
 section 7.
+
+The status bits of release 1.2 are listed below. ``STATUS[1:0]`` keep the meaning and timing of
+release 1.1 (section 9.1).
+
+====  ================  ======================================================================
+Bit   Name              Value
+====  ================  ======================================================================
+2     ``FALLBACK``      fallback flag of the table of failed vectors (section 7.7)
+3     ``FAILED_HELD``   at least one failed vector held, the OR of the four valid bits
+4     ``CORE_ENABLED``  core enabled, from the cycle after the one in which it acts on an
+                        enable rise until it acts on the disable
+====  ================  ======================================================================
+
+The core acts on an enable rise in one cycle, in which it copies the static registers, clears
+the table of failed vectors and the fallback flag, and starts the tag clear (section 9.1). The
+table still holds its old entries in that cycle, so ``CORE_ENABLED`` is captured as 0 there, and
+no snapshot pairs ``CORE_ENABLED`` = 1 with a flag from before the clear. A disable leaves the
+table as it is. After it ``STATUS[4]`` reads 0 and ``STATUS[3:2]`` keep their values until the
+next enable rise that the core acts on, except that a new error of section 7.7 can still set
+them, because returns and write-backs go on while the block is disabled.
+
+After software writes ``CTRL.enable`` to 0, it must wait until ``STATUS[4]`` reads 0 before it
+writes the enable to 1 again. After it writes ``CTRL.enable`` to 1, it must wait until
+``STATUS[4]`` reads 1 before it trusts ``STATUS[3:2]`` (Proxima-RRQ design review, finding S4).
+Until then the bits show the table from before the enable. The first wait is needed because a
+snapshot taken before the core saw a quick disable still shows ``STATUS[4]`` = 1 with the old
+flags, and it can arrive after the new enable write. Snapshots arrive in the order in which they
+are taken, so once a read shows ``STATUS[4]`` = 0, no later read shows a snapshot from before the
+disable. The idle report behind ``STATUS[1]`` crosses on another synchronizer, so ``STATUS[1]``
+alone does not give that order. The core acts on the rise only once it is idle, and snoops still
+start returns to host bias while the block is disabled, so the wait can last as long as the
+snoop response bound of section 7.6 (about 71 us).
+
+The two resets act on the status bits as listed below.
+
+* A register-port reset clears the copy in ``cfg_clk``. ``STATUS[4:2]`` then read 0 until the
+  first snapshot after the reset arrives, as the counters do (section 2.4).
+* A core reset clears the core's enable, the table and the fallback flag, so every snapshot
+  taken during the reset shows 0 in all three bits. The copy in ``cfg_clk`` is not cleared, and
+  it shows the latest completed snapshot until one taken in the reset arrives. If
+  ``CTRL.enable`` is 1, ``STATUS[4]`` rises again once the core acts on it after the reset.
 
 10 Floorplan
 ============
@@ -1163,6 +1221,34 @@ The reserve was sized from the release 1.1 patch, which added about 3,600 gates 
 so a typical metal fix of a few tens of gates fits in one or two groups. Spare cells are not
 counted in any cell figure of this specification.
 
+11.5 Metal-only ECO of release 1.2
+----------------------------------
+
+Release 1.2 is patched on the released routed layout of release 1.1 with the spare cells of
+section 11.4 alone, and is signed off as the level ``rrq_eco3``. No cell is added, removed,
+resized or moved, and only metal and vias change. The patch is built from spares as listed
+below.
+
+* three hold bits in ``clk``, loaded with the counter snapshot
+* three copy bits in ``cfg_clk``, loaded with the counter shadows
+* the OR of the four valid bits of the table of failed vectors, and the mask of the enabled bit
+  in the clear cycle
+* the read path of ``STATUS[4:2]``
+
+Each new flip-flop is clocked from a leaf of its own clock's tree and stitched into a scan chain
+of its own clock. The hold bits go into chains 0 to 6 and the copy bits into chain 7. The spare
+flip-flops keep their spare names.
+The crossing constraints and the crossing entries of the sign-off therefore name them beside the
+shadow registers, with the same reason (Proxima-RRQ constraints, sections 5 and 7).
+
+Only the patch's nets are routed, and every other net is kept as released, because the released
+hold margin at FF leaves no room for moved wires and no hold buffer can be added. A new clock
+branch joins its leaf without rewiring it. A clock pin far from its leaf is driven through a
+spare buffer, and so is a new scan link that is too short for shift hold. A change that does
+not fit the spares is recorded as not metal-only (Proxima-RRQ design review, findings S1, S2 and
+S5). The spare map, the nets rerouted, the hold before and after and the clock slews and skews
+are given in the record of the metal-only ECO (Proxima-RRQ runs).
+
 12 Kit update
 =============
 
@@ -1187,6 +1273,7 @@ unchanged. The frozen RTL and scripts stay as they are, so the frozen database s
 The block has the limits listed below. Release 1.1, a change after the freeze (section 1),
 removed two limits of release 1.0: the fill of a return to host bias that was retried without
 limit, and the old bit left in the table by a return's write-back dropped after four errors.
+Release 1.2 made the fallback and the presence of a held vector visible at the register port.
 
 * The snoop response queue holds eight snoops and has no credit of its own. It relies on the
   link layer advertising eight H2D request credits (Proxima-RRQ interface, section 4.3), and an
@@ -1197,9 +1284,11 @@ limit, and the old bit left in the table by a return's write-back dropped after 
 * The table of failed vectors holds four vectors. An error on a fifth vector sets the fallback
   flag, and until the next enable rise or core reset every line inside a window is read from
   the host and no flip starts (section 7.7).
-* The failed vectors cannot be read at the register port. Software learns from
-  ``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` that some vector failed, and restores the table of
-  the block's range through a disable and an enable (section 4).
+* The failed vectors themselves cannot be read at the register port. ``STATUS[3:2]`` show
+  whether a vector is held and whether the fallback is active, but not which vectors, so
+  software restores the table of the whole range through a disable and an enable (sections 4
+  and 9.3). ``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` count the failures of returns since the
+  last core reset.
 * A held vector stays held after a later write-back of the vector succeeds, and lines of its
   pages, device-bias pages included, are read from the host until the table is cleared.
 * A flip write-back dropped after four errors holds its vector as failed (section 7.3), so every
