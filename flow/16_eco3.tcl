@@ -256,3 +256,37 @@ if {$step eq "time"} {
     puts $channel [list label $label mode $mode figures $figures]
     close $channel
 }
+
+# ======================================================================
+# Final: the routed DEF, its database, netlists and extracted timing
+# ======================================================================
+
+# The final DEF is the spliced DEF itself, so that every held net stays
+# byte for byte as released; the database and netlists are read from it.
+if {$step eq "final"} {
+    set results $::env(RESULTS)
+    set reports $::env(REPORTS)
+    write_db $results/16_eco3.odb
+    file copy -force $design $results/final.def
+    write_verilog -remove_cells [concat $::env(FP_TAP_CELL) $::env(FILL_CELLS)] $results/final.v
+    write_verilog $results/final_physical.v
+
+    extract_parasitics -ext_model_file $rules -for_timing
+    set figures [corner_figures]
+    print_figures "routed, extracted" $figures
+    set report $reports/16_eco3_timing.rpt
+    report_clock_skew > $reports/16_eco3_skew.rpt
+    report_clock_skew -hold >> $reports/16_eco3_skew.rpt
+    report_checks -path_delay max -group_path_count 20 -format end > $report
+    report_checks -path_delay min -group_path_count 20 -format end >> $report
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/16_eco3_electrical.rpt
+    set channel [open $reports/16_eco3_electrical.rpt]
+    set violators [regexp -all -line {VIOLATED} [read $channel]]
+    close $channel
+    if {$violators} {
+        flow_fail "eco3: $violators slew, load or fanout violations, see $reports/16_eco3_electrical.rpt"
+    }
+    flow_pass "eco3: no slew, load or fanout violation"
+}

@@ -120,15 +120,27 @@ ECO3_COMMON = flow/16_eco3.tcl $(FLOW_COMMON) $(CORNER_COMMON) $(ECO2_KIT)/setRC
 
 # Map
 # Each patch cell to the nearest free spare of its function, each flop to
-# a leaf and a chain link of its own clock
+# a leaf and a chain link of its own clock. The spare flops keep their
+# names, so the crossing constraints and sign-off entry must name those
+# that the map chose.
 $(ECO3_BUILD)/16_eco3_map.stamp: FORCE
-	$(call stamp,$(ECO3_START) $(ECO3_START_NETLIST) flow/eco3_patch.txt flow/eco3_map.py,ECO3_LEAF_FANOUT)
+	$(call stamp,$(ECO3_START) $(ECO3_START_NETLIST) flow/eco3_patch.txt flow/eco3_map.py constraints/crossings.tcl \
+	    signoff/rrq_eco3.toml,ECO3_LEAF_FANOUT)
 
 $(ECO3_BUILD)/patch_mapped.txt: $(ECO3_BUILD)/16_eco3_map.stamp
 	@echo "stage 16_eco3 map"
 	python3 flow/eco3_map.py --def $(ECO3_START) --netlist $(ECO3_START_NETLIST) --patch flow/eco3_patch.txt \
 	    --leaf-fanout $(ECO3_LEAF_FANOUT) --out $@ --report $(ECO3_REPORTS)/16_eco3_spares.rpt \
-	    --nets $(ECO3_BUILD)/patch_nets.txt --registers $(ECO3_BUILD)/patch_registers.txt
+	    --nets $(ECO3_BUILD)/patch_nets.txt --registers $(ECO3_BUILD)/patch_registers.txt \
+	    --held-nets $(ECO3_BUILD)/held_nets.txt
+	@while read spare register; do \
+	    case $$register in \
+	    *shadow_status*) grep -q "$$spare" constraints/crossings.tcl \
+	        || { echo "eco3: the crossing constraints do not name $$spare ($$register)"; exit 1; } ;; \
+	    *snapshot_status*) grep -q "\"$$spare\"" signoff/rrq_eco3.toml \
+	        || { echo "eco3: the crossing entry of rrq_eco3 does not name $$spare ($$register)"; exit 1; } ;; \
+	    esac; \
+	done < $(ECO3_BUILD)/patch_registers.txt
 
 # step, file written
 define eco3_run
@@ -176,3 +188,133 @@ $(ECO3_BUILD)/patched_named.v: $(ECO3_BUILD)/patched.def flow/eco3_rename.py
 eco3-equivalence: $(ECO3_BUILD)/patched_named.v
 	@$(MAKE) --no-print-directory equivalence-netlist BUILD=$(ECO3_BUILD) EQUIVALENCE_NETLIST=$(ECO3_BUILD)/patched_named.v \
 	    SS_LIBS="$(SLOW_LIBS)"
+
+# Bad input: the stage refuses a start whose DEF is not the release's, here
+# the final DEF of release 1.0's kit-update ECO
+.PHONY: check-eco3-start-case check-eco3-patch-case
+check-eco3-start-case: private CASE_WORK = $(ECO3_BUILD)/cases
+check-eco3-start-case:
+	@mkdir -p $(ECO3_BUILD)/cases
+	@missed=0; \
+	$(call own_case,eco3_other_start,FAIL eco3: .*SHA-256,ECO_STEP=patch RESULTS=$(ECO3_BUILD)/cases \
+	    REPORTS=$(ECO3_BUILD)/cases KIT_UPDATE=$(ECO2_KIT) ECO3_START=$(R10_BUILD)/rrq_eco/final.def \
+	    ECO3_PATCH=$(ECO3_PATCH) $(LAYOUT) flow/16_eco3.tcl); \
+	[ $$missed -eq 0 ]
+
+# Bad input: a patch whose copy flops of STATUS[2] and STATUS[3] take each
+# other's hold bit must fail equivalence
+check-eco3-patch-case: private CASE_WORK = $(ECO3_BUILD)/cases/patch
+check-eco3-patch-case: $(ECO3_BUILD)/patched.def
+	@rm -rf $(CASE_WORK) && mkdir -p $(CASE_WORK)/reports
+	@cp $(ECO3_BUILD)/1_synth.v $(CASE_WORK)/ && cp -r $(ECO3_BUILD)/1_synth_stages $(CASE_WORK)/
+	@sed -f $(CASES)/eco3_patch_swapped.txt.sed $(ECO3_PATCH) > $(CASE_WORK)/patch_mapped.txt
+	@! cmp -s $(ECO3_PATCH) $(CASE_WORK)/patch_mapped.txt || { echo "case eco3_patch_swapped: the sed script changed nothing"; exit 1; }
+	@ECO_STEP=patch RESULTS=$(CASE_WORK) REPORTS=$(CASE_WORK)/reports KIT_UPDATE=$(ECO2_KIT) \
+	    ECO3_PATCH=$(CASE_WORK)/patch_mapped.txt $(LAYOUT) -log $(CASE_WORK)/patch.log flow/16_eco3.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(CASE_WORK)/patch.log; exit 1; }
+	@python3 flow/eco3_rename.py $(ECO3_BUILD)/patch_registers.txt $(CASE_WORK)/patched.v $(CASE_WORK)/patched_named.v
+	@missed=0; \
+	$(call own_case,eco3_patch_swapped,equivalence: FAIL,$(MAKE) --no-print-directory equivalence-netlist \
+	    BUILD=$(CASE_WORK) EQUIVALENCE_NETLIST=$(CASE_WORK)/patched_named.v SS_LIBS="$(SLOW_LIBS)"); \
+	[ $$missed -eq 0 ]
+
+# ======================================================================
+# Held route
+# ======================================================================
+
+# Only the nets whose pins change are routed. Every other net is held as
+# special wiring in a scratch design, and the routed nets are spliced into
+# the patched DEF; a released net that only gains pins takes a grafted
+# branch and keeps its old wires. The spliced DEF is routed once more with
+# the same nets and must come back with no violation and no changed byte,
+# because the router clears what it finds before it counts.
+ECO3_HELD = $(ECO3_BUILD)/held
+
+# step, scratch DEF, routed DEF, reports folder
+define eco3_held_session
+	HELD_STEP=$(1) HELD_DEF=$(2) HELD_ROUTED=$(3) HELD_REPORTS=$(4) HELD_NETS=$(ECO3_BUILD)/held_nets.txt \
+	    $(LAYOUT) -log $(4)/held_$(1).log flow/held_route.tcl > /dev/null 2>&1 \
+	    || { grep -h "^flow:" $(4)/held_$(1).log; tail -n 20 $(4)/held_$(1).log; exit 1; }; \
+	grep -h "^flow:" $(4)/held_$(1).log
+endef
+
+$(ECO3_BUILD)/16_eco3_route.stamp: $(ECO3_BUILD)/patched.def FORCE
+	$(call stamp,$(ECO3_BUILD)/patched.def $(ECO3_BUILD)/held_nets.txt flow/held_route.py flow/held_route.tcl \
+	    flow/read_kit.tcl $(TECH_LEF),ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS GRT_LOWER_ADJUSTMENT \
+	    GRT_UPPER_LAYERS GRT_UPPER_ADJUSTMENT DRT_END_ITERATION)
+
+$(ECO3_BUILD)/routed.def: $(ECO3_BUILD)/16_eco3_route.stamp
+	@echo "stage 16_eco3 route"
+	@rm -rf $(ECO3_HELD) && mkdir -p $(ECO3_HELD)/second
+	@start=$$SECONDS; \
+	python3 flow/held_route.py scratch --def $(ECO3_BUILD)/patched.def --release $(ECO3_START) \
+	    --nets $(ECO3_BUILD)/held_nets.txt --lef $(TECH_LEF) --out $(ECO3_HELD)/scratch.def && \
+	$(call eco3_held_session,route,$(ECO3_HELD)/scratch.def,$(ECO3_HELD)/routed.def,$(ECO3_HELD)) && \
+	python3 flow/held_route.py splice --def $(ECO3_BUILD)/patched.def --routed $(ECO3_HELD)/routed.def \
+	    --nets $(ECO3_BUILD)/held_nets.txt --out $(ECO3_HELD)/spliced.def && \
+	$(call eco3_held_session,check,$(ECO3_HELD)/spliced.def,,$(ECO3_HELD)) && \
+	awk '!/^#/ {print $$1}' $(ECO3_BUILD)/held_nets.txt > $(ECO3_HELD)/second/nets.txt && \
+	python3 flow/held_route.py scratch --def $(ECO3_HELD)/spliced.def --nets $(ECO3_HELD)/second/nets.txt \
+	    --lef $(TECH_LEF) --out $(ECO3_HELD)/second/scratch.def > /dev/null && \
+	$(call eco3_held_session,route,$(ECO3_HELD)/second/scratch.def,$(ECO3_HELD)/second/routed.def,$(ECO3_HELD)/second) && \
+	python3 flow/held_route.py splice --def $(ECO3_HELD)/spliced.def --routed $(ECO3_HELD)/second/routed.def \
+	    --nets $(ECO3_HELD)/second/nets.txt --out $(ECO3_HELD)/second/spliced.def > /dev/null && \
+	python3 flow/held_route.py compare --unchanged --before $(ECO3_HELD)/spliced.def \
+	    --after $(ECO3_HELD)/second/spliced.def --report $(ECO3_REPORTS)/16_eco3_second_route.txt && \
+	python3 flow/held_route.py compare --before $(ECO3_START) --after $(ECO3_HELD)/spliced.def \
+	    --nets $(ECO3_BUILD)/held_nets.txt --lef $(TECH_LEF) --report $(ECO3_REPORTS)/16_eco3_nets_routed.txt && \
+	cp $(ECO3_HELD)/spliced.def $@ && \
+	echo "stage 16_eco3 route took $$((SECONDS - start)) s"
+
+# ======================================================================
+# Final views and GDS
+# ======================================================================
+
+$(ECO3_BUILD)/16_eco3.stamp: $(ECO3_BUILD)/routed.def FORCE
+	$(call stamp,$(ECO3_BUILD)/routed.def $(ECO3_COMMON),$(CORNER_VARS))
+
+$(ECO3_BUILD)/16_eco3.odb: $(ECO3_BUILD)/16_eco3.stamp
+	$(call eco3_run,final,$@)
+
+$(ECO3_BUILD)/final.def $(ECO3_BUILD)/final.v: $(ECO3_BUILD)/16_eco3.odb ;
+
+# Timing of the routed design, extracted, each mode at both corners
+$(ECO3_BUILD)/reports/16_eco3_routed_%.txt: $(ECO3_BUILD)/16_eco3.odb
+	$(call eco3_run,time,$@,ECO3_TIME_DEF=$(ECO3_BUILD)/final.def ECO3_TIME_LABEL=routed ECO3_MODE=$* ECO3_PARASITICS=extracted,_routed_$*)
+
+$(ECO3_BUILD)/16_eco3_gds.stamp: $(ECO3_BUILD)/16_eco3.odb FORCE
+	$(call stamp,flow/13_gds.py $(ECO3_BUILD)/final.def $(GDS_FILES) $(TECH_LEF) $(CELL_LEFS) \
+	    $(LAYOUT_EXTRA_LEFS) $(MACRO_LEFS),$(GDS_VARS))
+
+$(ECO3_BUILD)/final.gds: $(ECO3_BUILD)/16_eco3_gds.stamp
+	@echo "stage 13_gds of the metal-only ECO"
+	@start=$$SECONDS; \
+	RESULTS=$(ECO3_BUILD) $(PYTHON_EXE) flow/13_gds.py > $(ECO3_LOGS)/13_gds.log 2>&1 \
+	    || { grep -h "^flow:" $(ECO3_LOGS)/13_gds.log; tail -n 20 $(ECO3_LOGS)/13_gds.log; exit 1; }; \
+	grep -h "^flow:" $(ECO3_LOGS)/13_gds.log; \
+	echo "stage 13_gds of the metal-only ECO took $$((SECONDS - start)) s"
+
+.PHONY: eco3 eco3-timing
+eco3: $(ECO3_BUILD)/final.gds eco3-timing
+
+eco3-timing: $(ECO3_BUILD)/reports/16_eco3_routed_func.txt $(ECO3_BUILD)/reports/16_eco3_routed_shift.txt
+
+# ======================================================================
+# Hand-off views, sign-off and own checks of release 1.2
+# ======================================================================
+
+# Views of the metal-only ECO, in a folder of their own; the committed ones
+# stand in views/rrq_eco3, beside those of releases 1.0 and 1.1.
+ECO3_HANDOFF = HANDOFF_SOURCE=$(ECO3_BUILD) HANDOFF=$(ECO3_BUILD)/handoff HANDOFF_DB=$(ECO3_BUILD)/16_eco3.odb \
+               HANDOFF_RULES=$(ECO2_KIT)/rcx_patterns.rules HANDOFF_COMMITTED=views/rrq_eco3
+
+.PHONY: handoff-eco3 handoff-eco3-commit signoff-eco3 eco3-checks ci-eco3
+
+handoff-eco3: eco3
+	@$(MAKE) --no-print-directory handoff $(ECO3_HANDOFF)
+
+handoff-eco3-commit: handoff-eco3
+	@$(MAKE) --no-print-directory handoff-commit $(ECO3_HANDOFF)
+
+signoff-eco3: handoff-eco3
+	signoff run signoff/rrq_eco3.toml --out $(SIGNOFF_OUT)/eco3 -j 4 $(SIGNOFF_RECORD)
