@@ -33,11 +33,11 @@
                          "+test=flip,released_hit:26,released_hold:28 +seed=2",
                          "+test=miss,release_snoop:25,fill_retry_return:31 +seed=3",
                          "+test=roundtrip,wb_error:22,wb_drop_refill:32,flip_drop_refill:38 +seed=4",
-                         "+test=errors,abort_snoop:24,fill_fail_return:30 +seed=5",
+                         "+test=errors,abort_snoop:24,fill_fail_return:30,status_held:40 +seed=5",
                          "+test=reset_core +seed=6",
-                         "+test=reset_cfg,wb_drop_flip:37 +seed=7",
-                         "+test=reset_both,failed_table_full:36 +seed=8",
-                         "+test=regs,sequence_echo:27,fill_fail_refill:33 +seed=9",
+                         "+test=reset_cfg,wb_drop_flip:37,status_resets:42 +seed=7",
+                         "+test=reset_both,failed_table_full:36,status_fallback:39 +seed=8",
+                         "+test=regs,sequence_echo:27,fill_fail_refill:33,status_reenable:41 +seed=9",
                          "+test=backpressure,rdshared_race:23,fill_fail_drain:34 +seed=10",
                          "+test=snoop,snoop_fill_stream:21,fill_fail_snoops:35 +seed=11",
                          "+test=random +seed=12"]},

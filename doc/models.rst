@@ -325,7 +325,7 @@ was entered. A later snoop to a page that the host holds but whose stale table w
 device bias may be answered RspIHitSE, because its return refills the vector and clears the bit.
 In the same way a snoop to a device-bias page of a held vector whose table word shows host bias
 (a flip's dropped write-back) may be answered RspIHitI, because its return can find the row
-refilled with the old bit. The interface to the testbench is unchanged.
+refilled with the old bit.
 
 With this model the 12 bench runs of the sign-off pass. None of them reads a page of a vector
 after a flip's dropped write-back (the wb_error case drops one and then only snoops the page and
@@ -334,3 +334,127 @@ seen to fail once in a run outside the bench, in which the wb_error case also re
 flipped page after the drop. On an RTL without the entry the model reported the local read of
 a held vector, and on the RTL with it the case passed. Whether a return in the bench finds a
 refilled row with the old bit, and so answers RspIHitI, was not checked.
+
+Release 1.2 adds three read-only bits to ``STATUS`` (Proxima-RRQ interface, section 7), which
+the model checks at every ``STATUS`` read, in the existing cases as well as in the new ones.
+They are listed below.
+
+=====  ================  ===============================================================
+Bit    Name              Taken by the model from
+=====  ================  ===============================================================
+4      ``CORE_ENABLED``  its enable phase (below)
+3      ``FAILED_HELD``   its failed-vector table, 1 while a vector is held
+2      ``FALLBACK``      its fallback flag
+=====  ================  ===============================================================
+
+The bits reach the register port with the counter snapshot, so a read shows the core at one
+capture cycle that the testbench cannot see. The model therefore keeps a history of the
+combinations of the three bits that the core may show from each cycle on, and it accepts a read
+when some cycle of the read's window allows the value read. The window starts 200 ns before the
+model checks the read. A read was measured to show a snapshot 37 to 88 ns old at its access, and
+the testbench checks it about 40 ns later. The window never starts before the release of the
+latest register-port reset, nor more than 60 ns (the latest that a register event reaches the
+model after the core has seen it) before the cycle that the previous read was matched to,
+because snapshots land in the order in which they were taken. Within 200 ns of a register-port
+reset a read of 0 is also accepted. After 200 ns without an event the window holds one
+combination, so the bits are then checked exactly.
+
+The enable phase follows the register accesses and the AR port. Its three values are listed
+below.
+
+=======  ==========================================  ============================================
+Phase    Entered at                                  Combinations allowed
+=======  ==========================================  ============================================
+off      a write that clears ``CTRL.enable``, a      ``CORE_ENABLED`` 0 with the model's flags, or
+         register-port reset, a core reset           with flags from before a clear that the core
+                                                     may not have made
+rising   an enable write that the model copies, the  ``CORE_ENABLED`` 0 with the flags from before
+         end of a core reset with the enable set     the copy, or 1 with flags entered since
+on       the first ``axi_arready`` after the rise,   ``CORE_ENABLED`` 1 with the model's flags
+         which the tag clear holds low
+=======  ==========================================  ============================================
+
+No phase allows ``CORE_ENABLED`` = 1 with flags from before the clear, which is the rule of design
+review S4. The model clears its table at the copy, while the core clears it only when it acts on
+the rise, so until the AR port opens the old flags stay allowed with the core disabled. A
+failed return enters its vector in the core at its last row write, which can come well before
+its response, and the model enters it at the response, so from the fourth failed fill of a
+return both the old flags and the entered ones are allowed. ``STATUS[1:0]`` are checked as
+before, and bits 31 to 5 must read 0.
+
+The testbench now gives the model its cycle count in every ``clk`` cycle, the window and the
+allowance of 60 ns in cycles of the applied clock period, the release of ``cfg_rst_n``, and the
+first ``axi_arready`` in the rising phase. It reads ``STATUS`` after every exact counter read and
+after the counters of each case of the failed-vector table. The four cases below were added, each
+to one of the existing runs, so the bench keeps 12 runs.
+
+==================  ===  ==========================================================================
+Case                Run  Checks
+==================  ===  ==========================================================================
+status_fallback:39  8    Five return write-backs dropped. ``STATUS[4:2]`` reads 100 after the
+                         enable, 110 after each of the first four drops and 111 after the fifth.
+                         Lines of a device-bias page and hinted lines of a host-bias page then go
+                         to the host without a flip. After a disable it reads 011, and after the
+                         enable 100, with the page read locally again.
+status_held:40      5    A return that ends after four failed fills, with ``STATUS`` read back to
+                         back meanwhile. It then reads 110, lines of the vector go to the host and
+                         a device-bias page of another vector reads locally.
+status_reenable:41  9    A disable and an enable while a return's write-back acknowledgement is
+                         held, so the clear waits. The enable is written once a read shows
+                         ``CORE_ENABLED`` 0 with the flags kept, and ``STATUS`` is then read back to
+                         back. Every read before the first ``CORE_ENABLED`` 1 must show the old
+                         flags with ``CORE_ENABLED`` 0, and that read and the two after it must show
+                         100. This is done once with the fallback set and 64 times with one held
+                         vector, with the acknowledgement let go 0 to 63 ``clk`` cycles after a
+                         snapshot lands.
+status_resets:42    7    Each reset at its minimum length (8 cycles of its own clock) with a held
+                         vector and the core enabled. After 14 core resets the read in the first
+                         ``cfg_clk`` cycle after the reset shows the old snapshot 110, and later
+                         reads go to 000 or 100 and never back. After 7 register-port resets the
+                         read raised during the reset shows 000, then 010 within three reads (the
+                         table is kept), and 100 after the enable. After both resets together, in
+                         three orders, it shows 000 until the enable and then 100.
+==================  ===  ==========================================================================
+
+The sweep of status_reenable times the acknowledgement from the snapshots. The snapshot
+handshake depends only on the two clocks and the register-port reset, so the testbench runs a
+copy of it, built from the Proxima-RRQ specification, section 9.2, and counts the delay in ``clk``
+edges from each landing. Counted this way the clear cycle meets a snapshot in exactly one
+of the 64 enables (the delay of 20 cycles). Counted in falling edges, the delay moved by one cycle with
+the phase of the two clocks, and the first sweep of 64 met none. ``make check-internal`` adds a
+check that a snapshot taken in the clear cycle shows ``CORE_ENABLED`` 0, and it fails the case when
+no such snapshot was taken.
+
+Each new case was seen to fail on a scratch copy of the RTL, run alone with the runs going on
+after the first mismatch. The results are listed below.
+
+==================  ================================================  =======================================
+Case                Change in the scratch copy                        First message of the case
+==================  ================================================  =======================================
+status_fallback     ``FALLBACK`` and ``FAILED_HELD`` swapped in the   after drop 0, ``STATUS[4:2]`` 101,
+                    snapshot                                          expected 110
+status_held         ``FAILED_HELD`` taken as the AND of the four      after the failed return, 100, expected
+                    valid bits                                        110
+status_reenable     the enabled bit without the ``cfg_load`` mask     sweep 20, read 3 after the enable shows
+                                                                      ``CORE_ENABLED`` with ``STATUS[3:2]`` 10
+status_resets       the shadow not cleared by the register-port       register-port reset 0, first read 110,
+                    reset                                             expected 000
+==================  ================================================  =======================================
+
+In each run the model reported the same read first. Over all 12 runs, the swapped flags and the
+AND fail 7 runs and the kept shadow 9, most of them first in the older cases at the ``STATUS``
+read after the counters, and the three bits in reverse order fail all 12. The change without the
+mask was run in run 9 only, which it fails at sweep 20.
+
+The register driver of the testbench takes 6 to 7 ``cfg_clk`` cycles per access, and with it no
+read after an enable written straight after a disable showed a snapshot from before the
+disable. A requester at the fastest handshake (4 cycles per access) can read one. In a run
+outside the bench that wrote the disable and the enable back to back, the first read after the
+enable showed 110 in 8 of 40 tries while the clear still waited. The model accepts such a read,
+because the snapshot lies in its window. The software rule of design review S4 holds only when
+the enable follows a read that shows ``CORE_ENABLED`` 0, which is how status_reenable writes it.
+
+The protocol models were not changed for release 1.2 and ``make model`` was not run again.
+They hold the failed-vector table and its fallback flag, which the new bits only observe. Neither
+model has the register port or the snapshot crossing, and the bits change no decision of the
+block.
