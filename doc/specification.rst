@@ -1029,7 +1029,8 @@ The two resets act on the status bits as listed below.
 * A register-port reset clears the copy in ``cfg_clk``. ``STATUS[4:2]`` then read 0 until the
   first snapshot after the reset arrives, as the counters do (section 2.4).
 * A core reset clears the core's enable, the table and the fallback flag, so every snapshot
-  taken during the reset shows 0 in all three bits. The copy in ``cfg_clk`` is not cleared, and
+  taken once the reset has passed its synchronizer shows 0 in all three bits. Snapshots taken in
+  the first 2 to 3 ``clk`` cycles after ``rst_n`` falls still show the old bits. The copy in ``cfg_clk`` is not cleared, and
   it shows the latest completed snapshot until one taken in the reset arrives. If
   ``CTRL.enable`` is 1, ``STATUS[4]`` rises again once the core acts on it after the reset.
 
