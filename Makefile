@@ -197,17 +197,19 @@ eco-checks: eco
 
 # The release run: the release-1.0 levels built in the release commit's
 # own tree and signed off there by its own release run (both levels, their
-# own checks and hand-off views), and release 1.1 built from their ECO
-# start, with its sign-off, hand-off views and own checks. The two go side
-# by side once the release-1.0 build has written the ECO's start. Each step
-# runs even when an earlier one failed, so that every miss shows, and the
-# run fails if any step did.
+# own checks and hand-off views); release 1.1 built in its own tree on that
+# build and signed off there; and release 1.2 built on main from release
+# 1.1's final database, with its sign-off, hand-off views and own checks.
+# Release 1.0 runs beside releases 1.1 and 1.2, one sign-off in each at a
+# time, once the release-1.0 build has written their start. Each step runs
+# even when an earlier one failed, so that every miss shows, and the run
+# fails if any step did.
 signoff:
-	rm -rf $(R10) $(ECO2_BUILD) $(SIGNOFF_OUT)/eco2
+	rm -rf $(R10) $(R11) $(ECO3_BUILD) $(SIGNOFF_OUT)/eco3
 	@$(MAKE) --no-print-directory release-1.0 || { echo "release run: release-1.0 build failed"; exit 1; }
-	@$(MAKE) --no-print-directory -j 2 release-run-1.0 release-run-1.1
+	@$(MAKE) --no-print-directory -j 2 release-run-1.0 release-run-1.1-1.2
 
-.PHONY: release-run-1.0 release-run-1.1
+.PHONY: release-run-1.0 release-run-1.1-1.2
 
 release-run-1.0:
 	@failed=0; \
@@ -219,11 +221,14 @@ release-run-1.0:
 	$(MAKE) --no-print-directory -C $(R10_SRC) eco-checks || failed=$$((failed + 1)); \
 	echo "release run 1.0: $$failed steps failed"; test $$failed -eq 0
 
-release-run-1.1:
+release-run-1.1-1.2:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-eco2 || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco2-checks || failed=$$((failed + 1)); \
-	echo "release run 1.1: $$failed steps failed"; test $$failed -eq 0
+	$(MAKE) --no-print-directory signoff-1.1 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -C $(R11_SRC) eco2-checks || failed=$$((failed + 1)); \
+	echo "release run 1.1: $$failed steps failed"; \
+	$(MAKE) --no-print-directory signoff-eco3 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco3-checks || failed=$$((failed + 1)); \
+	echo "release run 1.1 and 1.2: $$failed steps failed"; test $$failed -eq 0
 
 # ======================================================================
 # Picture, equivalence, early sign-off
@@ -270,20 +275,29 @@ clean:
 # Landing check
 # ======================================================================
 
-# Each step runs even when an earlier one failed, and the summary counts them.
-CI_STEPS = ci-function check-internal ci-eco2
+# Each step runs even when an earlier one failed, and the summary counts
+# them. The function checks, whose mutants take most of the time, run
+# beside the layout steps, each at THREADS threads.
+CI_STEPS = check-internal ci-eco3
 
 # The corners read the release-1.0 kit update's extraction rules
 ci-function: $(ECO2_BANNED)
-	signoff run -j $(THREADS) signoff/rrq_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run -j $(THREADS) signoff/rrq_eco3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory $(ECO2_BANNED) > build/ci/kit.log 2>&1 || { tail -n 20 build/ci/kit.log; exit 1; }
+	@{ $(MAKE) --no-print-directory ci-function > build/ci/ci-function.log 2>&1; echo $$? > build/ci/ci-function.rc; } & \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
+	wait; \
+	echo "==== ci-function"; cat build/ci/ci-function.log; \
+	if [ "$$(cat build/ci/ci-function.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "step ci-function failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -318,3 +318,49 @@ handoff-eco3-commit: handoff-eco3
 
 signoff-eco3: handoff-eco3
 	signoff run signoff/rrq_eco3.toml --out $(SIGNOFF_OUT)/eco3 -j 4 $(SIGNOFF_RECORD)
+
+# Own checks of release 1.2: no banned cell, macros as released, the
+# spares used and free, scan shift, four-state, internal checks, clocks,
+# Vt share and utilization on the final views and sign-off's parasitics,
+# and the bad inputs of each
+ECO3_CHECKS = CHECK_NETLIST=$(ECO3_BUILD)/final.v CHECK_DEF=$(ECO3_BUILD)/final.def \
+              CHECK_CLOCK_DESIGN=$(ECO3_BUILD)/final.def CHECK_RECORD= \
+              CHECK_SPEF=$(SIGNOFF_OUT)/eco3/parasitics/SS.spef CHECK_WORK=$(ECO3_BUILD)/checks \
+              ECO_BUILD=$(ECO3_BUILD) ECO_NETLIST=$(ECO3_BUILD)/final.v ECO_DEF=$(ECO3_BUILD)/final.def \
+              ECO_BANNED=$(ECO2_BANNED) ECO_FROZEN_DEF=$(ECO3_START) \
+              SPARE_DEF=$(ECO3_BUILD)/final.def SPARE_NETLIST=$(ECO3_BUILD)/final.v \
+              SPARE_USED=$(ECO3_PATCH) SPARE_UNUSED_NETLIST=$(ECO3_START_NETLIST) \
+              CHECK_FLOORPLAN=$(R10_BUILD)/rrq/2_floorplan.odb
+
+eco3-checks: eco3
+	$(MAKE) --no-print-directory -k check-eco-banned check-eco-macros check-eco-cases check-spares \
+	    check-spares-cases check-scan check-x check-internal check-clock check-vt check-util \
+	    check-eco3-start-case check-eco3-patch-case check-release-inputs-case check-release-1.1-inputs-case \
+	    $(ECO3_CHECKS)
+
+# Landing check of the metal-only ECO: both release trees against their
+# manifests, release 1.0 to its kit-update ECO and release 1.1 to its final
+# DEF, main's RTL synthesized and proved equal to itself, the patch mapped
+# onto the spares, wired in and timed before routing, proved equal to the
+# RTL, the case of a start that is not the release's, and the early
+# sign-off of the patched DEF
+ci-eco3: release-1.1-tree
+	@$(MAKE) --no-print-directory check-release-inputs-case
+	@$(MAKE) --no-print-directory check-release-1.1-inputs-case
+	@$(MAKE) --no-print-directory -C $(R10_SRC) final THREADS=$(THREADS) > $(R10)/ci_final.log 2>&1 \
+	    || { tail -n 20 $(R10)/ci_final.log; exit 1; }
+	@$(MAKE) --no-print-directory -C $(R10_SRC) eco THREADS=$(THREADS) > $(R10)/ci_eco.log 2>&1 \
+	    || { tail -n 20 $(R10)/ci_eco.log; exit 1; }
+	@$(MAKE) --no-print-directory -C $(R11_SRC) build/rrq_eco2/final.def THREADS=$(THREADS) > $(R11)/ci_eco2.log 2>&1 \
+	    || { tail -n 20 $(R11)/ci_eco2.log; exit 1; }
+	@sum=$$(sha256sum $(ECO3_START) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_1_1_DEF_SHA256)" ]; then \
+	    echo "release 1.1: rrq_eco2 final DEF has SHA-256 $$sum, the release recorded $(RELEASE_1_1_DEF_SHA256)"; exit 1; fi; \
+	echo "release 1.1: rrq_eco2 final DEF matches the release (SHA-256 $$sum)"
+	@$(MAKE) --no-print-directory eco3-synth
+	@$(MAKE) --no-print-directory equivalence-netlist BUILD=$(ECO3_BUILD) EQUIVALENCE_NETLIST=$(ECO3_BUILD)/1_synth.v \
+	    EQUIVALENCE_SCAN_TIED=1
+	@$(MAKE) --no-print-directory eco3-estimate
+	@$(MAKE) --no-print-directory check-eco3-start-case
+	@$(MAKE) --no-print-directory eco3-equivalence
+	signoff run -j $(THREADS) signoff/rrq_eco3.toml --early $(ECO3_BUILD)/patched.def --out $(SIGNOFF_OUT)/eco3-early
