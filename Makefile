@@ -200,7 +200,7 @@ eco-checks: eco
 # own checks and hand-off views); release 1.1 built in its own tree on that
 # build and signed off there; and release 1.2 built on main from release
 # 1.1's final database, with its sign-off, hand-off views and own checks.
-# Release 1.0 runs beside releases 1.1 and 1.2, one sign-off in each at a
+# Release 1.0 runs beside releases 1.2 and 1.1, one sign-off in each at a
 # time, once the release-1.0 build has written their start. Each step runs
 # even when an earlier one failed, so that every miss shows, and the run
 # fails if any step did.
@@ -223,11 +223,11 @@ release-run-1.0:
 
 release-run-1.1-1.2:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-1.1 || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -C $(R11_SRC) eco2-checks || failed=$$((failed + 1)); \
-	echo "release run 1.1: $$failed steps failed"; \
 	$(MAKE) --no-print-directory signoff-eco3 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco3-checks || failed=$$((failed + 1)); \
+	echo "release run 1.2: $$failed steps failed"; \
+	$(MAKE) --no-print-directory signoff-1.1 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -C $(R11_SRC) eco2-checks || failed=$$((failed + 1)); \
 	echo "release run 1.1 and 1.2: $$failed steps failed"; test $$failed -eq 0
 
 # ======================================================================

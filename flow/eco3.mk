@@ -364,3 +364,15 @@ ci-eco3: release-1.1-tree
 	@$(MAKE) --no-print-directory check-eco3-start-case
 	@$(MAKE) --no-print-directory eco3-equivalence
 	signoff run -j $(THREADS) signoff/rrq_eco3.toml --early $(ECO3_BUILD)/patched.def --out $(SIGNOFF_OUT)/eco3-early
+
+# Pictures of the metal-only ECO: the whole layout as for the earlier
+# levels, and the patch's wires alone over the cells, whole and in the
+# south-west where the register file stands
+.PHONY: eco3-pictures
+eco3-pictures: $(ECO3_BUILD)/final.def
+	@RESULTS=$(ECO3_BUILD) $(PYTHON_EXE) flow/floorplan_picture.py > $(ECO3_LOGS)/floorplan_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO3_LOGS)/floorplan_picture.log; exit 1; }
+	@RESULTS=$(ECO3_BUILD) PATCH_NETS=$(ECO3_BUILD)/held_nets.txt PATCH_AREA="10 0 70 70" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/patch_picture.tcl > $(ECO3_LOGS)/patch_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO3_LOGS)/patch_picture.log; exit 1; }
+	@echo "pictures: $(ECO3_BUILD)/floorplan.png $(ECO3_BUILD)/patch.png $(ECO3_BUILD)/patch_zoom.png"
