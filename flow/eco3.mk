@@ -113,6 +113,11 @@ export ECO3_START_SHA256 = $(RELEASE_1_1_DEF_SHA256)
 ECO3_START_NETLIST       = $(R11_BUILD)/rrq_eco2/final.v
 export ECO3_PATCH        = $(ECO3_BUILD)/patch_mapped.txt
 
+# The start is built in release 1.1's own tree when it is missing; the
+# patch step holds it to the release's checksum in any case.
+$(ECO3_START) $(ECO3_START_NETLIST):
+	@$(MAKE) --no-print-directory release-1.1
+
 # Clock leaves take new flops up to one below the SDC's fanout limit of 32
 export ECO3_LEAF_FANOUT = 31
 
@@ -123,7 +128,7 @@ ECO3_COMMON = flow/16_eco3.tcl $(FLOW_COMMON) $(CORNER_COMMON) $(ECO2_KIT)/setRC
 # a leaf and a chain link of its own clock. The spare flops keep their
 # names, so the crossing constraints and sign-off entry must name those
 # that the map chose.
-$(ECO3_BUILD)/16_eco3_map.stamp: FORCE
+$(ECO3_BUILD)/16_eco3_map.stamp: $(ECO3_START) $(ECO3_START_NETLIST) FORCE
 	$(call stamp,$(ECO3_START) $(ECO3_START_NETLIST) flow/eco3_patch.txt flow/eco3_map.py constraints/crossings.tcl \
 	    signoff/rrq_eco3.toml,ECO3_LEAF_FANOUT)
 
