@@ -199,8 +199,16 @@ static registers                          cfg to clk   copies ``win_*``, ``table
                                                        ``inject_mode``
 idle report, sequence echo, snapshot      clk to cfg   first stages of ``u_idle_sync``,
 acknowledge                                            ``u_echo_sync``, ``u_snapshot_ack_sync``
-counter snapshot                          clk to cfg   ``shadow_q``
+counter and status snapshot               clk to cfg   ``shadow_q``, ``shadow_status_q``
 ========================================  ===========  ========================================
+
+Release 1.2 carries ``snapshot_status_q`` and ``shadow_status_q`` on spare flip-flops of the
+metal-only ECO, which keep their spare names in the layout. The constraints therefore name the
+copies ``spare_g01_sdfhx1_1``, ``spare_g09_sdfhx1_0`` and ``spare_g02_sdfhx1_0``
+(``shadow_status_q[0]`` to ``[2]``) beside ``u_regs.shadow_status_q*``, which a synthesized
+netlist has instead, and the sign-off crossing entry of ``rrq_eco3`` names the hold flops
+``spare_g01_sdfhx1_0``, ``spare_g08_sdfhx1_1`` and ``spare_g08_sdfhx1_0`` beside ``snapshot_q``.
+The map step of the ECO fails when they do not name the spares that it chose.
 
 The bound is one ``clk`` period, the shorter of the two, for every crossing. It is derived from
 the two qualified transfers, which are the only ones whose data must settle before a later
@@ -255,7 +263,7 @@ cfg_clk to the static copies                                           synchroni
 ``set_max_delay 1111``, ``set_false_path -hold``,         both         synchronizer inputs, no phase relation
 clk to the ``cfg_clk`` synchronizers                                   between the clocks
 ``set_max_delay 1111``, ``set_false_path -hold``,         both         snapshot words held while the shadow
-clk to ``shadow_q``                                                    takes them
+clk to ``shadow_q`` and the status copies                              takes them
 ``set_max_delay 1111``, ``set_false_path -hold``,         func         asynchronous reset pins into their
 from ``rst_n`` and from ``cfg_rst_n``                                  synchronizers
 ========================================================  ===========  ======================================
