@@ -299,8 +299,10 @@ $(ECO3_BUILD)/final.gds: $(ECO3_BUILD)/16_eco3_gds.stamp
 	grep -h "^flow:" $(ECO3_LOGS)/13_gds.log; \
 	echo "stage 13_gds of the metal-only ECO took $$((SECONDS - start)) s"
 
+# The synthesized netlist is the level's files.synth, which sign-off's
+# equivalence and gate-level runs read
 .PHONY: eco3 eco3-timing
-eco3: $(ECO3_BUILD)/final.gds eco3-timing
+eco3: eco3-synth $(ECO3_BUILD)/final.gds eco3-timing
 
 eco3-timing: $(ECO3_BUILD)/reports/16_eco3_routed_func.txt $(ECO3_BUILD)/reports/16_eco3_routed_shift.txt
 
@@ -341,7 +343,7 @@ eco3-checks: eco3
 	$(MAKE) --no-print-directory -k check-eco-banned check-eco-macros check-eco-cases check-spares \
 	    check-spares-cases check-scan check-x check-internal check-clock check-vt check-util \
 	    check-eco3-start-case check-eco3-patch-case check-release-inputs-case check-release-1.1-inputs-case \
-	    $(ECO3_CHECKS)
+	    eco3-equivalence $(ECO3_CHECKS)
 
 # Landing check of the metal-only ECO: both release trees against their
 # manifests, release 1.0 to its kit-update ECO and release 1.1 to its final
