@@ -503,7 +503,7 @@ Release 1.2
 
 The finding below led to release 1.2, a change after the freeze made as a metal-only ECO on the
 release 1.1 layout (Proxima-RRQ specification, sections 1 and 11.5). The cases named below
-belong to the release 1.2 testbench and had not been run when this section was written.
+belong to the release 1.2 testbench.
 
 .. list-table::
    :header-rows: 1
@@ -526,16 +526,15 @@ belong to the release 1.2 testbench and had not been run when this section was w
        ``STATUS[4]`` before it trusts ``STATUS[3:2]`` (sections 7.7, 9.3 and 13, and
        Proxima-RRQ interface, section 7).
      - ``test=status_fallback``, ``test=status_held``, ``test=status_reenable``,
-       ``test=status_reset_cfg``, ``test=status_reset_core``
-     - fixed in the RTL, not yet run
+       ``test=status_resets``
+     - fixed; the four cases pass and each fails on its faulty RTL (Proxima-RRQ runs, run 10)
 
 Review of the release 1.2 plan
 ------------------------------
 
 The findings below come from the review of the release 1.2 plan. The plan first exposed five
 bits, the fallback and the four valid bits, and was cut to three (S2). Each row names the check
-or run that covers it. None had run when this section was written, and the figures will stand
-in the record of the metal-only ECO (Proxima-RRQ runs).
+or run that covers it, with the figures of the record of run 10 (Proxima-RRQ runs).
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +559,8 @@ in the record of the metal-only ECO (Proxima-RRQ runs).
        11.5).
      - the frozen check's figures against the patch list, FF hold before and after (record of
        the metal-only ECO)
-     - open
+     - fixed: ``nets_rerouted`` 100, equal to the patch's nets; 5 of 5 leaves keep every old
+       wire; sign-off FF hold +9.9 ps (release 1.1 +8.7 ps)
    * - S2
      - The south-west bins hold one group of 16 gates and one or two flip-flops each. Five hold
        and five copy bits need ten flip-flops and about 25 gates there, so most would stand 40
@@ -573,7 +573,8 @@ in the record of the metal-only ECO (Proxima-RRQ runs).
        its slew and skew checked. A change that does not fit is recorded as not metal-only
        (section 11.5).
      - spare map with distances, clock pin slews and skews (record of the metal-only ECO)
-     - open
+     - fixed: 34 gates and 6 flops mapped, flops 0.3 to 13.0 um from their leaves, no clock
+       buffer needed, clock slew 47.1 ps at TT
    * - S3
      - The crossing bound and the hold exception select ``u_regs.shadow_q*``, and the sign-off
        crossing entry names the snapshot registers. The copy flip-flops keep their spare names,
@@ -585,7 +586,7 @@ in the record of the metal-only ECO (Proxima-RRQ runs).
        spare flip-flops beside the shadow registers, with the same reason (Proxima-RRQ
        constraints, sections 5 and 7).
      - crossings, exceptions and slack checks of the ``rrq_eco3`` sign-off
-     - open
+     - fixed: crossings 8 of 8, exceptions and slack pass in the release run
    * - S4
      - Software sees the fallback and writes the enable to 0 and then to 1. The core clears the
        table only when it acts on the rise, after it has drained, and snoops still start
@@ -597,7 +598,8 @@ in the record of the metal-only ECO (Proxima-RRQ runs).
        flag from before the clear (section 9.3, and Proxima-RRQ interface, section 7).
      - ``test=status_reenable``, which reads ``STATUS`` back to back after the enable write,
        with a fallback set before the disable and a snoop return in progress
-     - fixed in the RTL, not yet run
+     - fixed; the case passes and fails without the clear-cycle mask. The rule also needs a wait
+       for ``STATUS[4]`` = 0 after a disable, now specified
    * - S5
      - Stitching a spare flip-flop between chain neighbours A and B makes two bare links. A
        link of a few microns has about 15 to 20 ps at FF against the scan-input hold time,
@@ -607,4 +609,5 @@ in the record of the metal-only ECO (Proxima-RRQ runs).
        enough. Shift hold is timed at FF for each new link before routing, and a spare buffer
        is used where a link is short (section 11.5).
      - shift-mode hold in sign-off, scan shift check on the ECO netlist
-     - open
+     - fixed: every flop stitched on its own leaf, new links +28.2 ps shift hold at FF; scan
+       shift passes through all 8 chains

@@ -59,3 +59,22 @@ rrq_eco2,setup_slack_ns,0.079111
 rrq_eco2,synth_cells,69345
 rrq_eco2,timed_endpoints,74782
 rrq_eco2,wire_length_um,941189
+rrq_eco3,bench_cycles,6974
+rrq_eco3,bench_device_hit_latency_cycles,5
+rrq_eco3,bench_line_request_permille,1000
+rrq_eco3,bench_return_permille,1000
+rrq_eco3,bench_round_trip_100_permille,1000
+rrq_eco3,bench_workload_end_ns,6068
+rrq_eco3,bench_workload_start_ns,3802
+rrq_eco3,cell_area_um2,12870.9
+rrq_eco3,core_area_um2,28419.6
+rrq_eco3,die_area_um2,29982.6
+rrq_eco3,excepted_endpoints,1988
+rrq_eco3,exceptions,15
+rrq_eco3,hold_slack_ns,0.009939
+rrq_eco3,max_delays_ns,1.111
+rrq_eco3,period_ns,1.111
+rrq_eco3,power_mw,101.123
+rrq_eco3,setup_slack_ns,0.079111
+rrq_eco3,timed_endpoints,74806
+rrq_eco3,wire_length_um,943037

@@ -8,11 +8,11 @@ the host in host bias; a hinted host-bias line flips its page to device bias. Re
 held with SEC-DED in a 128-line buffer and leave on the R channel in request order. The block is
 one flat hard macro on ASAP7 at 900 MHz with eleven SRAM macros.
 
-![rrq floorplan](runs/rrq_floorplan.png)
+![rrq floorplan](runs/rrq_eco3_floorplan.png)
 
-The picture shows the final layout of release 1.0 with its routing hidden: the eleven SRAM
-macros, the standard cells coloured by unit and the M9 straps. The routed layout is in
-`runs/rrq_layout.png`.
+The picture shows the layout of release 1.2 with its routing hidden: the eleven SRAM macros, the
+standard cells coloured by unit and the M9 straps. Release 1.2's patch wires alone are drawn in
+`runs/rrq_eco3_patch.png`, and the routed layout of release 1.0 is in `runs/rrq_layout.png`.
 
 ## Releases
 
@@ -20,10 +20,11 @@ Releases are named by commit. Each release also names the commit whose build inp
 whose release run gave its figures. The commits between the two change no input of a build
 stage or of a sign-off configuration. The releases are listed below.
 
-| release | commit | build inputs of | levels and verdicts | what changed | rrq_eco final DEF SHA-256 |
+| release | commit | build inputs of | levels and verdicts | what changed | final DEF SHA-256 of the level handed over |
 |---|---|---|---|---|---|
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
-| 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | unchanged, the functional ECO's start |
+| 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
+| 1.2 | this README's commit | b9feab9 (release run of 37f4735) | rrq_eco3 **not signed off**: SIGNOFF FAIL on gatesim, size and equiv, for a missing synthesized netlist (run 10); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -40,6 +41,43 @@ documents, run records, own checks and a path report only.
   were added after b07fe8a and run on the same RTL and netlists (`runs/signoff_excerpts.txt`).
 - The lock (`signoff lock`) passes in the working copy. The clean checkout has no lock beside it,
   so the release run shows the lock as not applicable.
+
+## Release 1.2
+
+Release 1.2 is a change of the RTL after the freeze, applied as a metal-only ECO on the
+released layout of release 1.1 (`runs/11_eco3.rst`).
+
+- **Function.** `STATUS[2]` is the fallback flag of the table of failed vectors, `STATUS[3]` is 1
+  while a failed vector is held, and `STATUS[4]` is 1 while the core is enabled. The three bits
+  are captured with the twelve counters and copied with them, so one read shows one core cycle,
+  up to about 9 `cfg_clk` cycles old. After a disable, software waits for `STATUS[4]` = 0 before
+  it enables again, and after an enable for `STATUS[4]` = 1 before it trusts `STATUS[3:2]`
+  (Proxima-RRQ specification, sections 7.7, 9.3 and 13; interface, section 7; design review,
+  C22 and S1 to S5).
+- **Metal-only ECO.** `make eco3` (`flow/16_eco3.tcl`) starts from release 1.1's final DEF,
+  rebuilt in the release commit's own tree (`make release-1.1`) and held to its SHA-256. The
+  change is written as readable netlist lines (`flow/eco3_patch.txt`), mapped to the nearest
+  spares (34 gates and 6 flops of 482), proved equal to the RTL before any wire
+  (`make eco3-equivalence`), timed in both modes at both corners, and routed with every other
+  net held as released: 100 nets routed, 97,360 nets byte for byte as released, each clock leaf
+  keeping its old wires. No cell is added, removed, resized or moved.
+- **Sign-off.** The release run (`make signoff SIGNOFF_RECORD=--record` on a clean clone of
+  37f4735, 2 h 41 min) gave SIGNOFF PASS again for `rrq` (27 checks), `rrq_eco` (29) and
+  `rrq_eco2` (29), each rebuilt from its release commit's tree to the released final DEF.
+  `rrq_eco3` got **SIGNOFF FAIL**: 27 checks passed, among them frozen (0 cells changed,
+  `nets_rerouted` 100, equal to the patch's net list), slack, clocks, crossings, electrical, DRC,
+  LVS and rtl, and `gatesim`, `size` and `equiv` found no `build/rrq_eco3/1_synth.v`, because
+  `make eco3` did not synthesize main's RTL. b9feab9 fixes that. A sign-off of `rrq_eco3` at b9feab9 on the same clean tree with `--only size,equiv` passed
+  both (SIGNOFF PARTIAL, 2 passed); the gate-level runs of the synthesized netlist and a whole
+  rerun had not finished when this release landed, so **release 1.2 is not signed off**.
+- **Figures** of the release run for `rrq_eco3`: setup +79.1 ps SS, +208.6 ps TT, +256.5 ps FF;
+  hold +9.9 ps FF; shift setup +458.9 ps SS; clock slew 47.1 ps TT; port skew 13.7 ps; power
+  101.1 mW; wire length 943,037 um (+1,848 um); coverage 99.76% and 99.21%; mutants 28/30 and
+  18/20. Own checks (`make eco3-checks`) passed but for the patch case, which needs the same
+  netlist. Views are in `views/rrq_eco3/`.
+- **CI** (`make ci`) passed on a clean clone of 37f4735 with an empty HOME in 1,694 s (28 min),
+  while the release run shared the machine; the mutants, run beside the layout steps, take most
+  of it.
 
 ## Release 1.1
 
@@ -69,12 +107,32 @@ The verdicts of release 1.1 are listed below.
 - **rrq_eco2** (the functional ECO, the design handed over): **SIGNOFF PASS**,
   30 checks passed (run 9; not applicable: antenna, levels, faults, record). Final DEF SHA-256 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb`.
 - Own checks (`make eco2-checks`): all pass on the final views and sign-off's SS parasitics: no banned cell (95,402 netlist instances), the 11 macros as released, spares (400 gates, 32 flops and 50 ties in 25 groups, every input tied), scan shift through 8 chains of 2,449 to 2,450 and 571 flops, four-state on RTL and netlist, the checks on internal state (12 runs), clock report (clk max 256.0 ps, skew 36.6 ps over 17,159 sinks; port registers 12.3 ps from their mean), SLVT 8.5%, utilization 66.48%; each bad-input case fails as it must (banned cells, moved macro, spare input on a signal, altered start, changed release file).
-- Listed misses: `make signoff`, which builds and signs off all three levels side by side, was not run end to end in this session. The release-1.0 level `rrq_eco` was signed off again from its rebuilt tree on main (SIGNOFF PASS, 30 checks, lock not applicable, figures equal to run 8's); `rrq` was rebuilt to the same final database but not signed off again. See Status.
+- `make signoff` was run end to end on a clean clone of 9a20cc5 after release 1.1 (1 h 49 min on
+  15 cores): `rrq` SIGNOFF PASS (28), `rrq_eco` SIGNOFF PASS (30) and `rrq_eco2` SIGNOFF PASS (31,
+  lock, record, frozen and rebuilt included), every figure equal to the table below. The release
+  run of 37f4735 signed all three off again.
+- Counts: the stage's record gives 9,278 cells added and 31,650 nets rerouted; the frozen check
+  gives 9,760 and 32,706, because it also counts the 482 spares and the 1,061 removed nets and
+  compares wires as sets of shapes (`runs/10_eco2.rst`, section 6).
 
 ## Status
 
 Release 1.0 meets every target below at both levels, with the sign-off command's verdict.
-Release 1.1 has the verdict SIGNOFF PASS. Open or listed:
+Release 1.1 has the verdict SIGNOFF PASS. Release 1.2 is not signed off (see Release 1.2).
+Open or listed:
+
+- `rrq_eco3`: SIGNOFF FAIL on gatesim, size and equiv in the release run, for the missing
+  synthesized netlist; fixed in b9feab9; `--only size,equiv` then passed on the same tree, and the whole rerun had not
+  finished at landing. The patched netlist was
+  proved equal to the RTL by the project's own equivalence run, and the sign-off's rtl check and
+  the gate-level runs of the final netlist passed.
+- Release 1.1's routed wire length is 941,189 um against 679,651 um at release 1.0 (+38.5%,
+  measured net by net by `make check-wire`): 211,134 um on 5,829 nets of the repair's buffers and
+  43,599 um on 3,344 patch nets, because the copied cones stand a median 35 um from the
+  registers that feed them. A metal-only ECO cannot recover it (`runs/10_eco2.rst`, section 5).
+- The pre-route estimate of release 1.2 showed 18 slews over 250 ps near the spares, which the
+  routed extraction does not; the map was accepted on the routed figures.
+- The south-west spare regions keep no spare flop after release 1.2.
 
 - Power, IR drop and every slack through an SRAM macro are estimates. The macros have typical
   timing views only, derated from the kit's corner ratios (Proxima-RRQ constraints, section 3.2).
@@ -93,9 +151,6 @@ Release 1.1 has the verdict SIGNOFF PASS. Open or listed:
   reserve is for later fixes of a few tens of gates.
 - After the repair, 81 input ports took an extra buffer ahead of the two buffers they drove,
   which sign-off does not need (about 15 ps of setup on those inputs).
-- `make signoff` for all three levels was not run end to end in this session (about two hours).
-  `rrq_eco` of release 1.0 was signed off again from the rebuilt release tree (SIGNOFF PASS);
-  `rrq` was rebuilt to the released database but its sign-off was not repeated.
 - Model finding P10 at four ways rests on an argument. The model ran 300 s without an error and
   did not finish.
 - The table of failed vectors holds four vectors, a fifth sends every window line to the host,
@@ -183,13 +238,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/rrq_eco2.toml --only lock,design,bench,mutants,coverage` on main's
-RTL, the testbench with its checks on internal state, and `make ci-eco2`: the release-1.0 tree
-against its manifest and that check's bad-input case, both release-1.0 levels built to the
-functional ECO's start, main's RTL synthesized and proved equal to the RTL, the patch through
-placement and input hold, the case of a start whose DEF is not the release's, and
-`signoff run --early` on the placed patch (18.5 minutes on commit 33413f3, on a clean clone
-with an empty HOME). Other targets are listed below.
+It runs `signoff run signoff/rrq_eco3.toml --only lock,design,bench,mutants,coverage` on main's
+RTL beside the testbench's checks on internal state and `make ci-eco3`: both release trees
+against their manifests with their bad-input cases, release 1.0 built to its kit-update ECO,
+release 1.1 built to its final DEF and held to its SHA-256, main's RTL synthesized and proved
+equal to the RTL, the patch mapped onto the spares, wired in and timed in both modes, its netlist
+proved equal to the RTL, the case of a start that is not the release's, and `signoff run
+--early` on the patched DEF (1,694 s on a clean clone of 37f4735 with an empty HOME, with the
+release run sharing the machine). Other targets are listed below.
 
 | target | what it does |
 |---|---|
@@ -206,9 +262,14 @@ with an empty HOME). Other targets are listed below.
 | `make signoff-eco2` | sign-off of `rrq_eco2`, after its hand-off views |
 | `make eco2-checks` | own checks of the functional ECO, the spares included, with their bad-input cases |
 | `make ci-eco2` | landing check of the functional ECO: release tree, patch through the hold step, equivalence of the new netlist, early sign-off |
+| `make release-1.1`, `make signoff-1.1` | release 1.1's functional ECO built and signed off in its own commit's tree |
+| `make eco3` | the metal-only ECO of release 1.2 (`build/rrq_eco3/`): synthesis, map, patch, held route, views, GDS |
+| `make eco3-estimate`, `make eco3-equivalence` | timing of the patch before routing, and its netlist proved equal to the RTL |
+| `make handoff-eco3`, `make signoff-eco3`, `make eco3-checks` | views, sign-off and own checks of release 1.2 |
+| `make ci-eco3` | landing check of the metal-only ECO |
 | `make macro-paths` | worst paths through the SRAM macro pins |
 | `make model` | the message and pipeline models of the bias flip (outside CI, about 10 minutes) |
-| `make signoff` | both levels of the checked-out tree from a clean build to GDS, both sign-offs, the own checks and the hand-off views (about 1 h 45 min for release 1.0) |
+| `make signoff` | every level from a clean build to GDS (releases 1.0 and 1.1 in their own trees), their sign-offs, own checks and hand-off views (2 h 41 min for the release run of 37f4735) |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
