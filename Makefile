@@ -276,13 +276,17 @@ clean:
 # ======================================================================
 
 # Each step runs even when an earlier one failed, and the summary counts
-# them. The function checks, whose mutants take most of the time, run
-# beside the layout steps, each at THREADS threads.
+# them. The function checks, whose bench and mutants take most of the
+# time, run beside the layout steps. The layout steps run at THREADS
+# threads, so that they repeat exactly; the simulations are independent
+# runs whose results do not depend on how many run at once, and take
+# CI_JOBS at a time.
 CI_STEPS = check-internal ci-eco3
+CI_JOBS ?= 8
 
 # The corners read the release-1.0 kit update's extraction rules
 ci-function: $(ECO2_BANNED)
-	signoff run -j $(THREADS) signoff/rrq_eco3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run -j $(CI_JOBS) signoff/rrq_eco3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci:
 	@mkdir -p build/ci
