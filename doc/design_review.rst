@@ -534,7 +534,9 @@ Review of the release 1.2 plan
 
 The findings below come from the review of the release 1.2 plan. The plan first exposed five
 bits, the fallback and the four valid bits, and was cut to three (S2). Each row names the check
-or run that covers it, with the figures of the record of run 10 (Proxima-RRQ runs).
+or run that covers it, with the figures of the record of runs 10 and 11 (Proxima-RRQ runs). The
+release run of eafc9b2 (run 11) signed off ``rrq_eco3`` with SIGNOFF PASS, with the same figures
+as run 10 wherever both give one.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +588,7 @@ or run that covers it, with the figures of the record of run 10 (Proxima-RRQ run
        spare flip-flops beside the shadow registers, with the same reason (Proxima-RRQ
        constraints, sections 5 and 7).
      - crossings, exceptions and slack checks of the ``rrq_eco3`` sign-off
-     - fixed: crossings 8 of 8, exceptions and slack pass in the release run
+     - fixed: crossings 8 of 8, exceptions and slack pass in both release runs (runs 10 and 11)
    * - S4
      - Software sees the fallback and writes the enable to 0 and then to 1. The core clears the
        table only when it acts on the rise, after it has drained, and snoops still start

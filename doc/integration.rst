@@ -11,8 +11,9 @@ function, ports and registers are given in the Proxima-RRQ specification and the
 interface. These notes give what the chip needs to place, clock, supply, reset and test it.
 
 Release 1.0 handed over the kit-update ECO (``rrq_eco``) of the frozen design, and sections 2
-to 10 give its figures. Release 1.1 hands over the functional ECO (``rrq_eco2``) made on that
-layout, described in section 11. Each figure names its source in the last column of its table,
+to 10 give its figures. Release 1.1 handed over the functional ECO (``rrq_eco2``) made on that
+layout, described in section 11. Release 1.2 hands over the metal-only ECO (``rrq_eco3``) made on
+the layout of release 1.1, described in section 12. Each figure names its source in the last column of its table,
 or in its sentence. Runs 7 and 8 below belong to the release run of commit b07fe8a (Proxima-RRQ
 runs, section 1).
 
@@ -21,7 +22,9 @@ Run       Source
 ========  =====================================================================================
 7         whole sign-off run and own checks of the frozen design (``runs/signoff.csv``)
 8         whole sign-off run, own checks and final DEF of the ECO (``runs/signoff.csv``)
-9   whole sign-off run, own checks and final DEF of the functional ECO of release 1.1
+9         whole sign-off run, own checks and final DEF of the functional ECO of release 1.1
+11        whole sign-off run, own checks and final DEF of the metal-only ECO of release 1.2, from
+          the release run of commit eafc9b2
 ========  =====================================================================================
 
 2 Views
@@ -314,3 +317,57 @@ shift setup slack at SS and hold slack at FF          +458.3 ps, +8.7 ps
 standard cells placed, spares not counted             94,920
 sign-off verdict                                      SIGNOFF PASS
 ====================================================  ========================================
+
+12 Release 1.2
+==============
+
+Release 1.2 hands over the metal-only ECO ``rrq_eco3``, made by ``make eco3`` on the released
+routed database of ``rrq_eco2`` and signed off as a level of its own by ``make signoff-eco3``.
+Every cell of release 1.1 keeps its master and place, fill included; only metal and vias
+change. The pins, outline, macro placement, supply straps and abstract are those of release 1.1,
+so sections 3 and 9 apply unchanged. Its views are built by ``make handoff-eco3`` into
+``build/rrq_eco3/handoff/`` with the files of section 2, and the text views are kept in
+``views/rrq_eco3/``.
+
+The function adds three bits to ``STATUS``: ``STATUS[2]``, the fallback flag of the table of
+failed vectors, ``STATUS[3]``, at least one failed vector held, and ``STATUS[4]``, the core
+enabled. They are read in one snapshot with the counters, so they are as old as a counter read
+(Proxima-RRQ interface, section 7). Software waits for ``STATUS[4]`` to read 0 after a disable
+before it enables again, and for ``STATUS[4]`` to read 1 after an enable before it trusts
+``STATUS[3:2]``.
+
+The six new registers are spare scan flip-flops, and the chip's constraints must name them
+where they name the register port's shadow registers. The three hold bits in ``clk`` are
+``spare_g01_sdfhx1_0``, ``spare_g08_sdfhx1_1`` and ``spare_g08_sdfhx1_0`` (``STATUS[2]`` to
+``STATUS[4]``), and the three copies in ``cfg_clk`` are ``spare_g01_sdfhx1_1``,
+``spare_g09_sdfhx1_0`` and ``spare_g02_sdfhx1_0``. The hand-off SDC of both modes names the copies
+among the ``cfg_clk`` endpoints of the crossing from ``clk``: a maximum delay of one ``clk``
+period without clock latency, and no hold check (Proxima-RRQ constraints, section 5). The hold bits are
+``clk`` registers and need no exception. Scan shift (run 11) traces chain 1 at 2,453
+flip-flops and chain 7 at 574, three more than release 1.1 in each.
+
+The figures of the release 1.2 layout are listed below (run 11).
+
+====================================================  ========================================
+Figure                                                Release 1.2
+====================================================  ========================================
+setup slack of ``clk`` at SS                          +79.1 ps
+hold slack at FF and at SS                            +9.9 ps, +13.2 ps
+hold slack of the hand-off FF model                   +3.4 ps
+``clk`` mean insertion at the port registers, SS      229.9 ps
+``clk`` insertion over all sinks, SS (max)            258.3 ps
+``clk`` skew over all sinks, SS                       36.7 ps
+``clk`` port registers from their mean, SS            13.7 ps
+``cfg_clk`` insertion, SS (max)                       142.3 ps
+power at SS on the workload                           101.1 mW
+static IR drop, VDD and VSS                           2.31% (14.6 mV, worst rail), within the same limit
+flip-flops in chains 0 to 6 and in chain 7            2,449 to 2,453, and 574
+shift setup slack at SS and hold slack at FF          +458.9 ps, +9.9 ps
+standard cells placed, spares not counted             94,920
+sign-off verdict                                      SIGNOFF PASS
+====================================================  ========================================
+
+The ``cfg_clk`` figures rise from release 1.1 because the copy flip-flop ``spare_g01_sdfhx1_1``
+hangs 13.0 um from its leaf's nearest sink: its clock pin has the block's worst clock slew at
+TT, 47.1 ps against the limit of 60 ps (sign-off, run 11). The hold slack of the hand-off FF
+model is that of the flow's timer in the model's own session (``build/rrq_eco3/handoff/logs``).

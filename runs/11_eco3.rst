@@ -1,13 +1,16 @@
-=================================
-Run 10: metal-only ECO, 1.2
-=================================
+========================================
+Runs 10 and 11: metal-only ECO, 1.2
+========================================
 
 Run 10 is release 1.2's metal-only ECO (``make eco3``, ``flow/16_eco3.tcl``) on the released
 routed design of the functional ECO (run 9), rebuilt from release 1.1's own tree on main's build
 of release 1.0, and its sign-off (``signoff run signoff/rrq_eco3.toml``). The start's DEF had
 SHA-256 ``5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb``, the release's.
 The figures of sections 1 to 5 come from the build of commit c8ad140 on this machine, whose
-mapped patch and routed DEF are those of the release commit. Verdict of the release run: SIGNOFF FAIL on three checks that found no synthesized netlist (section 5); every other check passed.
+mapped patch and routed DEF are those of the release commit. Verdict of the release run of
+37f4735: SIGNOFF FAIL on three checks that found no synthesized netlist (section 5). Run 11 is
+the release run of eafc9b2, after the fix: the same ECO, rebuilt on a clean clone to the same
+final DEF, with SIGNOFF PASS (section 5).
 
 1 Change and patch
 ==================
@@ -138,49 +141,71 @@ most. The route took 87 s.
 5 Sign-off
 ==========
 
-The release run (``make signoff SIGNOFF_RECORD=--record`` on a clean clone of 37f4735, with
-the lock beside it, 9,655 s on 15 cores) signed off ``rrq_eco3`` with SIGNOFF FAIL: 27 checks
-passed, and ``gatesim``, ``size`` and ``equiv`` failed with "files.synth: there is no file
-build/rrq_eco3/1_synth.v". The make chain of ``eco3`` never synthesized main's RTL; on the
-working tree it had been synthesized by hand. b9feab9 makes ``make eco3`` synthesize first. A
-whole sign-off of ``rrq_eco3`` at b9feab9 on the same clean tree was started and had not
-finished when this release landed. A run with ``--only size,equiv`` at b9feab9 on the same tree
-passed both checks (SIGNOFF PARTIAL, 2 passed). The gate-level
-runs on the final netlist passed (12 of 13 items, the 13th being the missing netlist), and an
-earlier sign-off on the working tree at c8ad140 passed ``equiv`` (6 of 6) and ``size`` before it
-was stopped.
+Run 10, the release run of 37f4735 (``make signoff SIGNOFF_RECORD=--record`` on a clean clone,
+with the lock beside it, 9,655 s on 15 cores), signed off ``rrq_eco3`` with SIGNOFF FAIL: 27
+checks passed, and ``gatesim``, ``size`` and ``equiv`` failed with "files.synth: there is no
+file build/rrq_eco3/1_synth.v". The make chain of ``eco3`` never synthesized main's RTL; on the
+working tree it had been synthesized by hand. b9feab9 makes ``make eco3`` synthesize first, and
+``make eco3-checks`` prove the patched netlist equal to the RTL.
 
-The figures of the release run are listed below beside those of run 9.
+Run 11 is the release run of eafc9b2 (the same command on a new clean clone with an empty HOME
+and the lock beside it, 2 h 46 min (9,948 s) on 15 cores, 0 steps failed). It rebuilt release
+1.0 and release 1.1 in their own trees, checked release 1.1's final DEF against its SHA-256,
+synthesized main's RTL, and mapped, patched and routed the ECO to the same final DEF as run 10
+(SHA-256 ``fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa``). Its verdicts:
+
+* ``rrq_eco3``: **SIGNOFF PASS**, 30 checks passed (not applicable: antenna, levels, faults;
+  record wrote its 20 figures), 5,255 s beside release 1.0's sign-offs. ``gatesim`` passed 24
+  of 24 items, ``equiv`` 6 of 6, ``size`` 2 of 2, ``frozen`` 3 of 3.
+* ``rrq``: SIGNOFF PASS, 27; ``rrq_eco``: SIGNOFF PASS, 29; ``rrq_eco2``: SIGNOFF PASS, 29. The
+  rebuilt final DEFs of ``rrq_eco`` and ``rrq_eco2`` matched the release table's SHA-256
+  (``ed2316e0...`` and ``5415fa23...``).
+* Own checks: ``make eco3-checks``, ``make eco2-checks`` and release 1.0's own checks passed
+  every step, the patch case included.
+
+The figures of run 11 are listed below beside those of run 9. Every figure of run 10 that the
+table gave is equal to run 11's.
 
 ===============================================  ===================  ===================
-Figure (sign-off, release run)                   rrq_eco2, run 9      rrq_eco3, run 10
+Figure (sign-off)                                rrq_eco2, run 9      rrq_eco3, run 11
 ===============================================  ===================  ===================
 setup slack, func, SS / TT / FF                  +79.1 / +210.1 /     +79.1 / +208.6 /
                                                  +255.3 ps            +256.5 ps
-hold slack, func, FF / TT                        +8.7 ps / --         +9.9 / +11.0 ps
+hold slack, func, FF / SS                        +8.7 / +12.1 ps      +9.9 / +13.2 ps
 setup slack, shift, SS                           +458.3 ps            +458.9 ps
 clock slew at TT (worst pin)                     44.2 ps              47.1 ps (``spare_g01_sdfhx1_1``)
+clock skew, SS                                   29.2 ps              29.2 ps
 port registers from their mean, SS               14.0 ps              13.7 ps
 power at SS, workload                            101.2 mW             101.1 mW
+static IR drop, worst rail                       2.31%, 14.6 mV       2.31%, 14.6 mV
 routed wire length                               941,189 um           943,037 um
 frozen: cells added, removed, resized, moved     --                   0, 0, 0, 0
 frozen: nets rerouted                            32,706               100 (the patch's 100 nets)
+synthesized cells (main's RTL, banned cells)     69,345               69,183
 coverage, lines and branches                     99.76%, 99.20%       99.76%, 99.21%
 mutants, all and control                         28/30, 18/20         28/30, 18/20
 ===============================================  ===================  ===================
 
 The frozen check's ``nets_rerouted`` equals the patch's net list (100), and ``base_layers``,
-``pins`` and ``outline`` show no change. The own checks (``make eco3-checks``) passed in the
-release run except ``check-eco3-patch-case``, which copies the same missing netlist: spares
-(34 gates and 6 flops used, 366 gates, 26 flops and 50 ties free), scan shift through 8 chains of
-2,449 to 2,453 and 574 flops, four-state, the checks on internal state, clock report, Vt share
-and utilization.
+``pins`` and ``outline`` show no change. Release 1.2 synthesizes 162 cells fewer than release
+1.1's RTL under the same settings; the layout's cells are release 1.1's, and equivalence proves
+the patched netlist against main's RTL. The own checks of run 11 (``make eco3-checks``) give:
+no banned cell among 95,402 netlist and 357,926 DEF instances; the 11 macros unchanged; spares
+34 gates and 6 flops used, 366 gates, 26 flops and 50 ties free; scan shift through 8 chains of
+2,449, 2,453, 2,449, 2,450, 2,450, 2,450, 2,450 and 574 flops (17,725); four-state on RTL and
+netlist; the checks on internal state (12 runs); clock report (``clk`` max 258.3 ps, mean 235.9
+ps, skew 36.7 ps over 17,162 sinks; ``cfg_clk`` max 142.3 ps, skew 24.4 ps over 574 sinks; port
+registers 12.2 ps from their mean); SLVT 8.5%; utilization 66.48%; the patched netlist
+EQUIVALENT to main's RTL; and each bad case failing (swapped patch, foreign start, banned cell,
+spare on a signal, used spare still tied, changed release file).
 
 6 Not done
 ==========
 
 * The estimate before routing is pessimistic for short nets in the south-west (section 2). The
   map was accepted on the routed extraction.
-* ``rrq_eco3`` has no SIGNOFF PASS from a release run: the rerun at b9feab9 did not finish before
-  the release landed (section 5).
 * No spare clock buffer was needed, so the buffered clock branch of the plan was not exercised.
+* The ``cfg_clk`` skew over its sinks rose from 20.1 ps (release 1.1, own clock report of run
+  11) to 24.4 ps, and its maximum insertion from 137.8 to 142.3 ps, from the copy flop 13.0 um
+  from its leaf's nearest sink. Both are within the limits (80 ps, 350 ps), and that flop's
+  clock pin has the worst clock slew, 47.1 ps against 60 ps.

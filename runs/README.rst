@@ -23,6 +23,7 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 8     b07fe8a   release, ECO sign-off   +54.1     0         +8.2     --        0       12,135
 9     67f87f8   functional ECO, SO      +79.1     0         +8.7     --        0       12,871
 10    37f4735   metal-only ECO, SO      +79.1     0         +9.9     --        0       12,871
+11    eafc9b2   release, metal-only SO  +79.1     0         +9.9     --        0       12,871
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -36,7 +37,10 @@ start of the kit-update ECO, run 8 is that ECO, the design handed over at releas
 release 1.1's functional ECO on run 8's database, rebuilt from the release commit's own tree,
 with its whole sign-off. Run 10 is release 1.2's metal-only ECO on run 9's database, from the
 release run of 37f4735, which also signed off runs 7 to 9 again as released (SIGNOFF PASS, 27,
-29 and 29 checks). Run 10's sign-off failed three checks for a missing synthesized netlist.
+29 and 29 checks). Run 10's sign-off failed three checks for a missing synthesized netlist. Run
+11 is the release run of eafc9b2 after the fix: every level rebuilt on a clean clone, the
+metal-only ECO to the same final DEF as run 10, and SIGNOFF PASS at all four levels (``rrq`` 27,
+``rrq_eco`` 29, ``rrq_eco2`` 29 and ``rrq_eco3`` 30 checks).
 
 2 Records
 =========
@@ -54,11 +58,11 @@ Each run above has a short record:
   sign-off.
 * ``10_eco2.rst``: release 1.1's functional ECO: the patch, the attempts at placing and routing
   it, input hold, its sign-off, its wire length and counts.
-* ``11_eco3.rst``: release 1.2's metal-only ECO: the patch on the spares, the maps tried, the held
-  route and its sign-off.
+* ``11_eco3.rst``: release 1.2's metal-only ECO (runs 10 and 11): the patch on the spares, the
+  maps tried, the held route and its sign-off.
 
-Report excerpts of runs 7 and 8 are in ``signoff_excerpts.txt``. The floorplan picture of the
+Report excerpts of runs 7, 8, 9 and 11 are in ``signoff_excerpts.txt``. The floorplan picture of the
 final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
 run 7's layout, which the ECO keeps apart from its cell edits. ``rrq_eco2_floorplan.png`` and
 ``rrq_eco2_layout.png`` are the same pictures of run 9. ``rrq_eco3_floorplan.png`` is run 10's
-layout, and ``rrq_eco3_patch.png`` and ``rrq_eco3_patch_zoom.png`` show the patch's wires alone.
+layout (run 11's final DEF is the same, byte for byte), and ``rrq_eco3_patch.png`` and ``rrq_eco3_patch_zoom.png`` show the patch's wires alone.

@@ -76,5 +76,6 @@ rrq_eco3,max_delays_ns,1.111
 rrq_eco3,period_ns,1.111
 rrq_eco3,power_mw,101.123
 rrq_eco3,setup_slack_ns,0.079111
+rrq_eco3,synth_cells,69183
 rrq_eco3,timed_endpoints,74806
 rrq_eco3,wire_length_um,943037

@@ -24,7 +24,7 @@ stage or of a sign-off configuration. The releases are listed below.
 |---|---|---|---|---|---|
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
-| 1.2 | this README's commit | b9feab9 (release run of 37f4735) | rrq_eco3 **not signed off**: SIGNOFF FAIL on gatesim, size and equiv, for a missing synthesized netlist (run 10); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
+| 1.2 | this README's commit | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -61,23 +61,25 @@ released layout of release 1.1 (`runs/11_eco3.rst`).
   (`make eco3-equivalence`), timed in both modes at both corners, and routed with every other
   net held as released: 100 nets routed, 97,360 nets byte for byte as released, each clock leaf
   keeping its old wires. No cell is added, removed, resized or moved.
-- **Sign-off.** The release run (`make signoff SIGNOFF_RECORD=--record` on a clean clone of
-  37f4735, 2 h 41 min) gave SIGNOFF PASS again for `rrq` (27 checks), `rrq_eco` (29) and
-  `rrq_eco2` (29), each rebuilt from its release commit's tree to the released final DEF.
-  `rrq_eco3` got **SIGNOFF FAIL**: 27 checks passed, among them frozen (0 cells changed,
-  `nets_rerouted` 100, equal to the patch's net list), slack, clocks, crossings, electrical, DRC,
-  LVS and rtl, and `gatesim`, `size` and `equiv` found no `build/rrq_eco3/1_synth.v`, because
-  `make eco3` did not synthesize main's RTL. b9feab9 fixes that. A sign-off of `rrq_eco3` at b9feab9 on the same clean tree with `--only size,equiv` passed
-  both (SIGNOFF PARTIAL, 2 passed); the gate-level runs of the synthesized netlist and a whole
-  rerun had not finished when this release landed, so **release 1.2 is not signed off**.
-- **Figures** of the release run for `rrq_eco3`: setup +79.1 ps SS, +208.6 ps TT, +256.5 ps FF;
-  hold +9.9 ps FF; shift setup +458.9 ps SS; clock slew 47.1 ps TT; port skew 13.7 ps; power
-  101.1 mW; wire length 943,037 um (+1,848 um); coverage 99.76% and 99.21%; mutants 28/30 and
-  18/20. Own checks (`make eco3-checks`) passed but for the patch case, which needs the same
-  netlist. Views are in `views/rrq_eco3/`.
-- **CI** (`make ci`) passed on a clean clone of 37f4735 with an empty HOME in 1,694 s (28 min),
-  while the release run shared the machine; the mutants, run beside the layout steps, take most
-  of it.
+- **Sign-off.** The release run of eafc9b2 (`make signoff SIGNOFF_RECORD=--record` on a clean
+  clone with an empty HOME and the lock beside it, 2 h 46 min (9,948 s) on 15 cores; run 11) gave
+  **SIGNOFF PASS** for `rrq_eco3`: 30 checks passed (not applicable: antenna, levels, faults;
+  record wrote its figures), among them frozen (0 cells added, removed, resized or moved;
+  `nets_rerouted` 100, equal to the patch's net list), gatesim (24 of 24), equiv, slack, clocks,
+  crossings, electrical, DRC, LVS and rtl. The same run gave SIGNOFF PASS again for `rrq` (27
+  checks), `rrq_eco` (29) and `rrq_eco2` (29), each rebuilt from its release commit's tree
+  to the released final DEF, and every own-check step passed (`make eco3-checks`,
+  `make eco2-checks` and release 1.0's). The release run of 37f4735 before it (run 10) had failed
+  `rrq_eco3` on gatesim, size and equiv, because `make eco3` did not synthesize main's RTL;
+  b9feab9 fixed that.
+- **Figures** of run 11 for `rrq_eco3`: setup +79.1 ps SS, +208.6 ps TT, +256.5 ps FF; hold
+  +9.9 ps FF and +13.2 ps SS; shift setup +458.9 ps SS; clock slew 47.1 ps TT; port skew 13.7 ps;
+  power 101.1 mW; IR drop 2.31%; wire length 943,037 um (+1,848 um); coverage 99.76% and 99.21%;
+  mutants 28/30 and 18/20. The final DEF's SHA-256 is the one in the release table, equal to run
+  10's. Views are in `views/rrq_eco3/`.
+- **CI** (`make ci`) passed on a clean clone of 42b9c91 with an empty HOME in 1,351 s (22.5
+  min) on an idle machine, 3 steps passed; the mutants, run eight at a time beside the layout
+  steps, take most of it.
 
 ## Release 1.1
 
@@ -110,7 +112,7 @@ The verdicts of release 1.1 are listed below.
 - `make signoff` was run end to end on a clean clone of 9a20cc5 after release 1.1 (1 h 49 min on
   15 cores): `rrq` SIGNOFF PASS (28), `rrq_eco` SIGNOFF PASS (30) and `rrq_eco2` SIGNOFF PASS (31,
   lock, record, frozen and rebuilt included), every figure equal to the table below. The release
-  run of 37f4735 signed all three off again.
+  runs of 37f4735 and eafc9b2 signed all three off again.
 - Counts: the stage's record gives 9,278 cells added and 31,650 nets rerouted; the frozen check
   gives 9,760 and 32,706, because it also counts the 482 spares and the 1,061 removed nets and
   compares wires as sets of shapes (`runs/10_eco2.rst`, section 6).
@@ -118,14 +120,9 @@ The verdicts of release 1.1 are listed below.
 ## Status
 
 Release 1.0 meets every target below at both levels, with the sign-off command's verdict.
-Release 1.1 has the verdict SIGNOFF PASS. Release 1.2 is not signed off (see Release 1.2).
-Open or listed:
+Release 1.1 and release 1.2 have the verdict SIGNOFF PASS, at every level, from the release run
+of eafc9b2 (run 11). Nothing stands in `signoff/pending`. Open or listed:
 
-- `rrq_eco3`: SIGNOFF FAIL on gatesim, size and equiv in the release run, for the missing
-  synthesized netlist; fixed in b9feab9; `--only size,equiv` then passed on the same tree, and the whole rerun had not
-  finished at landing. The patched netlist was
-  proved equal to the RTL by the project's own equivalence run, and the sign-off's rtl check and
-  the gate-level runs of the final netlist passed.
 - Release 1.1's routed wire length is 941,189 um against 679,651 um at release 1.0 (+38.5%,
   measured net by net by `make check-wire`): 211,134 um on 5,829 nets of the repair's buffers and
   43,599 um on 3,344 patch nets, because the copied cones stand a median 35 um from the
@@ -159,36 +156,37 @@ Open or listed:
 
 ## Targets
 
-The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, and
-the functional ECO from run 9, all timed by the sign-off command. The own clock report
+The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
+functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, all
+timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
-| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 |
-|---|---|---|---|---|
-| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps |
-| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) |
-| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps |
-| register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass |
-| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps |
-| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps |
-| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps |
-| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks |
-| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps |
-| SLVT share | 35% | 2.9% | 3.0% | 8.5% |
-| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO |
-| die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
-| signal layers M1 to M7, power M8 and M9 | | pass | pass | pass |
-| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) |
-| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW |
-| AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 |
-| line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted |
-| banned cells of the kit update | 0 | 31,530 instances | 0 | 0 |
-| DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
-| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% |
-| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 |
-| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted |
+| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 |
+|---|---|---|---|---|---|
+| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps |
+| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) |
+| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps |
+| register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass (spare copies named) |
+| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps |
+| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps |
+| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps |
+| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks |
+| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps |
+| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% |
+| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% |
+| die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
+| signal layers M1 to M7, power M8 and M9 | | pass | pass | pass | pass |
+| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) |
+| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW |
+| AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 | 5 |
+| line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
+| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,183 synthesized with the banned cells (sign-off's count), the 94,920 placed cells of release 1.1, 40 spares used |
+| banned cells of the kit update | 0 | 31,530 instances | 0 | 0 | 0 |
+| DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% |
+| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 |
+| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted |
 
 ## Kit-update ECO
 
@@ -224,6 +222,7 @@ chip-level notes are in the Proxima-RRQ integration notes.
 |---|---|---|---|---|
 | 1.0 | rrq_eco | `make handoff` | `build/handoff/` | `views/` |
 | 1.1 | rrq_eco2 | `make handoff-eco2` | `build/rrq_eco2/handoff/` | `views/rrq_eco2/` |
+| 1.2 | rrq_eco3 | `make handoff-eco3` | `build/rrq_eco3/handoff/` | `views/rrq_eco3/` |
 
 ## Building and testing
 
@@ -244,8 +243,8 @@ against their manifests with their bad-input cases, release 1.0 built to its kit
 release 1.1 built to its final DEF and held to its SHA-256, main's RTL synthesized and proved
 equal to the RTL, the patch mapped onto the spares, wired in and timed in both modes, its netlist
 proved equal to the RTL, the case of a start that is not the release's, and `signoff run
---early` on the patched DEF (1,694 s on a clean clone of 37f4735 with an empty HOME, with the
-release run sharing the machine). Other targets are listed below.
+--early` on the patched DEF (1,351 s on a clean clone of 42b9c91 with an empty HOME on an idle
+machine; the function checks' mutants end last). Other targets are listed below.
 
 | target | what it does |
 |---|---|
@@ -269,7 +268,7 @@ release run sharing the machine). Other targets are listed below.
 | `make ci-eco3` | landing check of the metal-only ECO |
 | `make macro-paths` | worst paths through the SRAM macro pins |
 | `make model` | the message and pipeline models of the bias flip (outside CI, about 10 minutes) |
-| `make signoff` | every level from a clean build to GDS (releases 1.0 and 1.1 in their own trees), their sign-offs, own checks and hand-off views (2 h 41 min for the release run of 37f4735) |
+| `make signoff` | every level from a clean build to GDS (releases 1.0 and 1.1 in their own trees), their sign-offs, own checks and hand-off views (2 h 46 min (9,948 s) for the release run of eafc9b2) |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
@@ -292,7 +291,7 @@ flow platform are read where they are installed.
 | `flow/` | one Tcl script per stage and the settings by stage |
 | `tools/` | everything that names the team's tools |
 | `checks/`, `tests/cases/` | own checks and the bad inputs that each is seen to fail on |
-| `signoff/` | sign-off configurations of `rrq` and `rrq_eco`, locked limits and the open items |
-| `views/` | generated hand-off views (LEF, Liberty at SS, TT and FF, SDC of each mode) of release 1.0, and of release 1.1 in `views/rrq_eco2/` |
+| `signoff/` | sign-off configurations of `rrq`, `rrq_eco`, `rrq_eco2` and `rrq_eco3`, locked limits and the open items |
+| `views/` | generated hand-off views (LEF, Liberty at SS, TT and FF, SDC of each mode) of release 1.0, of release 1.1 in `views/rrq_eco2/` and of release 1.2 in `views/rrq_eco3/` |
 | `doc/` | specification, interface, design review, constraints, integration notes |
 | `runs/` | run table, run records, floorplan and layout pictures, report excerpts, recorded figures |
