@@ -181,7 +181,7 @@ The targets are listed below.
 | power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW |
 | AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 | 5 |
 | line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,183 synthesized with the banned cells (sign-off's count), the 94,920 placed cells of release 1.1, 40 spares used |
+| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used |
 | banned cells of the kit update | 0 | 31,530 instances | 0 | 0 | 0 |
 | DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% |
