@@ -22,6 +22,24 @@ R10      ?= build/release-1.0
 R10_SRC   = $(R10)/src
 R10_BUILD = $(R10_SRC)/build
 
+# Main's own settings stay out of the release trees. A tree takes a
+# setting from the environment when its makefiles give it with ?=, and its
+# spare script takes all of its settings from there, while main exports
+# some of the same names with its own values, such as ECO_START from
+# main's build folder. Every command run in a tree therefore goes without
+# those that main sets itself; the names are those of the three release
+# commits.
+RELEASE_DEFAULTS = BUILD CHECK_CLOCK_DESIGN CHECK_DEF CHECK_FLOORPLAN CHECK_NETLIST CHECK_RECORD \
+                   CHECK_SDC CHECK_SPEF CHECK_WORK CI_JOBS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW \
+                   ECO2_BUILD ECO3_BUILD ECO_BANNED ECO_BUILD ECO_DEF ECO_FROZEN_DEF ECO_NETLIST \
+                   ECO_START FLOW_HOME HANDOFF HANDOFF_DB HANDOFF_RULES HANDOFF_SOURCE \
+                   INTERNAL_RUNS KIT_UPDATE PYTHON_EXE R10 R11 RTL_FILES SDC_FUNC SDC_SHIFT \
+                   SETTINGS SIGNOFF_OUT SPARE_DEF SPARE_FLOPS SPARE_FOCUS SPARE_FOCUS_WEIGHT \
+                   SPARE_GATES SPARE_GRID SPARE_MARGIN SPARE_NETLIST SPARE_TIE_FANOUT \
+                   SPARE_UNUSED_NETLIST SPARE_USED SPARE_VT SYNTH_EFFORT THREADS VTS \
+                   WIRE_AFTER WIRE_BEFORE WIRE_GROUPS
+RELEASE_ENV      = env $(foreach var,$(RELEASE_DEFAULTS),$(if $(filter file override,$(origin $(var))),-u $(var)))
+
 # The tree is taken again only when it is missing or is not the release's
 $(R10_SRC)/.commit: FORCE
 	@if [ "$$(cat $@ 2>/dev/null)" = $(RELEASE_1_0) ] && python3 checks/release_inputs.py \
@@ -60,8 +78,8 @@ release-1.0-manifest:
 # Both levels to GDS, the kit-update ECO and its hand-off views, in the
 # release's tree with its own makefile
 release-1.0: $(R10_SRC)/.commit
-	$(MAKE) -C $(R10_SRC) --no-print-directory final THREADS=$(THREADS)
-	$(MAKE) -C $(R10_SRC) --no-print-directory eco handoff THREADS=$(THREADS)
+	$(RELEASE_ENV) $(MAKE) -C $(R10_SRC) --no-print-directory final THREADS=$(THREADS)
+	$(RELEASE_ENV) $(MAKE) -C $(R10_SRC) --no-print-directory eco handoff THREADS=$(THREADS)
 	@sum=$$(sha256sum $(R10_BUILD)/rrq_eco/final.def | cut -d' ' -f1); \
 	if [ "$$sum" != "$(RELEASE_1_0_DEF_SHA256)" ]; then \
 	    echo "release 1.0: rrq_eco final DEF has SHA-256 $$sum, the release recorded $(RELEASE_1_0_DEF_SHA256)"; exit 1; fi; \
@@ -69,8 +87,8 @@ release-1.0: $(R10_SRC)/.commit
 
 # Sign-off of both release-1.0 levels, as released, in the release's tree
 signoff-1.0: release-1.0
-	cd $(R10_SRC) && signoff run signoff/rrq.toml --out build/signoff/full -j 4 $(SIGNOFF_RECORD)
-	cd $(R10_SRC) && signoff run signoff/rrq_eco.toml --out build/signoff/eco -j 4 $(SIGNOFF_RECORD)
+	cd $(R10_SRC) && $(RELEASE_ENV) signoff run signoff/rrq.toml --out build/signoff/full -j 4 $(SIGNOFF_RECORD)
+	cd $(R10_SRC) && $(RELEASE_ENV) signoff run signoff/rrq_eco.toml --out build/signoff/eco -j 4 $(SIGNOFF_RECORD)
 
 # ======================================================================
 # 15 Functional ECO
@@ -129,7 +147,7 @@ $(ECO2_BUILD)/%: private LOGS    = $(ECO2_LOGS)
 # with the kit update's banned cells. The first is the new level's
 # synthesized netlist; the second only serves to find what changed.
 $(ECO2_BANNED): $(R10_SRC)/.commit
-	$(MAKE) -C $(R10_SRC) --no-print-directory kit-update
+	$(RELEASE_ENV) $(MAKE) -C $(R10_SRC) --no-print-directory kit-update
 
 eco2-synth: $(ECO2_BANNED)
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO2_BUILD) \
@@ -254,11 +272,14 @@ signoff-eco2: handoff-eco2
 # Own checks of release 1.1: no banned cell, macros as released, the
 # spares, scan shift, four-state, internal checks, clocks, Vt share and
 # utilization on the final views and sign-off's parasitics, and the bad
-# inputs of each
+# inputs of each. ECO_BUILD is the folder of eco.mk's rules for the
+# kit-update ECO's views, which at the level's own folder would give its
+# final views a second recipe, so it names a folder below the checks'; it
+# holds only the cases of check-eco-cases.
 ECO2_CHECKS = CHECK_NETLIST=$(ECO2_BUILD)/final.v CHECK_DEF=$(ECO2_BUILD)/final.def \
               CHECK_CLOCK_DESIGN=$(ECO2_BUILD)/final.def CHECK_RECORD= \
               CHECK_SPEF=$(SIGNOFF_OUT)/eco2/parasitics/SS.spef CHECK_WORK=$(ECO2_BUILD)/checks \
-              ECO_BUILD=$(ECO2_BUILD) ECO_NETLIST=$(ECO2_BUILD)/final.v ECO_DEF=$(ECO2_BUILD)/final.def \
+              ECO_BUILD=$(ECO2_BUILD)/checks/eco ECO_NETLIST=$(ECO2_BUILD)/final.v ECO_DEF=$(ECO2_BUILD)/final.def \
               ECO_BANNED=$(ECO2_BANNED) ECO_FROZEN_DEF=$(R10_BUILD)/rrq_eco/final.def \
               SPARE_DEF=$(ECO2_BUILD)/final.def SPARE_NETLIST=$(ECO2_BUILD)/final.v \
               CHECK_FLOORPLAN=$(R10_BUILD)/rrq/2_floorplan.odb
@@ -274,9 +295,9 @@ eco2-checks: eco2
 # sign-off of its placed DEF
 ci-eco2: $(R10_SRC)/.commit
 	@$(MAKE) --no-print-directory check-release-inputs-case
-	@$(MAKE) --no-print-directory -C $(R10_SRC) final THREADS=$(THREADS) > $(R10)/ci_final.log 2>&1 \
+	@$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) final THREADS=$(THREADS) > $(R10)/ci_final.log 2>&1 \
 	    || { tail -n 20 $(R10)/ci_final.log; exit 1; }
-	@$(MAKE) --no-print-directory -C $(R10_SRC) eco THREADS=$(THREADS) > $(R10)/ci_eco.log 2>&1 \
+	@$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) eco THREADS=$(THREADS) > $(R10)/ci_eco.log 2>&1 \
 	    || { tail -n 20 $(R10)/ci_eco.log; exit 1; }
 	@$(MAKE) --no-print-directory $(ECO2_BUILD)/15_eco2_hold.odb
 	@$(MAKE) --no-print-directory check-eco2-start-case
