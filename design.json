@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "clk", "period_ns": 1.000, "target_ns": 1.000},
     {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

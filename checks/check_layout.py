@@ -339,7 +339,8 @@ def check_chains(faults, settings, design):
                     nets.append(drivers.get((inst, "Y")))
         return flops_found, ports_found
 
-    flops = {name for name, c in components.items() if c[0].startswith("SDF")}
+    # Spare flops stay off the chains until an ECO takes one into use
+    flops = {name for name, c in components.items() if c[0].startswith("SDF") and not name.startswith("spare_")}
     seen = set()
     for chain in range(CHAINS):
         net = drivers.get(("PIN", f"scan_in[{chain}]"))

@@ -219,7 +219,8 @@ SPARE_UNUSED_NETLIST ?=
 
 # DEF, netlist
 spare_check = python3 checks/spare_check.py --def $(1) --netlist $(2) --grid $(SPARE_GRID) \
-    --focus '$(SPARE_FOCUS)' --focus-weight $(SPARE_FOCUS_WEIGHT) $(if $(SPARE_USED),--used $(SPARE_USED))
+    --focus '$(SPARE_FOCUS)' --focus-weight $(SPARE_FOCUS_WEIGHT) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+    $(if $(SPARE_FLOP_MIN),--flop-min $(SPARE_FLOP_MIN) --corner-bins '$(SPARE_CORNER_BINS)' --corner-flops $(SPARE_CORNER_FLOPS))
 
 check-spares:
 	@$(call spare_check,$(SPARE_DEF),$(SPARE_NETLIST))
@@ -231,4 +232,51 @@ check-spares-cases:
 	@missed=0; \
 	$(call own_case,spare_input_signal,spare_check: FAIL .*on rst_n,$(call spare_check,$(SPARE_DEF),$(CASE_WORK)/spare_input_signal.v)); \
 	$(if $(SPARE_USED),$(call own_case,spare_used_tied,spare_check: FAIL .*used spare .* still tied,$(call spare_check,$(SPARE_DEF),$(SPARE_UNUSED_NETLIST)));) \
-	echo "spare cases: $$(($(if $(SPARE_USED),2,1) - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
+	$(if $(SPARE_FLOP_MIN),$(call own_case,spare_corner_short,spare_check: FAIL .*spare flops$(comma) at least,$(call spare_check,$(SPARE_DEF),$(SPARE_NETLIST)) --corner-flops 4);) \
+	echo "spare cases: $$(($(if $(SPARE_USED),2,1) + $(if $(SPARE_FLOP_MIN),1,0) - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
+
+# ======================================================================
+# Drop-in figures
+# ======================================================================
+
+# The mean clock arrival at the port registers, which the chip balances
+# against, at each corner within DROP_IN_TOLERANCE of release 1.2's
+# (sign-off figures of its release run), and the input hold of the fast
+# timing model above zero. Each corner is read in a session of its own,
+# from the hand-off parasitics.
+DROP_IN_HANDOFF   ?= $(BUILD)/handoff
+DROP_IN_DB        ?= $(BUILD)/12_final.odb
+DROP_IN_TOLERANCE  = 25
+DROP_IN_SS         = 229.9
+DROP_IN_TT         = 181.7
+DROP_IN_FF         = 156.2
+
+# corner, SDC, kind, reference, work folder
+drop_in = mkdir -p $(5) && \
+    DROP_DB=$(DROP_IN_DB) DROP_CORNER=$(1) DROP_SPEF=$(DROP_IN_HANDOFF)/rrq_$(1).spef DROP_SDC=$(2) \
+    DROP_LIBS="$(foreach vt,$(LAYOUT_VTS),$(call corner_libs,$(vt),$(1))) $(MACRO_LIBS)" \
+    DROP_KIND=$(3) DROP_REFERENCE=$(4) DROP_TOLERANCE=$(DROP_IN_TOLERANCE) \
+    $(LAYOUT) -log $(5)/drop_in_$(1)_$(3).log checks/drop_in.tcl > /dev/null 2>&1; \
+    status=$$?; grep -h "^drop_in:" $(5)/drop_in_$(1)_$(3).log \
+    || echo "drop_in: FAIL no report, see $(5)/drop_in_$(1)_$(3).log"; exit $$status
+
+.PHONY: check-drop-in check-drop-in-cases
+
+check-drop-in:
+	@failed=0; \
+	$(foreach corner,SS TT FF,($(call drop_in,$(corner),$(SDC_FUNC),arrival,$(DROP_IN_$(corner)),$(CHECK_WORK)/drop_in)) \
+	    || failed=$$((failed + 1));) \
+	($(call drop_in,FF,$(DROP_IN_HANDOFF)/model_func.sdc,input_hold,0,$(CHECK_WORK)/drop_in)) || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# Bad inputs: a reference 40 ps off, and a model whose inputs take a
+# negative minimum delay
+check-drop-in-cases: private CASE_WORK = $(CHECK_WORK)/drop_in_cases
+check-drop-in-cases:
+	@rm -rf $(CASE_WORK) && mkdir -p $(CASE_WORK)
+	@sed -f $(CASES)/drop_in_negative_min.sdc.sed $(DROP_IN_HANDOFF)/model_func.sdc > $(CASE_WORK)/model_func.sdc
+	@! cmp -s $(DROP_IN_HANDOFF)/model_func.sdc $(CASE_WORK)/model_func.sdc || { echo "case drop_in_negative_min: the sed script changed nothing"; exit 1; }
+	@missed=0; \
+	$(call own_case,drop_in_arrival_off,drop_in: FAIL SS arrival,($(call drop_in,SS,$(SDC_FUNC),arrival,$$(awk "BEGIN { print $(DROP_IN_SS) + 40 }"),$(CASE_WORK)))); \
+	$(call own_case,drop_in_negative_min,drop_in: FAIL FF input hold,($(call drop_in,FF,$(CASE_WORK)/model_func.sdc,input_hold,0,$(CASE_WORK)))); \
+	echo "drop-in cases: $$((2 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]

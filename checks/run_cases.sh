@@ -40,7 +40,8 @@ flow_case() {
 
 flow_case sdc_unmatched "match nothing" floorplan SDC_FUNC=$cases/sdc_unmatched.sdc
 flow_case sdc_unconstrained "unconstrained endpoints" floorplan SDC_FUNC=$cases/sdc_unconstrained.sdc
-flow_case macro_overlap "illegal placements" floorplan $(grep -E '^[A-Z_]+ *=' $cases/macro_overlap.mk | tr -d ' ')
+sed -f $cases/macro_overlap.def.sed "$FP_RELEASE_DEF" > "$scratch/macro_overlap.def"
+flow_case macro_overlap "illegal placements" floorplan FP_RELEASE_DEF="$scratch/macro_overlap.def"
 expect supply_open "unconnected supply" env RESULTS="$BUILD" REPORTS="$scratch" $LAYOUT $cases/supply_open.tcl
 
 # Placed design against its targets

@@ -44,6 +44,9 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--grid", default="6x3", help="bins as COLUMNSxROWS")
 parser.add_argument("--focus", default="u_flip_tracker* u_issue* u_bias_cache*")
 parser.add_argument("--focus-weight", type=int, default=4)
+parser.add_argument("--flop-min", type=int, default=0, help="spare flops at least in every bin with registers")
+parser.add_argument("--corner-bins", default="", help="bins named rRcC that hold at least --corner-flops")
+parser.add_argument("--corner-flops", type=int, default=0)
 parser.add_argument("--used", help="mapped patch of a metal-only ECO: the spares that it connects are in use")
 args = parser.parse_args()
 
@@ -425,11 +428,14 @@ def apportion(total, weights):
 
 bins = columns * rows
 weights = [0] * bins
+registers = [0] * bins
 for name, (master, point) in components.items():
     if point is None or not KIT_CELL.search(master) or NOT_COUNTED.match(master) or name.startswith(PREFIX):
         continue
     weight = args.focus_weight if any(fnmatch.fnmatchcase(name, pattern) for pattern in focus) else 1
     weights[bin_of(point)] += weight
+    if re.match(r"(SDF|DFF)", master):
+        registers[bin_of(point)] += 1
 
 group_of = {}
 for name, kind in kinds.items():
@@ -439,8 +445,26 @@ for name, kind in kinds.items():
     group_of[name] = match.group(1)
 gate_groups = {group_of[name] for name, kind in kinds.items() if kind == "gate"}
 flop_total = sum(1 for kind in kinds.values() if kind == "flop")
-expected_groups = apportion(len(gate_groups), weights)
-expected_flops = apportion(flop_total, [w if g else 0 for w, g in zip(weights, expected_groups)])
+corner_bins = args.corner_bins.split()
+for name in corner_bins:
+    if not any(bin_name(index) == name for index in range(bins)):
+        fail(f"--corner-bins names {name}, which is no bin of the {columns}x{rows} grid")
+flop_floors = [max(args.flop_min if registers[index] else 0,
+                   args.corner_flops if bin_name(index) in corner_bins else 0) for index in range(bins)]
+
+
+def apportion_floors(total, weights, floors):
+    if sum(floors) > total:
+        fail(f"floors of {sum(floors)} above the {total} to share")
+    return [floor + share for floor, share in zip(floors, apportion(total - sum(floors), weights))]
+
+
+if any(flop_floors):
+    expected_flops = apportion_floors(flop_total, registers, flop_floors)
+    expected_groups = apportion_floors(len(gate_groups), weights, [1 if count else 0 for count in expected_flops])
+else:
+    expected_groups = apportion(len(gate_groups), weights)
+    expected_flops = apportion(flop_total, [w if g else 0 for w, g in zip(weights, expected_groups)])
 
 found = defaultdict(Counter)
 masters = defaultdict(Counter)
@@ -462,6 +486,8 @@ for index in range(bins):
         faults.append(f"{bin_name(index)} should hold {expected_groups[index]} groups and has no spare gate")
     if expected_flops[index] and not counts["flop"]:
         faults.append(f"{bin_name(index)} should hold {expected_flops[index]} spare flops and has none")
+    if counts["flop"] < flop_floors[index]:
+        faults.append(f"{bin_name(index)} holds {counts['flop']} spare flops, at least {flop_floors[index]} asked")
 
 # ======================================================================
 # Verdict

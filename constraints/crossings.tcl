@@ -3,8 +3,9 @@
 # Bounds on the paths between clk and cfg_clk
 # ----------------------------------------------------------------------
 
-# One clk period bounds every crossing (Proxima-RRQ constraints, section 5)
-set crossing_bound 1111
+# One mission-mode clk period bounds every crossing, in both modes
+# (Proxima-RRQ constraints, section 5)
+set crossing_bound 1000
 
 # ======================================================================
 # cfg_clk to clk
@@ -47,18 +48,7 @@ set register_synchronizers [get_cells {
     u_regs.u_echo_sync.stage1_q*
     u_regs.u_snapshot_ack_sync.stage1_q*
 }]
-set counter_shadows [get_cells u_regs.shadow_q*]
-
-# Status copies of release 1.2. The metal-only ECO carries them on spare
-# flip-flops (shadow_status_q[0] to [2] in this order), which keep their
-# spare names; a synthesized netlist has the RTL names instead.
-set status_copies [get_cells -quiet {
-    u_regs.shadow_status_q*
-    spare_g01_sdfhx1_1
-    spare_g09_sdfhx1_0
-    spare_g02_sdfhx1_0
-}]
-set counter_shadows [concat $counter_shadows $status_copies]
+set counter_shadows [get_cells {u_regs.shadow_q* u_regs.shadow_status_q*}]
 
 # Idle report, sequence echo and snapshot acknowledge enter two-flop synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $register_synchronizers

@@ -7,7 +7,7 @@
 # Clocks
 # ======================================================================
 
-create_clock -name clk     -period 1111  [get_ports clk]
+create_clock -name clk     -period 1000  [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]

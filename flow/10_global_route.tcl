@@ -44,10 +44,16 @@ report_corners "global route"
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+
+# The setup repair's new buffers on the long CXL data nets are sized on the
+# guides' estimate, which the routed wires exceed, so the electrical repair
+# runs again behind it.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -59,5 +65,8 @@ report_clock_skew > $reports/10_global_route_skew.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/10_global_route_timing.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/10_global_route_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/10_global_route_timing.rpt
+
+# Constraints as written for the hand-off, for the input hold stage
+write_sdc $results/10_global_route.sdc
 
 write_db $results/10_global_route.odb

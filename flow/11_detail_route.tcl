@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 define_corners slow fast
-read_db $::env(RESULTS)/10_global_route.odb
+read_db $::env(RESULTS)/10_input_hold.odb
 source flow/read_corners.tcl
 
 set ::clock_tree_built 1
@@ -15,30 +15,8 @@ set_propagated_clock [all_clocks]
 # Macro pins
 # ======================================================================
 
-# The fakeram pins are 24 nm stubs on M4, 76 nm ahead of the macro's own
-# M4 obstruction. A via straight up from a stub gets an M4 patch that
-# reaches the obstruction or the supply bar beside it, which happens on
-# every pin of a macro whose pins line up with the M5 tracks. An M5
-# blockage over each stub keeps the via off it for the route, so the wire
-# leaves on M4 first.
-set blockages {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set transform [odb::dbTransform [$inst getOrient] [$inst getLocation]]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                set pin [$box getBox]
-                $transform apply $pin
-                set above [[ord::get_db_tech] findRoutingLayer [expr {[[$box getTechLayer] getRoutingLevel] + 1}]]
-                lappend blockages [odb::dbObstruction_create $block $above \
-                    [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-            }
-        }
-    }
-}
-puts "flow: route: [llength $blockages] macro pins kept free of vias"
+source flow/macro_pins.tcl
+set blockages [block_macro_pins]
 
 # ======================================================================
 # Route
@@ -114,9 +92,7 @@ for {set round 1} {$round <= $::env(DRT_REPAIR_ROUNDS)} {incr round} {
     eval $route
 }
 
-foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-}
+free_macro_pins $blockages
 
 write_db $results/11_detail_route.odb
 

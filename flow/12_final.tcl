@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 define_corners slow fast
-read_db $::env(RESULTS)/11_detail_route.odb
+read_db $::env(RESULTS)/11_route_eco.odb
 source flow/read_corners.tcl
 
 # ======================================================================
@@ -92,7 +92,7 @@ write_verilog -remove_cells [concat $::env(FP_TAP_CELL) $::env(FILL_CELLS)] $res
 set ::clock_tree_built 1
 flow_read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(KIT_UPDATE)/rcx_patterns.rules -for_timing
 
 # Size
 set cells 0
@@ -122,6 +122,10 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 puts "flow: timing report: $report"
+
+# Timing classes
+source flow/timing_classes.tcl
+report_timing_classes $reports/12_final_classes.rpt -corner slow
 
 # Design rules, with the scan enable free as in shift mode
 unset_case_analysis [get_ports scan_en]

@@ -60,9 +60,69 @@ puts [format "flow: outline core %.3f x %.3f um, cells %.1f um2, macros %.1f um2
     $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
 
 # ======================================================================
+# Release 1.2
+# ======================================================================
+
+# The level is a drop-in for release 1.2, so its die, block pins and
+# macro placement are read from that release's final DEF.
+set release_def $::env(FP_RELEASE_DEF)
+set channel [open $release_def]
+set release_lines [split [read $channel] "\n"]
+close $channel
+
+set release_units 0
+set release_die {}
+foreach line $release_lines {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> release_units]} continue
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+        set release_die [list $x0 $y0 $x1 $y1]
+        break
+    }
+}
+if {$release_units == 0 || [llength $release_die] != 4} {
+    flow_fail "floorplan: $release_def has no units or die area"
+}
+set die [$block getDieArea]
+foreach ours [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] theirs $release_die {
+    if {$ours * $release_units != $theirs * [$block getDbUnitsPerMicron]} {
+        flow_fail "floorplan: die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] differs from release 1.2's $release_die"
+    }
+}
+flow_pass "floorplan: die equals release 1.2's"
+
+# Released macro placements and signal pins
+set released_macros {}
+set released_pins {}
+set pin ""
+set in_pins 0
+foreach line $release_lines {
+    if {[regexp {^PINS \d+} $line]} {
+        set in_pins 1
+        continue
+    }
+    if {[string match "END PINS*" $line]} break
+    if {!$in_pins} {
+        if {[regexp {^\s+- (\S+) (fake\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;} $line -> name master x y orient]} {
+            dict set released_macros $name [list $master $x $y $orient]
+        }
+        continue
+    }
+    if {[regexp {^\s+- (\S+) \+ NET} $line -> name]} {
+        set pin [expr {[string match "*USE SIGNAL*" $line] ? $name : ""}]
+    } elseif {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        dict set released_pins $pin shape [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$pin ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+        dict set released_pins $pin place [list $x $y $orient]
+    }
+}
+unset release_lines
+
+# ======================================================================
 # Macros
 # ======================================================================
 
+# Each macro stands where release 1.2 has it. The lookup macros face their
+# pins across the channel between them, so the bias macro is mirrored.
 proc find_macros {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -73,82 +133,75 @@ proc find_macros {pattern} {
     return [lsort -dictionary $found]
 }
 
-# Orientation
-# The fakeram pins all stand on one vertical edge on M4. Rotating would put
-# them and the M4 supply bars across the routing direction, so a macro is
-# only mirrored about its vertical axis to face its pins east or west.
-proc facing {name side} {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    set sum 0
-    set count 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        set box [$mterm getBBox]
-        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr count
+# Boxes as released, checked before any is placed
+set boxes {}
+dict for {name placement} $released_macros {
+    lassign $placement master x y
+    set found [[ord::get_db] findMaster $master]
+    if {$found eq "NULL"} {
+        flow_fail "floorplan: no master $master for $name"
     }
-    set pins_west [expr {$sum / $count < [$master getWidth] / 2}]
-    if {($side eq "west") == $pins_west} {
-        return R0
+    set width [expr {[$found getWidth] * $release_units / [$block getDbUnitsPerMicron]}]
+    set height [expr {[$found getHeight] * $release_units / [$block getDbUnitsPerMicron]}]
+    foreach {other box} $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 && $x0 < $x + $width && $y < $y1 && $y0 < $y + $height} {
+            flow_fail "floorplan: illegal placements: $name overlaps $other in $release_def"
+        }
     }
-    return MY
+    lappend boxes $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+set def_orient {N R0 FN MY S R180 FS MX}
+foreach name [find_macros *] {
+    if {![dict exists $released_macros $name]} {
+        flow_fail "floorplan: release 1.2 has no macro $name"
+    }
+    lassign [dict get $released_macros $name] master x y orient
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        flow_fail "floorplan: $name is [[$inst getMaster] getName] here and $master in release 1.2"
+    }
+    place_macro -macro_name $name -location [list [expr {double($x) / $release_units}] [expr {double($y) / $release_units}]] \
+        -orientation [dict get $def_orient $orient] -exact
+    $inst setPlacementStatus FIRM
+    dict unset released_macros $name
+}
+if {[dict size $released_macros]} {
+    flow_fail "floorplan: release 1.2 macros missing here: [dict keys $released_macros]"
+}
+
+proc macro_box {pattern} {
+    set box {}
+    foreach name [find_macros $pattern] {
+        set placed [[[ord::get_db_block] findInst $name] getBBox]
+        set corners [list [microns [$placed xMin]] [microns [$placed yMin]] [microns [$placed xMax]] [microns [$placed yMax]]]
+        if {$box eq {}} {
+            set box $corners
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+                [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+        }
+    }
+    return $box
 }
 
 proc snap {value step} {
     return [expr {$step * floor($value / $step + 1e-6)}]
 }
 
-proc place_on_grid {name x y orient} {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
-}
-
-proc macro_size {name} {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
-}
-
-# Return data macros
-# Columns of three from west to east, each behind its own pin channel; in a
-# column one macro sits on the south edge, one on the north edge and one
-# midway.
+# Regions of the record: the data columns with the pin channel ahead of
+# the first, and the two lookup macros
 set data [find_macros $::env(FP_DATA_PATTERN)]
-if {[llength $data] != 9} {
-    flow_fail "floorplan: [llength $data] macros match $::env(FP_DATA_PATTERN), 9 expected"
-}
-lassign [macro_size [lindex $data 0]] data_width data_height
-if {3 * $data_height + 4 * $::env(FP_HALO) > $core_height} {
-    flow_fail "floorplan: a column of three data macros does not fit the core height of $core_height um"
-}
-set channel $::env(FP_DATA_CHANNEL)
-set data_x0 [expr {$core_x0 + [snap [expr {$::env(FP_DATA_WEST) * $core_width}] $site_width]}]
-set data_rows [list $core_y0 \
-    [snap [expr {($core_y0 + $core_y1 - $data_height) / 2}] $grid_y] \
-    [snap [expr {$core_y1 - $data_height}] $grid_y]]
-
-foreach name $data index {0 1 2 3 4 5 6 7 8} {
-    set column [expr {$index / 3}]
-    set x [expr {$data_x0 + $channel + $column * [snap [expr {$data_width + $channel}] $site_width]}]
-    set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
-    place_on_grid $name $x [lindex $data_rows [expr {$index % 3}]] [facing $name west]
-}
-set data_x1 [expr {$x + $data_width}]
-
-# Lookup macros
-# Bias macro west, tag macro east, on the south edge with their pins facing
-# each other across the lookup channel.
 set bias [find_macros $::env(FP_BIAS_PATTERN)]
 set tag  [find_macros $::env(FP_TAG_PATTERN)]
-if {[llength $bias] != 1 || [llength $tag] != 1} {
-    flow_fail "floorplan: lookup macros not found ($bias, $tag)"
+if {[llength $data] != 9 || [llength $bias] != 1 || [llength $tag] != 1} {
+    flow_fail "floorplan: [llength $data] data, [llength $bias] bias and [llength $tag] tag macros"
 }
-lassign [macro_size $bias] bias_width bias_height
-lassign [macro_size $tag] tag_width tag_height
-set bias_x [expr {$core_x0 + [snap [expr {$::env(FP_LOOKUP_WEST) * $core_width}] $site_width]}]
-set tag_x  [expr {$bias_x + [snap [expr {$bias_width + $::env(FP_LOOKUP_CHANNEL)}] $site_width]}]
-place_on_grid $bias $bias_x $core_y0 [facing $bias east]
-place_on_grid $tag  $tag_x  $core_y0 [facing $tag west]
-set lookup_x1 [expr {$tag_x + $tag_width}]
+lassign [macro_box $::env(FP_DATA_PATTERN)] data_x0 - data_x1
+set data_x0 [expr {$data_x0 - $::env(FP_DATA_CHANNEL)}]
+lassign [macro_box $::env(FP_BIAS_PATTERN)] bias_x
+lassign [macro_box $::env(FP_TAG_PATTERN)] - - lookup_x1
 
 flow_check_macros $::env(FP_HALO)
 
@@ -170,19 +223,50 @@ set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK
 # Pins
 # ======================================================================
 
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] { get_name $port }]
+# Every signal pin takes release 1.2's layer, shape and place.
+set corner_x1 [snap [expr {$::env(PIN_CORNER_SHARE) * $die_x1}] $site_width]
+set placed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $released_pins $name place] || ![dict exists $released_pins $name shape]} {
+        flow_fail "floorplan: release 1.2 has no placed pin $name"
+    }
+    lassign [dict get $released_pins $name shape] layer x0 y0 x1 y1
+    lassign [dict get $released_pins $name place] x y orient
+    if {$orient ne "N" || $x0 != -$x1 || $y0 != -$y1} {
+        flow_fail "floorplan: pin $name of release 1.2 is not a centred shape in orientation N"
+    }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {double($x) / $release_units}] [expr {double($y) / $release_units}]] \
+        -pin_size [list [expr {double($x1 - $x0) / $release_units}] [expr {double($y1 - $y0) / $release_units}]]
+    incr placed
 }
 
-set corner_x1 [snap [expr {$::env(PIN_CORNER_SHARE) * $die_x1}] $site_width]
-
-set_io_pin_constraint -pin_names [port_names axi_*] -region left:*
-set_io_pin_constraint -pin_names [port_names cxl_*] -region right:*
-set_io_pin_constraint -pin_names [port_names mem_rsp_*] -region top:$data_x0-$data_x1
-set_io_pin_constraint -pin_names [port_names mem_req_*] -region top:$bias_x-$lookup_x1
-set_io_pin_constraint \
-    -pin_names [port_names {clk cfg_clk rst_n cfg_rst_n scan_* reg_*}] -region bottom:0-$corner_x1
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# The pins as placed, shape by shape
+set moved 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [dict get $released_pins $name shape] layer x0 y0 x1 y1
+    lassign [dict get $released_pins $name place] x y
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $release_units}]
+    set expected [list [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+        [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]]
+    set boxes [[lindex [$bterm getBPins] 0] getBoxes]
+    set box [lindex $boxes 0]
+    if {[llength $boxes] != 1 || [[$box getTechLayer] getName] ne $layer || \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $expected} {
+        incr moved
+        if {$moved <= 5} {
+            puts "flow: pin $name at [$box xMin] [$box yMin] [$box xMax] [$box yMax], release 1.2 has $layer $expected"
+        }
+    }
+}
+if {$moved} {
+    flow_fail "floorplan: $moved of $placed pins differ from release 1.2"
+}
+flow_pass "floorplan: $placed signal pins as in release 1.2"
 
 # ======================================================================
 # Record

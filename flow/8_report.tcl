@@ -64,3 +64,7 @@ report_group "lookup macro address" -to [get_pins {*u_tag_ram*/addr_in* *u_bias_
 report_group "lookup macro read" -from [get_pins {*u_tag_ram*/rd_out* *u_bias_ram*/rd_out*}]
 
 puts "flow: timing report: $report"
+
+# Timing classes
+source flow/timing_classes.tcl
+report_timing_classes $reports/8_classes.rpt

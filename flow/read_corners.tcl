@@ -30,7 +30,7 @@ foreach lib $::env(MACRO_LIBS) {
 # Wire parasitics
 # The kit gives M8 and M9 no resistance, which stops the grid analysis;
 # the values are those of its extraction rules.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/kit_release.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # settings.mk
-# Implementation settings of rrq by stage
+# Implementation settings of rrq_1g by stage
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -32,6 +32,13 @@ export SS_LIBS    = $(foreach vt,$(VTS),$(call ss_libs,$(vt)))
 export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS  = $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
 
+# Late kit release
+# Written from the installed kit by make kit-update. Its banned cells are
+# don't-use and its wire RC is used in every stage, synthesis included.
+export KIT_UPDATE ?= build/kit_update
+KIT_BANNED         = $(KIT_UPDATE)/banned_cells.txt
+KIT_FILES          = $(KIT_BANNED) $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules
+
 # Macros
 # Only typical views exist; the SDC derates them by the kit's corner ratios.
 MACROS            = fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
@@ -61,32 +68,27 @@ SYNTH_VARS = VTS SYNTH_EFFORT DONT_USE
 # ======================================================================
 
 # Outline
-# Fixed at RTL freeze, when the synthesized cells and macros filled 53% of
-# a core twice as wide as tall: 4410 sites by 442 rows. The die keeps
-# 2.16 um around the core for the port pins, so the core starts on the
-# common grid of rows and M4 tracks.
+# Release 1.2's, which was fixed at RTL freeze when the synthesized cells
+# and macros filled 53% of a core twice as wide as tall: 4410 sites by
+# 442 rows. The die keeps 2.16 um around the core for the port pins, so
+# the core starts on the common grid of rows and M4 tracks.
 export FP_CORE_WIDTH   = 238.14
 export FP_CORE_HEIGHT  = 119.34
 export FP_CORE_MARGIN  = 2.16
 export FP_SITE         = asap7sc7p5t
 
-# Return data macros
-# Three columns of three in the centre west. The west band ahead of them
-# holds AR intake, the R registers and ECC decode, about a fifth of the
-# width. Each column keeps a channel on its west side for its pins: 146
-# inputs and 64 outputs a macro leave on every M4 track of its edge and
-# need about 10 um of cells and vias to spread out.
-export FP_DATA_WEST     = 0.20
+# Release 1.2
+# Its final DEF gives the die, the block pins and the macro placement.
+export FP_RELEASE_DEF ?= build/release-1.2/src/build/rrq_eco3/final.def
+
+# Macros
+# Three columns of three data macros in the centre west, each behind a
+# pin channel on its west side, and the tag and bias macros side by side
+# on the south edge in the centre east, pins facing each other.
 export FP_DATA_CHANNEL  = 10.8
 export FP_DATA_PATTERN  = *u_data_ram_*
-
-# Lookup macros
-# Side by side on the south edge in the centre east, pins facing each
-# other across the channel where tag compare and bias select sit.
-export FP_LOOKUP_WEST    = 0.50
-export FP_LOOKUP_CHANNEL = 16.2
-export FP_BIAS_PATTERN   = *u_bias_ram*
-export FP_TAG_PATTERN    = *u_tag_ram*
+export FP_BIAS_PATTERN  = *u_bias_ram*
+export FP_TAG_PATTERN   = *u_tag_ram*
 
 # Keep-outs
 # No rows within 2.16 um (8 rows) of a macro. On the pin edge that leaves
@@ -107,18 +109,14 @@ export ROUTE_SIGNAL_LAYERS = M2-M7
 export ROUTE_CLOCK_LAYERS  = M4-M7
 
 # Pins
-# AXI on the west edge, CXL on the east edge, the memory port on the north
-# edge (requests over the issue logic, responses over the data macros), and
-# clocks, resets, the register port and scan at the south-west corner.
-export PIN_LAYER_HORIZONTAL = M4
-export PIN_LAYER_VERTICAL   = M5
+# Release 1.2's: AXI on the west edge, CXL on the east edge, the memory
+# port on the north edge, and clocks, resets, the register port and scan
+# in the south-west fifth of the south edge.
 export PIN_CORNER_SHARE     = 0.20
 
-FLOORPLAN_VARS = FP_CORE_WIDTH FP_CORE_HEIGHT FP_CORE_MARGIN FP_SITE FP_DATA_WEST \
-                 FP_DATA_CHANNEL FP_DATA_PATTERN FP_LOOKUP_WEST FP_LOOKUP_CHANNEL \
-                 FP_BIAS_PATTERN FP_TAG_PATTERN FP_HALO FP_TAP_CELL \
-                 FP_TAP_DISTANCE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS \
-                 PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_CORNER_SHARE
+FLOORPLAN_VARS = FP_CORE_WIDTH FP_CORE_HEIGHT FP_CORE_MARGIN FP_SITE FP_DATA_CHANNEL \
+                 FP_DATA_PATTERN FP_BIAS_PATTERN FP_TAG_PATTERN FP_HALO FP_TAP_CELL \
+                 FP_TAP_DISTANCE ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS PIN_CORNER_SHARE
 
 # ======================================================================
 # Power grid
@@ -166,6 +164,24 @@ export SCAN_OUTPUT_GATE   = AND2x2_ASAP7_75t_L
 
 SCAN_VARS = SCAN_CHAINS SCAN_CORE_CLOCK SCAN_CONFIG_CLOCK SCAN_ENABLE_BUFFER \
             SCAN_ENABLE_FANOUT SCAN_PORT_BUFFER SCAN_OUTPUT_GATE
+
+# ======================================================================
+# Spare cells
+# ======================================================================
+
+# Groups of 16 gates with their ties, spread over a grid of 6 by 3 bins by
+# the cells of each bin, those of the flip tracker, issue logic and bias
+# cache counting four times. The scan flops go by the registers of each
+# bin, at least one in every bin with registers and two in each of the
+# four south-west bins, where the register file and the clock entry stand.
+export SPARE_GATES        = 400
+export SPARE_FLOPS        = 32
+export SPARE_GRID         = 6x3
+export SPARE_FLOP_MIN     = 1
+export SPARE_CORNER_BINS  = r0c0 r0c1 r1c0 r1c1
+export SPARE_CORNER_FLOPS = 2
+
+SPARE_VARS = SPARE_GATES SPARE_FLOPS SPARE_GRID SPARE_FLOP_MIN SPARE_CORNER_BINS SPARE_CORNER_FLOPS
 
 # ======================================================================
 # Placement
@@ -262,8 +278,21 @@ export GRT_UPPER_ADJUSTMENT = 0.10
 export GRT_SETUP_MARGIN = 5
 export GRT_HOLD_MARGIN  = 10
 
-GRT_VARS = ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS GRT_LOWER_ADJUSTMENT GRT_UPPER_LAYERS \
+# Slew margin of the electrical repair on the guides, in percent of the
+# 250 ps limit. The routed CXL data nets from the east edge, about 200 um
+# long, read up to 30% more slew extracted than on their guides.
+export GRT_SLEW_MARGIN  = 25
+
+GRT_VARS = GRT_SLEW_MARGIN ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS GRT_LOWER_ADJUSTMENT GRT_UPPER_LAYERS \
            GRT_UPPER_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN
+
+# ======================================================================
+# Input hold
+# ======================================================================
+
+# Hold margin from the inputs at FF without drivers and with zero minimum
+# input delay, for the chip's timing model
+export INPUT_HOLD_MARGIN = 10
 
 # ======================================================================
 # Detailed route
@@ -275,6 +304,19 @@ export DRT_END_ITERATION = 64
 export DRT_REPAIR_ROUNDS = 3
 
 DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION DRT_REPAIR_ROUNDS
+
+# ======================================================================
+# Repair on the routed database
+# ======================================================================
+
+# The last slew, setup and hold misses are repaired on extracted wires,
+# cells held in place, and only the nets that change are routed again.
+# Small margins, since extraction has already settled the wires.
+export ROUTE_ECO_SLEW_MARGIN  = 10
+export ROUTE_ECO_SETUP_MARGIN = 5
+export ROUTE_ECO_HOLD_MARGIN  = 5
+
+ROUTE_ECO_VARS = ROUTE_ECO_SLEW_MARGIN ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN
 
 # ======================================================================
 # Fill

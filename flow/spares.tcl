@@ -15,6 +15,9 @@ namespace eval spares {
         SPARE_TIE_FANOUT   24
         SPARE_MARGIN       1.0
         SPARE_VT           {}
+        SPARE_FLOP_MIN     0
+        SPARE_CORNER_BINS  {}
+        SPARE_CORNER_FLOPS 0
     }
 
     # Gates of one group
@@ -168,6 +171,19 @@ proc spares::apportion {total weights} {
     set order [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $remainders]]
     foreach entry [lrange $order 0 [expr {$left - 1}]] {
         lset counts [lindex $entry 0] [expr {[lindex $counts [lindex $entry 0]] + 1}]
+    }
+    return $counts
+}
+
+# Floors first, then the rest by weight
+proc spares::apportion_floors {total weights floors} {
+    set floor_sum [tcl::mathop::+ 0 {*}$floors]
+    if {$floor_sum > $total} {
+        fail "floors of $floor_sum above the $total to share"
+    }
+    set counts {}
+    foreach floor $floors share [apportion [expr {$total - $floor_sum}] $weights] {
+        lappend counts [expr {$floor + $share}]
     }
     return $counts
 }
@@ -386,6 +402,7 @@ proc insert_spare_cells {{report ""}} {
     set bins [expr {$columns * $rows}]
     set weights [lrepeat $bins 0]
     set cells [lrepeat $bins 0]
+    set registers [lrepeat $bins 0]
     set focused [lrepeat $bins 0]
     set points {}
     foreach inst [$block getInsts] {
@@ -402,14 +419,28 @@ proc insert_spare_cells {{report ""}} {
         }
         lset weights $bin [expr {[lindex $weights $bin] + $weight}]
         lset cells $bin [expr {[lindex $cells $bin] + 1}]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lset registers $bin [expr {[lindex $registers $bin] + 1}]
+        }
         dict lappend points $bin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $weight]
     }
-    set group_counts [spares::apportion $groups $weights]
-    set flop_weights {}
-    foreach weight $weights count $group_counts {
-        lappend flop_weights [expr {$count > 0 ? $weight : 0}]
+    # Flops by the registers of each bin, with at least SPARE_FLOP_MIN in
+    # every bin that has registers and SPARE_CORNER_FLOPS in each of
+    # SPARE_CORNER_BINS (named rRcC); every bin with flops gets a group.
+    set flop_floors {}
+    for {set bin 0} {$bin < $bins} {incr bin} {
+        set floor [expr {[lindex $registers $bin] > 0 ? [spares::setting SPARE_FLOP_MIN] : 0}]
+        if {"r[expr {$bin / $columns}]c[expr {$bin % $columns}]" in [spares::setting SPARE_CORNER_BINS]} {
+            set floor [expr {max($floor, [spares::setting SPARE_CORNER_FLOPS])}]
+        }
+        lappend flop_floors $floor
     }
-    set flop_counts [spares::apportion $flops $flop_weights]
+    set flop_counts [spares::apportion_floors $flops $registers $flop_floors]
+    set group_floors {}
+    foreach count $flop_counts {
+        lappend group_floors [expr {$count > 0 ? 1 : 0}]
+    }
+    set group_counts [spares::apportion_floors $groups $weights $group_floors]
 
     # Groups
     spares::free_rows $block
@@ -428,7 +459,7 @@ proc insert_spare_cells {{report ""}} {
         set sums [lrepeat [expr {$count + 1}] {0 0 0}]
         foreach point [dict get $points $bin] {
             lassign $point x y weight
-            set strip [expr {min($count - 1, ($x - $x0) * $count / ($x1 - $x0))}]
+            set strip [expr {max(0, min($count - 1, ($x - $x0) * $count / ($x1 - $x0)))}]
             foreach index [list $strip $count] {
                 lassign [lindex $sums $index] sum_x sum_y sum
                 lset sums $index [list [expr {$sum_x + $x * $weight}] [expr {$sum_y + $y * $weight}] [expr {$sum + $weight}]]
@@ -498,7 +529,7 @@ proc insert_spare_cells {{report ""}} {
 
     # Summary
     set lines {}
-    lappend lines [format "%-6s %8s %8s %8s %7s %6s %6s %5s" bin cells focus weight groups gates flops ties]
+    lappend lines [format "%-6s %8s %9s %8s %8s %7s %6s %6s %5s" bin cells registers focus weight groups gates flops ties]
     set placed {}
     foreach inst $created {
         set box [$inst getBBox]
@@ -512,8 +543,8 @@ proc insert_spare_cells {{report ""}} {
         foreach kind {gates flops ties} {
             lappend figures [expr {[dict exists $placed [list $bin $kind]] ? [dict get $placed [list $bin $kind]] : 0}]
         }
-        lappend lines [format "%-6s %8d %8d %8d %7d %6d %6d %5d" r[expr {$bin / $columns}]c[expr {$bin % $columns}] \
-            [lindex $cells $bin] [lindex $focused $bin] [lindex $weights $bin] [lindex $group_counts $bin] {*}$figures]
+        lappend lines [format "%-6s %8d %9d %8d %8d %7d %6d %6d %5d" r[expr {$bin / $columns}]c[expr {$bin % $columns}] \
+            [lindex $cells $bin] [lindex $registers $bin] [lindex $focused $bin] [lindex $weights $bin] [lindex $group_counts $bin] {*}$figures]
     }
     set gate_total [expr {$group * $size}]
     puts "flow: spares: $gate_total gates, $flops flops and $tie_count ties in $group groups on a\
