@@ -243,7 +243,7 @@ eco-checks: eco
 
 # The release run: releases 1.0, 1.1 and 1.2 built, signed off as released
 # and checked in their own trees, and rrq_1g built, signed off and checked
-# on main. A whole sign-off takes up to 36 GB of the machine's 48 GB, so
+# on main, first once release 1.2 has given it its floorplan. A whole sign-off takes up to 36 GB of the machine's 48 GB, so
 # every sign-off runs in one stream, one at a time, while the other stream
 # builds the releases and runs each level's own checks once its sign-off
 # has written the parasitics; each stream waits for the other's step that
@@ -252,7 +252,7 @@ eco-checks: eco
 RELEASE_RUN = build/release-run
 
 signoff:
-	rm -rf $(R10) $(R11) $(R12) $(RELEASE_RUN)
+	rm -rf $(R10) $(R11) $(R12) $(BUILD) $(KIT_UPDATE) $(RELEASE_RUN)
 	@mkdir -p $(RELEASE_RUN) && touch $(RELEASE_RUN)/failed
 	@$(MAKE) --no-print-directory -j 2 release-run-signoffs release-run-builds \
 	    || echo release-run-streams >> $(RELEASE_RUN)/failed
@@ -292,7 +292,8 @@ release_wait = until [ -e $(RELEASE_RUN)/$(1).done ]; do sleep 20; done
 # so theirs run without SIGNOFF_RECORD and compare with what each release
 # recorded; rrq_1g takes it.
 release-run-signoffs:
-	@$(call release_wait,build-1.0); \
+	@$(call release_wait,build-1.2); \
+	$(call release_signoff,signoff-1g,$(MAKE) --no-print-directory signoff-1g); \
 	$(call release_signoff,signoff-1.0,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) \
 	    -o build/rrq/final.gds signoff-full SIGNOFF_RECORD=); \
 	$(call release_signoff,signoff-1.0-eco,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) \
@@ -300,14 +301,15 @@ release-run-signoffs:
 	$(call release_wait,build-1.1); \
 	$(call release_signoff,signoff-1.1,$(MAKE) --no-print-directory -o release-1.1 signoff-1.1 SIGNOFF_RECORD=); \
 	$(call release_wait,build-1.2); \
-	$(call release_signoff,signoff-1.2,$(MAKE) --no-print-directory -o release-1.2 signoff-1.2 SIGNOFF_RECORD=); \
-	$(call release_signoff,signoff-1g,$(MAKE) --no-print-directory signoff-1g)
+	$(call release_signoff,signoff-1.2,$(MAKE) --no-print-directory -o release-1.2 signoff-1.2 SIGNOFF_RECORD=)
 
 # Builds, then the own checks of each level after its sign-off
 release-run-builds:
 	@$(call release_step,build-1.0,$(MAKE) --no-print-directory release-1.0); \
 	$(call release_step,build-1.1,$(MAKE) --no-print-directory -o release-1.0 release-1.1); \
 	$(call release_step,build-1.2,$(MAKE) --no-print-directory release-1.2); \
+	$(call release_wait,signoff-1g); \
+	$(call release_step,checks-1g,$(MAKE) --no-print-directory checks-1g); \
 	$(call release_wait,signoff-1.0); \
 	$(call release_step,checks-1.0,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) -k own-checks \
 	    CHECK_NETLIST=build/rrq/final.v CHECK_DEF=build/rrq/final.def CHECK_CLOCK_DESIGN=build/rrq/final.def \
@@ -317,9 +319,7 @@ release-run-builds:
 	$(call release_wait,signoff-1.1); \
 	$(call release_step,checks-1.1,$(MAKE) --no-print-directory -o release-1.1 checks-1.1); \
 	$(call release_wait,signoff-1.2); \
-	$(call release_step,checks-1.2,$(MAKE) --no-print-directory -o release-1.2 eco3-checks); \
-	$(call release_wait,signoff-1g); \
-	$(call release_step,checks-1g,$(MAKE) --no-print-directory checks-1g)
+	$(call release_step,checks-1.2,$(MAKE) --no-print-directory -o release-1.2 eco3-checks)
 
 # Bad input: a sign-off that ends SIGNOFF OPEN or PARTIAL, or with no
 # verdict, must count as a failed step although it exits 0, and one that

@@ -613,3 +613,146 @@ as run 10 wherever both give one.
      - shift-mode hold in sign-off, scan shift check on the ECO netlist
      - fixed: every flop stitched on its own leaf, new links +28.2 ps shift hold at FF; scan
        shift passes through all 8 chains
+
+Review of release 1.2
+---------------------
+
+The findings below concern release 1.2 as released. C23 and C24 were measured from the released
+final DEF files (Proxima-RRQ runs, record of run 12). The released levels are rebuilt from their
+own trees and are not changed, so a fix applies to ``rrq_1g`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C23
+     - The held route of release 1.2 kept every net outside the patch as special wiring, which
+       carries no non-default rule, so the router held the patch wires only to the layer's own
+       spacing from the clock trunks. Five patch-wire segments on four patch nets run beside
+       ``clknet_0_cfg_clk`` (M6) and ``clknet_0_clk`` (M7) at 0.032 um, against the rule's
+       0.064 um. A check on the kit's rules alone passes them.
+     - moderate
+     - None in release 1.2, which stays as released. ``rrq_1g`` is routed anew by the router,
+       with no net held as special wiring, so the rule is known on every clock net that
+       carries it.
+     - ``checks/ndr_spacing.py`` on releases 1.0 to 1.2 (record of run 12). It is not among
+       the own checks of ``rrq_1g``.
+     - open in release 1.2. The coupling onto the two clock roots was not timed
+   * - C24
+     - The flows of releases 1.0 and 1.1 placed each macro pin blockage with the macro's
+       orientation applied about its location. On the mirrored bias macro all 523 blockages
+       fell in a strip 0.024 um wide west of the macro, so none of its pins had one. In release
+       1.0 two bias pins (``wd_in[161]``, ``wd_in[194]``) have an M5 jog of their own net over
+       the stub. The held route of release 1.2 used the placement transform, but made no
+       blockage, because no patch net reaches a macro.
+     - minor
+     - ``rrq_1g`` builds the blockages from each macro's placement transform, and its flow stops
+       when a transformed pin box lies outside its macro (section 14.1).
+     - ``checks/macro_blockage.py`` on releases 1.0 to 1.2 (record of run 12), the flow's check
+       at the detailed route and at the repair on the routed database of ``rrq_1g``
+     - fixed in ``rrq_1g``, released levels unchanged
+   * - C25
+     - The reference model clears its table of failed vectors and the fallback flag at the
+       enable write. The RTL clears them when the core acts on the enable rise, after it has
+       drained, which can wait as long as the snoop response bound (section 9.3). In that
+       window the model no longer holds vectors that the core still holds.
+     - minor
+     - None. The model and the testbench are locked in this release. No case requests a line
+       or makes a failure in the window, and the testbench itself checks every ``STATUS`` read
+       in it against the old flags (Proxima-RRQ protocol models, section 7).
+     - ``test=status_reenable`` for ``STATUS`` in the window. No case covers a line or a
+       failure in it.
+     - open, stated as not covered
+   * - C26
+     - The release run prints the warnings "overriding recipe" and "ignoring old recipe" of make
+       for the final DEF, netlist and GDS targets of ``rrq_eco2`` and ``rrq_eco3``.
+     - minor
+     - None. The warnings come from the release 1.1 and 1.2 trees, in each of which the
+       ``Makefile`` and the level's ECO makefile both give a recipe for the same files. The
+       trees are held to their manifests and are not edited, and each build is held to the
+       SHA-256 of its release's final DEF. The ``Makefile`` of release 2.0 gives none.
+     - dry run of the release run (``make -n signoff``), in which the warnings come only from
+       the steps ``build-1.1`` and ``build-1.2``
+     - left, release trees unchanged
+   * - C27
+     - The landing check (``make ci``) of release 1.2 took 1,351 s (22.5 min) on a clean clone
+       on an idle machine, and the mutants of the function checks ended last.
+     - minor
+     - None in release 2.0. The function checks already run eight simulations at a time
+       (``CI_JOBS``) beside the layout steps. The layout steps of release 2.0 do the work of
+       ``rrq_1g`` in place of that of the metal-only ECO: the release trees against their
+       manifests, release 1.2 built to its final DEF, main's RTL placed and proved equal to
+       the RTL, the layout checks and the early sign-off.
+     - ``make ci``
+     - open
+
+Review of the release 2.0 plan
+------------------------------
+
+The findings below come from the review of the release 2.0 plan, the 1 GHz grade ``rrq_1g``
+(Proxima-RRQ specification, section 14). The RTL of release 1.2 is used unchanged. Each row names
+the check or run that covers it, and the sign-off figures are in the record of run 13
+(Proxima-RRQ runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - Closing timing at 1.000 ns could call for a retimed path or a pipeline cycle, which would
+       push a device-bias hit that meets an update hold past the 7-cycle limit (section 6.7)
+       with no check showing it.
+     - serious
+     - No cycle was added and no RTL change was needed. Placement and sizing closed every timing
+       class with the RTL of release 1.2 (section 14.4).
+     - ``test=released_hold`` and the latency figure of ``test=workload`` at 1.000 ns
+     - no cycle added, figures in run 13
+   * - G2
+     - The sign-off command exits 0 on SIGNOFF OPEN, so a release run could pass with a level
+       whose sign-off is open.
+     - serious
+     - The release run counts a sign-off step whose last verdict is other than SIGNOFF PASS, or
+       missing, as a failed step. The open items are kept in one list, ``tb/pending``.
+     - ``make release-run-verdict-case``, in which a stand-in gives SIGNOFF OPEN, PARTIAL, no
+       verdict and PASS. The first three must count as failed steps and PASS must not.
+     - fixed
+   * - G3
+     - The round-trip limit of 115 cycles is 128 ns at 900 MHz and 115 ns at 1 GHz. A chip
+       built for 128 ns gets about 0.94 line per cycle from the 1 GHz grade.
+     - moderate
+     - Stated in cycles and in ns for both grades (section 8.4, and Proxima-RRQ integration
+       notes, section 13). The buffer keeps its 128 lines.
+     - ``test=roundtrip``, the round-trip run of the bench
+     - stated
+   * - G4
+     - The chip balances its clock tree against release 1.2's arrival at the port registers and
+       times the block without a minimum input delay. A new layout could move the arrival or
+       need a minimum input delay, and would then not drop in.
+     - serious
+     - Hold from the inputs is repaired for the fast timing model in a stage before detailed
+       routing. ``make check-drop-in`` holds the input hold of that model above zero and the
+       mean arrival within 25 ps of release 1.2's at SS, TT and FF (section 14.2).
+     - ``make check-drop-in`` and its bad inputs (``make check-drop-in-cases``, with a
+       reference 40 ps off and a model with a negative minimum input delay)
+     - fixed, figures in run 13
+   * - G5
+     - The outline is fixed to release 1.2's, and the netlist that closes at 1.000 ns could
+       grow past the utilization for which the core was sized.
+     - moderate
+     - An area budget for the fixed core and synthesis for area. The starting utilization of
+       the synthesized netlist with the spares is 54.74%, within release 1.0's band of 53%
+       +/- 2% (section 14.3).
+     - starting utilization of the placement step, utilization check of the own checks
+     - stated

@@ -13,7 +13,9 @@ interface. These notes give what the chip needs to place, clock, supply, reset a
 Release 1.0 handed over the kit-update ECO (``rrq_eco``) of the frozen design, and sections 2
 to 10 give its figures. Release 1.1 handed over the functional ECO (``rrq_eco2``) made on that
 layout, described in section 11. Release 1.2 hands over the metal-only ECO (``rrq_eco3``) made on
-the layout of release 1.1, described in section 12. Each figure names its source in the last column of its table,
+the layout of release 1.1, described in section 12. Release 2.0 adds the 1 GHz grade
+(``rrq_1g``), a new layout of the same function that drops in for release 1.2, described in
+section 13. Each figure names its source in the last column of its table,
 or in its sentence. Runs 7 and 8 below belong to the release run of commit b07fe8a (Proxima-RRQ
 runs, section 1).
 
@@ -371,3 +373,62 @@ The ``cfg_clk`` figures rise from release 1.1 because the copy flip-flop ``spare
 hangs 13.0 um from its leaf's nearest sink: its clock pin has the block's worst clock slew at
 TT, 47.1 ps against the limit of 60 ps (sign-off, run 11). The hold slack of the hand-off FF
 model is that of the flow's timer in the model's own session (``build/rrq_eco3/handoff/logs``).
+
+13 Release 2.0, the 1 GHz grade
+===============================
+
+Release 2.0 hands over ``rrq_1g``, the 1 GHz speed grade of the block, signed off as a level of
+its own by ``make signoff-1g``. It is a new place and route of the RTL of release 1.2, unchanged,
+at a core clock of 1.000 ns, built on the updated kit from its first step (Proxima-RRQ
+specification, section 14). Release 1.2 stays the 900 MHz grade. The function, the ports and the
+registers are those of release 1.2, so the software rules of section 12 apply unchanged.
+
+The grade is a drop-in for release 1.2. Its die, signal pins and macro placement are read from
+release 1.2's final DEF and checked shape by shape, and every pin of its abstract, the M9 supply
+straps included, is that of release 1.2's abstract, so sections 3 and 9 apply unchanged. A chip
+that takes the grade swaps the abstract, the timing models and the netlist, and takes the
+grade's constraints and layout with them. ``make handoff-1g`` builds every view of section 2 into
+``build/rrq_1g/handoff/``, and the text views are kept in ``views/rrq_1g/``, as listed below.
+
+==================================  ==========================================================
+View                                Path
+==================================  ==========================================================
+abstract                            ``views/rrq_1g/rrq.lef``
+timing models at SS, TT and FF      ``views/rrq_1g/rrq_SS.lib``, ``rrq_TT.lib``, ``rrq_FF.lib``
+constraints, mission mode           ``views/rrq_1g/rrq_func.sdc``
+constraints, scan shift             ``views/rrq_1g/rrq_shift.sdc``
+netlist and GDS                     ``build/rrq_1g/handoff/`` (``make handoff-1g``)
+==================================  ==========================================================
+
+The chip's timing changes as listed below.
+
+* ``clk`` runs at 1.000 ns in ``func``. ``cfg_clk`` stays at 10 ns, and both clocks stay at 10
+  ns in ``shift``. The uncertainty stays 35 ps for setup and 8 ps for hold.
+* The port budgets are unchanged in picoseconds (AXI 445 ps, CXL 610 ps, memory 500 ps and the
+  register port 4 ns), so less of the cycle is left inside the block on the ``clk`` interfaces
+  (Proxima-RRQ specification, section 3).
+* The crossing bound in the hand-off SDC is one ``clk`` period, 1000 ps. The status copies are
+  the registers ``u_regs.shadow_status_q[0]`` to ``[2]`` of the new netlist, which the hand-off
+  SDC names beside the shadow registers. The spare names of section 12 belong to release 1.2
+  alone.
+* The mean clock arrival at the port registers stays within 25 ps of release 1.2's at SS, TT and
+  FF (229.9 ps, 181.7 ps and 156.2 ps), which the own check ``make check-drop-in`` holds, so the
+  chip's tree keeps its balance for either grade.
+* Hold from the inputs is repaired at FF before detailed routing, without input drivers and with
+  a zero minimum input delay, and ``make check-drop-in`` holds the input hold slack of the fast
+  timing model above zero. No input needs a minimum delay from the chip.
+
+The minimum reset lengths stay 8 cycles of each clock (section 6), which for ``rst_n`` is 8 ns at
+1 GHz. The port round trip must stay within 115 cycles, which is 115 ns at 1 GHz against 128 ns
+at 900 MHz, for one line per cycle (Proxima-RRQ specification, section 8.4). A chip built for a
+round trip of 128 ns gets about 0.94 line per cycle from the 1 GHz grade.
+
+Sign-off adds the macro power figures of the specification scaled to 1 GHz, 6.67 mW per
+``fakeram7_256x256``, 2.23 mW per ``fakeram_256x64`` and 2.78 mW per ``fakeregfile_128x64``, to
+each instance's Liberty figure, as in section 5 (Proxima-RRQ specification, section 11.2). The
+layout holds the spare reserve of section 11, placed from the first build, and the spare
+flip-flops are on no scan chain until an ECO uses one.
+
+The figures of the ``rrq_1g`` layout (slack, clock insertion and skew, power, IR drop, scan
+chains and the sign-off verdict) are given in the README's targets table and in the record of
+run 13 (Proxima-RRQ runs).

@@ -458,3 +458,55 @@ The protocol models were not changed for release 1.2 and ``make model`` was not 
 They hold the failed-vector table and its fallback flag, which the new bits only observe. Neither
 model has the register port or the snapshot crossing, and the bits change no decision of the
 block.
+
+7 Enable rise in the reference model and the RTL
+================================================
+
+The reference model clears its table of failed vectors and its fallback flag when the testbench
+sees a write that sets ``CTRL.enable`` complete at the register port, and at the end of a core
+reset with the enable set. At the same point it copies the static registers and drops its record
+of page states. The RTL clears the table only when the core acts on the enable rise, after it
+has drained, and that can wait as long as the snoop response bound (Proxima-RRQ specification,
+sections 7.6 and 9.3). Between the enable write and the core acting on it, the model therefore
+holds no failed vector while the core still holds the old ones. After a core reset the window
+does not arise, because the reset clears the core's table as well. The model and the testbench
+are locked in this release and were not changed.
+
+No line is requested in the window. The core accepts no AR before it has acted on the rise and
+run the tag clear, so no R beat of a line of a failed vector, or of any other line, is compared
+for a request made in the window. In every case that enables the block again with a vector held,
+no line from before the disable is outstanding at the enable write, no snoop is sent in the
+window, and no return ends failed and no write-back is dropped in it.
+
+Only ``test=status_reenable`` reads ``STATUS`` in the window. There the core is kept busy by a
+return's write-back whose acknowledgement the testbench holds, and each read is checked twice.
+The model, in its rising phase, accepts ``CORE_ENABLED`` = 0 with the flags from before its clear
+or with none, and ``CORE_ENABLED`` = 1 only with flags entered after the clear. The testbench
+itself requires every read before the first ``CORE_ENABLED`` = 1 to show the old flags. The check
+that the core keeps its table until it acts is therefore made by the testbench and not by the
+model's table. The cases that enable the block again with a vector held are listed below.
+
+=====================  ==============================================  ==================================
+Case                   Core at the enable write                        Checked in the window
+=====================  ==============================================  ==================================
+``status_reenable``    busy with a held write-back acknowledgement,    ``STATUS`` read back to back
+                       once with the fallback set and 64 times with
+                       one vector held
+``status_fallback``    idle, after the testbench waits until quiet     nothing
+``failed_table_full``  idle, after the testbench waits until quiet     nothing
+``fill_fail_refill``   idle, after the testbench waits until quiet     nothing
+``flip_drop_refill``   idle, after the testbench waits until quiet     nothing
+``status_resets``      idle after a register-port reset, once the      nothing
+                       testbench has seen every line drained
+=====================  ==============================================  ==================================
+
+In ``status_fallback`` and ``status_resets`` the ``STATUS`` read after the enable is made once
+``axi_arready`` has risen, after the window. The points below are not checked in the window.
+
+* A line accepted before a disable and still in the lookup at the enable write, which the RTL
+  sends to the host while its vector is held. The model, with its table already cleared, would
+  not report such a line read locally.
+* A return that ends failed, or a write-back dropped, between the enable write and the core
+  acting on it. The core enters the vector in the table that it is about to clear, and the
+  model in its new table, so the two tables would differ once the core has acted.
+* A snoop answered in the window.

@@ -16,7 +16,8 @@ device memory. Lines of a page in mid-flip wait in a replay queue and are read l
 the flip completes. Returned lines are held with SEC-DED in a 128-line return buffer and leave
 on the R channel in request order.
 
-The block sustains one line request and one 512-bit return per cycle at 900 MHz. It is flat,
+The block sustains one line request and one 512-bit return per cycle of its core clock, which
+runs at 900 MHz in the levels ``rrq`` to ``rrq_eco3`` and at 1 GHz in ``rrq_1g``. It is flat,
 with one sign-off level (``rrq``) on ASAP7, eleven SRAM macros and about 66,000 standard
 cells. The kit-update ECO of section 12 has its own sign-off level, ``rrq_eco``, with the same
 limits.
@@ -46,6 +47,11 @@ The reason is finding C22 of the Proxima-RRQ design review. The change is made a
 ECO on the released routed layout of release 1.1, with spare cells alone, and is signed off as
 the level ``rrq_eco3`` (section 11.5).
 
+Release 2.0 adds the 1 GHz speed grade, the level ``rrq_1g``. It is a new place and route of the
+RTL of release 1.2, unchanged, at a core clock of 1.000 ns on the kit with the late kit release
+of section 12, and it keeps the outline, pins and macro placement of release 1.2 (section 14).
+Release 1.2 stays the 900 MHz grade.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -55,12 +61,13 @@ the level ``rrq_eco3`` (section 11.5).
 The block has two clocks, which are asynchronous to each other and both enter at the
 south-west corner.
 
-==========  ============  ====================  ====================  =========================
-Clock       Port          ``func``              ``shift``             Use
-==========  ============  ====================  ====================  =========================
-core        ``clk``       1.111 ns (900 MHz)    10 ns (100 MHz)       everything but registers
-register    ``cfg_clk``   10 ns (100 MHz)       10 ns (100 MHz)       register port
-==========  ============  ====================  ====================  =========================
+========  ===========  =====================  ===================  =================  ========================
+Clock     Port         ``func``, ``rrq`` to   ``func``,            ``shift``          Use
+                       ``rrq_eco3``           ``rrq_1g``
+========  ===========  =====================  ===================  =================  ========================
+core      ``clk``      1.111 ns (900 MHz)     1.000 ns (1 GHz)     10 ns (100 MHz)    everything but registers
+register  ``cfg_clk``  10 ns (100 MHz)        10 ns (100 MHz)      10 ns (100 MHz)    register port
+========  ===========  =====================  ===================  =================  ========================
 
 ``func`` is the mission mode, with ``scan_en`` at 0. ``shift`` is scan shift, with
 ``scan_en`` at 1 and both resets held inactive. Each mode has its own constraint file. Both
@@ -115,17 +122,18 @@ required                                                            3          8
 specified minimum                                                   8          8
 ==================================================================  =========  =============
 
-``rst_n`` must be low for at least 8 ``clk`` cycles (8.9 ns) and ``cfg_rst_n`` for at least 8
-``cfg_clk`` cycles (80 ns). The five spare core cycles cover the distribution of ``rst_core``,
-which the flow buffers as a high-fanout net.
+``rst_n`` must be low for at least 8 ``clk`` cycles (8.9 ns at 900 MHz, 8 ns at 1 GHz) and
+``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles (80 ns). The five spare core cycles cover the
+distribution of ``rst_core``, which the flow buffers as a high-fanout net.
 
 When both resets are asserted together, the core can leave reset up to about 100 ns before the
 register port does and see the register port's state from before its reset for a few cycles.
 The core cannot accept an AR in that time, because every copy of the static registers is
-followed by the tag clear, and the clear (256 cycles, 284 ns) outlasts the register-port reset
-and its crossing. At power-up, ``rst_n`` should stay low until ``cfg_rst_n`` has been low for
-4 ``cfg_clk`` cycles, so that the core's synchronizers hold defined values when it leaves
-reset. Otherwise four-state simulation shows the enable as unknown.
+followed by the tag clear, and the clear (256 cycles, 284 ns at 900 MHz and 256 ns at 1 GHz)
+outlasts the register-port reset and its crossing. At power-up, ``rst_n`` should stay low until
+``cfg_rst_n`` has been low for 4 ``cfg_clk`` cycles, so that the core's synchronizers hold
+defined values when it leaves reset. Otherwise four-state simulation shows the enable as
+unknown.
 
 2.4 Reset of one domain alone
 -----------------------------
@@ -163,17 +171,18 @@ A register-port reset alone leaves the core running. Its effects are listed belo
 
 The ports are grouped by interface, and each group has one prefix and one edge. Each budget
 below is the external delay of the interface in ``func``, taken from the mean clock arrival
-at the port registers. The margin is what remains of the period for the block's own path after
-the budget and the setup uncertainty. The full port list is in the Proxima-RRQ interface.
+at the port registers. The budgets are the same number of picoseconds in both grades. The margin
+is what remains of the period for the block's own path after the budget and the setup
+uncertainty, so it is shorter at 1 GHz. The full port list is in the Proxima-RRQ interface.
 
-=========  ================  ===========  ========  =========  =====
-Prefix     Interface         Edge         Budget    Margin     Pins
-=========  ================  ===========  ========  =========  =====
-``axi_``   AXI4 read port    west         445 ps    631 ps     601
-``cxl_``   CXL.cache         east         610 ps    466 ps     692
-``mem_``   local memory      north        500 ps    576 ps     636
-``reg_``   register port     south-west   4 ns      5,965 ps   76
-=========  ================  ===========  ========  =========  =====
+=========  ================  ===========  ========  ===============  ===============  =====
+Prefix     Interface         Edge         Budget    Margin, 900 MHz  Margin, 1 GHz    Pins
+=========  ================  ===========  ========  ===============  ===============  =====
+``axi_``   AXI4 read port    west         445 ps    631 ps           520 ps           601
+``cxl_``   CXL.cache         east         610 ps    466 ps           355 ps           692
+``mem_``   local memory      north        500 ps    576 ps           465 ps           636
+``reg_``   register port     south-west   4 ns      5,965 ps         5,965 ps         76
+=========  ================  ===========  ========  ===============  ===============  =====
 
 Clocks, resets and the scan ports (21 pins) stand on the south edge next to the south-west
 corner. Every output comes straight from a flip-flop, and every input is registered on entry.
@@ -876,19 +885,31 @@ Let R be the port round trip in cycles, from the request handshake to the respon
 port. A slot is held for about R + 8 cycles. Four of the eight lie between allocation at L1
 and the request handshake at edge 5, and about four after the response, for the port register,
 the skid or staging register and the data write, until the drain reads the slot. With 128 slots the rate is therefore at most 128 / (R + 8) lines
-per cycle, and one line per cycle needs R <= 120. The specified limit is 115 cycles (128 ns),
-which leaves 5 cycles for one update hold, the memory response skid and the R skid under a
-toggling ``axi_rready``. The 128-line buffer is the size set for the block, so longer round
-trips lower the rate as shown below.
+per cycle, and one line per cycle needs R <= 120. The specified limit is 115 cycles, which
+leaves 5 cycles for one update hold, the memory response skid and the R skid under a toggling
+``axi_rready``. The limit is set in cycles, so its time depends on the grade, as listed below.
 
-===================  =====================
-Round trip R         Lines per cycle
-===================  =====================
-up to 115 cycles     1.00
-150 cycles           0.81
-200 cycles           0.62
-270 cycles (300 ns)  0.46
-===================  =====================
+=========================  ============  =============================
+Grade                      Core clock    Round-trip limit (115 cycles)
+=========================  ============  =============================
+``rrq`` to ``rrq_eco3``    900 MHz       128 ns
+``rrq_1g``                 1 GHz         115 ns
+=========================  ============  =============================
+
+The 128-line buffer is the size set for the block and is the same in both grades, so longer
+round trips lower the rate as shown below.
+
+=====================================  =====================
+Round trip R                           Lines per cycle
+=====================================  =====================
+up to 115 cycles                       1.00
+150 cycles                             0.81
+200 cycles                             0.62
+270 cycles (300 ns at 900 MHz)         0.46
+=====================================  =====================
+
+A chip whose port round trip is 128 ns, within the limit at 900 MHz, has a round trip of 128
+cycles at 1 GHz and gets about 128 / (128 + 8) = 0.94 line per cycle from the 1 GHz grade.
 
 The sustained workload runs within the limit. The round-trip run checks the rate at round
 trips of 100, 200 and 300 cycles against 128 / (R + 8), within -12% and +6%.
@@ -927,7 +948,8 @@ shows whether they are open.
 -------------
 
 Only the signals listed below cross between the two clocks. Every crossing path is bounded to
-one ``clk`` period (1.111 ns) in the constraints.
+one ``clk`` period of the grade in the constraints, 1.111 ns in ``rrq`` to ``rrq_eco3`` and
+1.000 ns in ``rrq_1g``.
 
 ===================================  ===========  ========================================================
 Signal                               Direction    Method
@@ -1022,7 +1044,7 @@ are taken, so once a read shows ``STATUS[4]`` = 0, no later read shows a snapsho
 disable. The idle report behind ``STATUS[1]`` crosses on another synchronizer, so ``STATUS[1]``
 alone does not give that order. The core acts on the rise only once it is idle, and snoops still
 start returns to host bias while the block is disabled, so the wait can last as long as the
-snoop response bound of section 7.6 (about 71 us).
+snoop response bound of section 7.6 (about 71 us at 900 MHz and 64 us at 1 GHz).
 
 The two resets act on the status bits as listed below.
 
@@ -1127,10 +1149,10 @@ the issue logic.
 ---------------
 
 The clock tree is rooted at the south-west corner. Insertion delay must stay within 350 ps and
-skew within 80 ps at SS. Every register on a port path lies within 5% of the period (56 ps) of
-the mean arrival of its port group. The return registers on the east edge and the data macros
-sit on the longest branches, about 350 um from the corner. An LVT tree with a clock gate on the
-branch reaches 335 to 375 ps there. The trunk therefore runs from the corner towards the centre
+skew within 80 ps at SS. Every register on a port path lies within 5% of the period (56 ps at
+900 MHz, 50 ps at 1 GHz) of the mean arrival of its port group. The return registers on the east
+edge and the data macros sit on the longest branches, about 350 um from the corner. An LVT tree
+with a clock gate on the branch reaches 335 to 375 ps there. The trunk therefore runs from the corner towards the centre
 on M6 and M7 with a non-default rule and SLVT buffers. The east-edge port registers and the data
 macros' clock pins are not gated, and the SRAM clock pins hang on the register tree. The frozen
 design keeps its own targets of 320 ps insertion and 70 ps skew, so the kit update's added wire
@@ -1156,9 +1178,19 @@ limit                                                      350 ps
 Signals route on M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9
 straps. The grid has M1 and M2 rails, M5 and M6 straps (the M5 straps also cross the macros' M4
 supply pins), and an M8 and M9 mesh. Static IR drop must stay within 3% per rail at SS, which is
-18.9 mV at 0.63 V. The macros are taken at 6 mW (256 x 256), 2 mW (256 x 64) and 2.5 mW (each
-1R1W), 30.5 mW in all or 48 mA, of which the data macros draw 36 mA in the centre-west band. The
-standard cells are taken from the workload run's activity.
+18.9 mV at 0.63 V. The macros are taken at the figures below, which for the 1 GHz grade are
+scaled from those of 900 MHz. The standard cells are taken from the workload run's activity.
+
+==============================  ==========  ========  ========
+Macro                           Instances   900 MHz   1 GHz
+==============================  ==========  ========  ========
+``fakeram7_256x256`` (bias)     1           6 mW      6.67 mW
+``fakeram_256x64`` (tag)        1           2 mW      2.23 mW
+``fakeregfile_128x64`` (data)   9, each     2.5 mW    2.78 mW
+==============================  ==========  ========  ========
+
+At 900 MHz the eleven macros take 30.5 mW in all or 48 mA, of which the data macros draw 36 mA in
+the centre-west band.
 
 The block is one level, so the whole 3% is its own, measured from its M9 straps. The chip's drop
 above the straps lies outside this limit. The drop is shared between the layers of the grid as
@@ -1222,6 +1254,15 @@ The reserve was sized from the release 1.1 patch, which added about 3,600 gates 
 so a typical metal fix of a few tens of gates fits in one or two groups. Spare cells are not
 counted in any cell figure of this specification.
 
+The 1 GHz grade (section 14) places the same reserve in its own flow from the first build, after
+the scan chains are stitched and ahead of any repair, so that its starting utilization counts
+the spares. The gates and tie cells are shared among the bins as above. The 32 flip-flops are
+shared by the registers of each bin, with at least one in every bin that holds registers and two
+in each of the four south-west bins (``r0c0``, ``r0c1``, ``r1c0`` and ``r1c1``, rows counted from
+the south and columns from the west), where the register file and the clock entry stand. Every
+bin that receives flip-flops also receives at least one group. The spare flip-flops stay off the
+scan chains until an ECO uses one.
+
 11.5 Metal-only ECO of release 1.2
 ----------------------------------
 
@@ -1268,6 +1309,10 @@ routed database. It replaces every banned instance, including every clock gate, 
 instance left, every target met at the same limits, and macro placement, pins and outline
 unchanged. The frozen RTL and scripts stay as they are, so the frozen database still rebuilds.
 
+The 1 GHz grade is built on the updated kit from its first step. The banned cells are don't-use
+in synthesis and in every repair, and the raised wire capacitance is used in every stage,
+synthesis included (section 14.1).
+
 13 Known limits
 ===============
 
@@ -1302,3 +1347,120 @@ Release 1.2 made the fallback and the presence of a held vector visible at the r
 * Synthesis warns about the three assertions that arm the simulation checks at the first reset,
   because their pass action writes a flag. The flag exists only for simulation, so that nothing
   is judged before the reset synchronizer is defined, and synthesis builds no logic for it.
+
+14 The 1 GHz grade
+==================
+
+14.1 Grade
+----------
+
+The level ``rrq_1g`` is the 1 GHz speed grade of the block, added in release 2.0. It is a new
+place and route of the RTL of release 1.2, whose function it keeps unchanged, at a core clock of
+1.000 ns. Release 1.2 (``rrq_eco3``) stays the 900 MHz grade. Both grades have the same outline,
+pins and macro placement, so a chip that changes grade changes only the abstract, the timing
+models and the netlist (Proxima-RRQ integration notes, section 13).
+
+The items below are the same in both grades.
+
+* the RTL, the ports, the registers and the function, ``STATUS[4:2]`` included
+* the die of 242.46 x 123.66 um, the core of 238.14 x 119.34 um, the signal pins and the macro
+  placement (section 14.2)
+* ``cfg_clk`` at 10 ns, both clocks at 10 ns in ``shift``, and the uncertainty of 35 ps for
+  setup and 8 ps for hold
+* the port budgets in picoseconds (section 3)
+* the limits of insertion delay, skew, IR drop and SLVT share (section 11) and the device-bias
+  hit latency of 7 cycles (section 6.7)
+* the eight scan chains, the settings of the power grid and the spare reserve of section 11.4
+
+The grade differs from release 1.2 in the points below.
+
+* The core clock is 1.000 ns in ``func``, and the crossing bound is one such period (section
+  9.2).
+* The layout is built on the updated kit from synthesis on (section 12). The RTL instantiates
+  ``ICGx1_ASAP7_75t_R`` as its clock gate, which the kit update bans, so the netlist holds larger
+  clock gates of the kit.
+* The spare cells are placed by the level's own flow from the first build (section 11.4).
+* The macro pin blockages of the detailed route are built from each macro's placement transform.
+  The flows of releases 1.0 and 1.1 turned each pin box about the macro's location instead,
+  which is wrong on the mirrored bias macro. All 523 blockages of that macro fell in a strip
+  0.024 um wide west of it, and the held route of release 1.2 made none (Proxima-RRQ runs, record
+  of run 12). The flow of ``rrq_1g`` also checks that each transformed pin box lies inside its
+  macro, and stops otherwise.
+* Hold from the inputs is repaired for the fast timing model before detailed routing (section
+  14.2).
+* A repair stage on the routed database repairs the last slew, setup and hold misses on
+  extracted wires. Cells already placed are held in place, and only the nets that change are
+  routed again. In the first build of ``rrq_1g`` it cleared 18 slew violations on the CXL data
+  input nets.
+
+The sign-off figures of ``rrq_1g`` are given in the README's targets table and in the record of
+run 13 (Proxima-RRQ runs).
+
+14.2 Drop-in
+------------
+
+The grade is a drop-in for release 1.2. The floorplan step reads release 1.2's final DEF, as
+rebuilt in that release's own tree, and takes from it the die, the layer, shape and place of
+every signal pin and the place and orientation of every macro. It checks the die and every pin
+shape against the DEF and stops on any difference.
+
+The chip balances its clock tree against the mean clock arrival at the port registers (section
+3). That mean must stay within 25 ps of release 1.2's at each corner, so that the chip's tree
+needs no change. The own check ``make check-drop-in`` measures it on the hand-off parasitics, one
+corner per session, against the sign-off figures of release 1.2 listed below.
+
+======  ==================================  ==========
+Corner  Release 1.2, mean arrival of clk    Allowed
+======  ==================================  ==========
+SS      229.9 ps                            +/- 25 ps
+TT      181.7 ps                            +/- 25 ps
+FF      156.2 ps                            +/- 25 ps
+======  ==================================  ==========
+
+The timing models are made without input drivers and with a zero minimum input delay. Hold from
+the inputs is repaired in that view at FF in a stage of its own before detailed routing, with the
+fast views alone and with the paths launched by registers and macros left out, so that only the
+input paths take buffers. The fast timing model therefore needs no minimum input delay from the
+chip. ``make check-drop-in`` requires the input hold slack of that model to stay above zero.
+
+14.3 Area
+---------
+
+The core is fixed, so the netlist of the 1 GHz grade must fit the core of release 1.2. The
+starting utilization of the synthesized netlist with the spare cells is 54.74%, within release
+1.0's band of 53% +/- 2% (section 10.2). The scan netlist with the spare cells, as placed, fills
+61.86% of the core, because the scan swap replaces each flip-flop by its larger scan twin.
+Release 1.0's figure of 53% also left the scan twins out.
+
+14.4 Timing classes
+-------------------
+
+The RTL of release 1.2 closes at 1.000 ns without a change. The flow's timer read the worst
+slacks below at SS after placement, before any repair, in the first build of ``rrq_1g``. Four
+classes start negative.
+
+===========================================  ===========
+Timing class                                 Worst slack
+===========================================  ===========
+memory ready into the local limit            -74.3 ps
+snoop address into the snoop compare stage   -59.0 ps
+memory ready into the outstanding count      -57.0 ps
+window compare                               -14.9 ps
+issue offer registers                        +6.5 ps
+return staging into the data macros          +35.1 ps
+bias macro read                              +66.9 ps
+tag macro read                               +86.5 ps
+owned map                                    +92.9 ps
+page compare against the flips               +155.4 ps
+===========================================  ===========
+
+Placement and sizing, with the repairs after placement, after the clock tree and after routing,
+closed every class. No pipeline cycle was added, so the device-bias hit latency of section 6.7
+keeps its limit of 7 cycles. The final slacks are in the record of run 13 (Proxima-RRQ runs).
+
+14.5 Round trip
+---------------
+
+The round-trip limit stays 115 cycles and the return buffer keeps its 128 lines, so the limit in
+time is shorter at 1 GHz, and a chip with a longer port round trip gets less than one line per
+cycle from the 1 GHz grade (section 8.4).
