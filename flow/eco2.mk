@@ -27,8 +27,10 @@ R10_BUILD = $(R10_SRC)/build
 # spare script takes all of its settings from there, while main exports
 # some of the same names with its own values, such as ECO_START from
 # main's build folder. Every command run in a tree therefore goes without
-# those that main sets itself; the names are those of the three release
-# commits.
+# them; the names are those of the three release commits. A sub-make of
+# main sees main's exports as its own environment, so each name goes
+# whatever its origin, but for the machine's tool settings, which go only
+# where main sets them.
 RELEASE_DEFAULTS = BUILD CHECK_CLOCK_DESIGN CHECK_DEF CHECK_FLOORPLAN CHECK_NETLIST CHECK_RECORD \
                    CHECK_SDC CHECK_SPEF CHECK_WORK CI_JOBS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW \
                    ECO2_BUILD ECO3_BUILD ECO_BANNED ECO_BUILD ECO_DEF ECO_FROZEN_DEF ECO_NETLIST \
@@ -37,8 +39,10 @@ RELEASE_DEFAULTS = BUILD CHECK_CLOCK_DESIGN CHECK_DEF CHECK_FLOORPLAN CHECK_NETL
                    SETTINGS SIGNOFF_OUT SPARE_DEF SPARE_FLOPS SPARE_FOCUS SPARE_FOCUS_WEIGHT \
                    SPARE_GATES SPARE_GRID SPARE_MARGIN SPARE_NETLIST SPARE_TIE_FANOUT \
                    SPARE_UNUSED_NETLIST SPARE_USED SPARE_VT SYNTH_EFFORT THREADS VTS \
-                   WIRE_AFTER WIRE_BEFORE WIRE_GROUPS
-RELEASE_ENV      = env $(foreach var,$(RELEASE_DEFAULTS),$(if $(filter file override,$(origin $(var))),-u $(var)))
+                   WIRE_AFTER WIRE_BEFORE WIRE_GROUPS R12 FP_RELEASE_DEF
+RELEASE_MACHINE  = FLOW_HOME PYTHON_EXE
+RELEASE_ENV      = env $(foreach var,$(filter-out $(RELEASE_MACHINE),$(RELEASE_DEFAULTS)),-u $(var)) \
+                   $(foreach var,$(RELEASE_MACHINE),$(if $(filter file override,$(origin $(var))),-u $(var)))
 
 # The tree is taken again only when it is missing or is not the release's
 $(R10_SRC)/.commit: FORCE
