@@ -24,6 +24,8 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 9     67f87f8   functional ECO, SO      +79.1     0         +8.7     --        0       12,871
 10    37f4735   metal-only ECO, SO      +79.1     0         +9.9     --        0       12,871
 11    eafc9b2   release, metal-only SO  +79.1     0         +9.9     --        0       12,871
+12    863163e   measurement of 1.0-1.2  --        --        --       --        --      --
+13    045988a   1 GHz grade, SO         +40.7     0         +12.0    7 (e)     0       12,186
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -40,7 +42,11 @@ release run of 37f4735, which also signed off runs 7 to 9 again as released (SIG
 29 and 29 checks). Run 10's sign-off failed three checks for a missing synthesized netlist. Run
 11 is the release run of eafc9b2 after the fix: every level rebuilt on a clean clone, the
 metal-only ECO to the same final DEF as run 10, and SIGNOFF PASS at all four levels (``rrq`` 27,
-``rrq_eco`` 29, ``rrq_eco2`` 29 and ``rrq_eco3`` 30 checks).
+``rrq_eco`` 29, ``rrq_eco2`` 29 and ``rrq_eco3`` 30 checks). Run 12 measured the released
+layouts of releases 1.0 to 1.2 and built nothing. Run 13 is the first build of ``rrq_1g``, the 1
+GHz grade of release 2.0, with its whole sign-off at 1.000 ns (SIGNOFF FAIL on gatesim and
+record, 29 checks passed); (e) gcell edges over the adjusted capacity after the router's
+passes, none short of tracks, with no violation after detailed routing.
 
 2 Records
 =========
@@ -60,9 +66,14 @@ Each run above has a short record:
   it, input hold, its sign-off, its wire length and counts.
 * ``11_eco3.rst``: release 1.2's metal-only ECO (runs 10 and 11): the patch on the spares, the
   maps tried, the held route and its sign-off.
+* ``12_release_1_2_weaknesses.rst``: the clock spacing of release 1.2's patch wires and the
+  misplaced macro pin blockages of releases 1.0 to 1.2.
+* ``13_rrq_1g.rst``: the 1 GHz grade: area, timing classes at placement and after routing, the
+  repair on the routed database, the sign-off and the testbench conflict in gatesim.
 
-Report excerpts of runs 7, 8, 9 and 11 are in ``signoff_excerpts.txt``. The floorplan picture of the
+Report excerpts of runs 7, 8, 9, 11 and 13 are in ``signoff_excerpts.txt``. The floorplan picture of the
 final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
 run 7's layout, which the ECO keeps apart from its cell edits. ``rrq_eco2_floorplan.png`` and
 ``rrq_eco2_layout.png`` are the same pictures of run 9. ``rrq_eco3_floorplan.png`` is run 10's
-layout (run 11's final DEF is the same, byte for byte), and ``rrq_eco3_patch.png`` and ``rrq_eco3_patch_zoom.png`` show the patch's wires alone.
+layout (run 11's final DEF is the same, byte for byte), and ``rrq_eco3_patch.png`` and ``rrq_eco3_patch_zoom.png`` show the patch's wires alone. ``rrq_1g_floorplan.png`` is run
+13's layout of ``rrq_1g``.

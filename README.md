@@ -6,13 +6,15 @@ accelerator's AXI4 read port (512-bit data) and one x16 CXL port. Each AXI read 
 inside it look up a 4-way bias-table cache and are read from local memory in device bias, or from
 the host in host bias; a hinted host-bias line flips its page to device bias. Returned lines are
 held with SEC-DED in a 128-line buffer and leave on the R channel in request order. The block is
-one flat hard macro on ASAP7 at 900 MHz with eleven SRAM macros.
+one flat hard macro on ASAP7 with eleven SRAM macros, in two speed grades: release 1.2
+(`rrq_eco3`) at 900 MHz and release 2.0 (`rrq_1g`) at 1 GHz, with the same outline and pins.
 
-![rrq floorplan](runs/rrq_eco3_floorplan.png)
+![rrq_1g layout](runs/rrq_1g_floorplan.png)
 
-The picture shows the layout of release 1.2 with its routing hidden: the eleven SRAM macros, the
-standard cells coloured by unit and the M9 straps. Release 1.2's patch wires alone are drawn in
-`runs/rrq_eco3_patch.png`, and the routed layout of release 1.0 is in `runs/rrq_layout.png`.
+The picture shows the layout of release 2.0 (`rrq_1g`) with its routing hidden: the eleven SRAM
+macros where release 1.2 has them, the standard cells coloured by unit and the M8 and M9 straps.
+The layouts of the earlier releases are in `runs/rrq_eco3_floorplan.png` and
+`runs/rrq_layout.png`.
 
 ## Releases
 
@@ -24,7 +26,8 @@ stage or of a sign-off configuration. The releases are listed below.
 |---|---|---|---|---|---|
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
-| 1.2 | this README's commit | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
+| 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
+| 2.0 | not released | 32ec2bf | rrq_1g: see Release 2.0 below; not signed off | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g not handed over |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -42,10 +45,52 @@ documents, run records, own checks and a path report only.
 - The lock (`signoff lock`) passes in the working copy. The clean checkout has no lock beside it,
   so the release run shows the lock as not applicable.
 
+## Release 2.0 (in progress, not signed off)
+
+Release 2.0 adds the level `rrq_1g`, the 1 GHz grade: a new place and route of main's RTL at a
+1.000 ns core clock, built on the updated kit from its first step, with release 1.2's outline,
+pin shapes and macro placement read from release 1.2's final DEF, so that the chip swaps the
+abstract, the timing models and the netlist only (Proxima-RRQ specification, section 14;
+integration notes, section 13). Release 1.2 stays the 900 MHz grade. The RTL is release 1.2's:
+placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2).
+
+- **Flow.** `make handoff-1g` builds `build/rrq_1g/` from synthesis to GDS and views: the
+  banned cells are don't-use and the kit release's RC is used in every stage, the 400 spare
+  gates, 32 spare flops and 50 ties are placed from the start (flops by the registers of each
+  bin, two in each south-west bin), input hold is repaired at FF without drivers before routing,
+  the macro pin blockages take each macro's placement transform, and a repair stage on the
+  routed database (`flow/11_route_eco.tcl`) clears the last slew misses. The build is the same
+  byte for byte at 4 and 8 threads.
+- **Sign-off** of run 13 (`make signoff-1g` on the working tree of 045988a): 29 checks passed,
+  among them frozen (pins and outline against release 1.2's final DEF), slack, clocks,
+  electrical, DRC, LVS, IR, bench (16 of 16 at 1.000 ns), coverage and mutants; `gatesim` failed
+  22 of 24 and `record` had no recorded row. The two gatesim items fail on a conflict inside the
+  locked testbench (its host model both forwards a read to memory and holds it for a snoop, at a
+  random start state at 1.000 ns), also on the RTL, and stand in `tb/pending`. So `rrq_1g` can
+  reach SIGNOFF OPEN, not SIGNOFF PASS, with this bench.
+- **Own checks** (`make checks-1g`): no banned cell among 87,308 cells, macros as in release 1.2,
+  spares (400 gates, 32 flops, 50 ties over 18 of 18 bins), clock report over 17,162 sinks (max
+  262.1 ps, skew 39.1 ps; port registers within 12.8 ps of their mean), drop-in (mean port
+  arrival 227.1, 178.7 and 153.1 ps at SS, TT and FF against release 1.2's 229.9, 181.7 and
+  156.2 ps; FF model input hold +15.4 ps), SLVT 2.8%, utilization 54.59% at the floorplan, each
+  with its bad-input cases.
+- **Against releases 1.0 and 1.2** (run 13): wire length 699,030 um (1.0: 679,651, 1.2:
+  943,037), power at the workload 112.8 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
+  1.2: 101.1 mW at 900 MHz), 87,308 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
+  2.8% (1.0: 2.9%, 1.2: 8.5%).
+- **Release run.** `make signoff` now builds releases 1.0, 1.1 and 1.2 in their own trees
+  (`make release-1.2` holds release 1.2's tree to `flow/release_1.2.sha256` and its final DEF to
+  the release's SHA-256), signs off `rrq_1g` first and then every released level as released,
+  and counts any verdict other than SIGNOFF PASS as a failed step (`make
+  release-run-verdict-case`). It was started on a clean clone of 32ec2bf and had not finished
+  when this README was written.
+
 ## Release 1.2
 
 Release 1.2 is a change of the RTL after the freeze, applied as a metal-only ECO on the
-released layout of release 1.1 (`runs/11_eco3.rst`).
+released layout of release 1.1 (`runs/11_eco3.rst`). Since release 2.0 it is built, signed off
+and checked in its own commit's tree (`make release-1.2`, `make signoff-1.2`, `make
+eco3-checks`), so the targets named in this section are those of that tree.
 
 - **Function.** `STATUS[2]` is the fallback flag of the table of failed vectors, `STATUS[3]` is 1
   while a failed vector is held, and `STATUS[4]` is 1 while the core is enabled. The three bits
@@ -84,7 +129,8 @@ released layout of release 1.1 (`runs/11_eco3.rst`).
 ## Release 1.1
 
 Release 1.1 is a change of the RTL after the freeze, applied as a functional ECO on the released
-layout. Its changes are listed below.
+layout. Since release 1.2 it is built, signed off and checked in its own commit's tree (`make
+release-1.1`, `make signoff-1.1`, `make checks-1.1`). Its changes are listed below.
 
 - **Function.** A return to host bias ends after four failed fills of its vector. The vectors of
   such a return and of every write-back dropped after four errors, of a return or of a flip, are
@@ -121,8 +167,35 @@ The verdicts of release 1.1 are listed below.
 
 Release 1.0 meets every target below at both levels, with the sign-off command's verdict.
 Release 1.1 and release 1.2 have the verdict SIGNOFF PASS, at every level, from the release run
-of eafc9b2 (run 11). Nothing stands in `signoff/pending`. Open or listed:
+of eafc9b2 (run 11); since release 2.0 each is built and signed off as released from its own
+commit's tree. Release 2.0 (`rrq_1g`) meets every timing, power, layout and function target in
+run 13, but is not signed off. The list of open items is `tb/pending`, which holds the first
+row below. Open or listed:
 
+- `rrq_1g:gatesim:*/test=random,seed=12`: the locked testbench fails its own consistency check
+  (a read both forwarded to memory and held for a snoop) from two random start states at
+  1.000 ns, on the netlists and on the RTL alike (`runs/13_rrq_1g.rst`, section 4). The bench is
+  locked in this release, so the item stays listed and `rrq_1g` can reach SIGNOFF OPEN at best.
+- `rrq_1g` has no recorded sign-off yet (the `record` check), and the release run of 32ec2bf
+  (`make signoff` on a clean clone) had not finished at this README's commit.
+- The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
+  synthesis steps. Those makefiles are held to their manifests and stay as released; main's
+  own steps print none (Proxima-RRQ design review, C26).
+- Release 1.2's held route lost the clock's non-default spacing: five patch-wire segments on
+  four patch nets run 0.032 um from `clknet_0_cfg_clk` (M6) and `clknet_0_clk` (M7), against the
+  rule's 0.064 um (`checks/ndr_spacing.py`, `runs/12_release_1_2_weaknesses.rst`). Their coupling
+  was not timed. It stays in release 1.2; `rrq_1g` is routed with the rule on every clock net.
+- The macro pin blockages of releases 1.0 to 1.2 took the orientation about the instance
+  location: on the mirrored bias macro all 523 fell in a 0.024 um strip west of the macro, so
+  none of its pins was blocked, and two nets (`wd_in[161]`, `wd_in[194]` in release 1.0) run an
+  M5 jog over their stub (`checks/macro_blockage.py`). `rrq_1g` takes each macro's placement
+  transform and checks every pin box lies in its macro.
+- The reference model clears its table of failed vectors at the enable write, the RTL when the
+  core acts on the enable rise. The model is locked; what the bench checks in that window is in
+  the Proxima-RRQ protocol models, section 7.
+- Main's makefiles still hold the ECO stages of releases 1.0 and 1.1 (`make eco`, `make eco2`),
+  which are built only from their release trees; on main they would start from `rrq_1g`'s
+  build and serve no level.
 - Release 1.1's routed wire length is 941,189 um against 679,651 um at release 1.0 (+38.5%,
   measured net by net by `make check-wire`): 211,134 um on 5,829 nets of the repair's buffers and
   43,599 um on 3,344 patch nets, because the copied cones stand a median 35 um from the
@@ -157,36 +230,37 @@ of eafc9b2 (run 11). Nothing stands in `signoff/pending`. Open or listed:
 ## Targets
 
 The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
-functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, all
-timed by the sign-off command. The own clock report
+functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, and
+the 1 GHz grade from run 13 (the build and sign-off of the working tree of 045988a, whose build
+inputs of `rrq_1g` are those of 32ec2bf), all timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
-| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 |
-|---|---|---|---|---|---|
-| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps |
-| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) |
-| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps |
-| register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass (spare copies named) |
-| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps |
-| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps |
-| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps |
-| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks |
-| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps |
-| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% |
-| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% |
-| die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
-| signal layers M1 to M7, power M8 and M9 | | pass | pass | pass | pass |
-| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) |
-| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW |
-| AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 | 5 |
-| line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used |
-| banned cells of the kit update | 0 | 31,530 instances | 0 | 0 | 0 |
-| DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% |
-| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 |
-| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted |
+| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 | 1 GHz grade rrq_1g, run 13 |
+|---|---|---|---|---|---|---|
+| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz, 1 GHz for rrq_1g | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps | 1 GHz: setup +40.7 ps |
+| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) | +12.0 ps (FF), +39.0 ps (SS) |
+| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps | +146.2 ps, +195.9 ps |
+| register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass (spare copies named) | met, crossings pass |
+| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps | setup +482.1 ps |
+| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps | met at every corner, port skew 12.6 ps |
+| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps | mean 228.2 ps, max 262.1 ps |
+| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks | 24.4 ps; 39.1 ps over all sinks |
+| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps | 21.9 ps |
+| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% | 2.8% |
+| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% | release 1.2's outline, pins and macros; 54.74% with the spares (54.59% without) |
+| die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
+| signal layers M1 to M7, power M8 and M9 | | pass | pass | pass | pass | pass |
+| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.56% (16.2 mV), macros at the 1 GHz figures |
+| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW | 112.8 mW at 1 GHz |
+| AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 | 5 | 5 |
+| line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
+| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used | 70,475 synthesized with the banned cells, 87,308 placed with 482 spares |
+| banned cells of the kit update | 0 | 31,530 instances | 0 | 0 | 0 | 0 |
+| DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% | 99.76%, 99.21% |
+| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
+| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | SCANFIG |
 
 ## Kit-update ECO
 
@@ -222,53 +296,43 @@ chip-level notes are in the Proxima-RRQ integration notes.
 |---|---|---|---|---|
 | 1.0 | rrq_eco | `make handoff` | `build/handoff/` | `views/` |
 | 1.1 | rrq_eco2 | `make handoff-eco2` | `build/rrq_eco2/handoff/` | `views/rrq_eco2/` |
-| 1.2 | rrq_eco3 | `make handoff-eco3` | `build/rrq_eco3/handoff/` | `views/rrq_eco3/` |
+| 1.2 | rrq_eco3 | `make release-1.2` | `build/release-1.2/src/build/rrq_eco3/handoff/` | `views/rrq_eco3/` |
+| 2.0 | rrq_1g | `make handoff-1g` | `build/rrq_1g/handoff/` | `views/rrq_1g/` |
 
 ## Building and testing
 
-The release-1.0 levels are built from the release commit's own tree, so that no later edit can
-change them. `make release-1.0` takes commit 326f2a1 by `git archive` into
-`build/release-1.0/src`, checks every file against `flow/release_1.0.sha256`, builds both
-levels, the kit-update ECO and its views there with the release's own makefile, and compares
-the final DEF of `rrq_eco` with the SHA-256 of the release table. `make signoff-1.0` signs off
-both levels as released. The functional ECO of release 1.1 starts from that database.
+Main builds `rrq_1g`; every released level is built from its release commit's own tree, so
+that no later edit can change it. `make release-1.0`, `make release-1.1` and `make release-1.2`
+each take their commit by `git archive` into `build/release-1.X/src`, check every file against
+`flow/release_1.X.sha256`, build there with the release's own makefile, and compare the final
+DEF of the level handed over with the SHA-256 of the release table. Release 1.1 starts from
+release 1.0's build, release 1.2 from release 1.1's, and `rrq_1g`'s floorplan reads release
+1.2's final DEF.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/rrq_eco3.toml --only lock,design,bench,mutants,coverage` on main's
-RTL beside the testbench's checks on internal state and `make ci-eco3`: both release trees
-against their manifests with their bad-input cases, release 1.0 built to its kit-update ECO,
-release 1.1 built to its final DEF and held to its SHA-256, main's RTL synthesized and proved
-equal to the RTL, the patch mapped onto the spares, wired in and timed in both modes, its netlist
-proved equal to the RTL, the case of a start that is not the release's, and `signoff run
---early` on the patched DEF (1,351 s on a clean clone of 42b9c91 with an empty HOME on an idle
-machine; the function checks' mutants end last). Other targets are listed below.
+It runs `signoff run signoff/rrq_1g.toml --only lock,design,bench,mutants,coverage` on main's
+RTL (the bench at 1.000 ns) beside the testbench's checks on internal state and `make ci-1g`:
+the three release trees against their manifests with their bad-input cases, release 1.2 built
+to its final DEF, main's RTL synthesized and placed, both netlists proved equal to the RTL,
+the layout checks with their bad inputs, and `signoff run --early` on the placed `rrq_1g`.
+Other targets are listed below.
 
 | target | what it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan, placement of the checked-out RTL (`build/rrq/`) |
-| `make final gds` | clock tree, routing, fill, final DEF and GDS |
-| `make own-checks` | scan shift, four-state reset run, checks on internal state, clock report, Vt share, utilization |
-| `make kit-update eco` | the late kit release and the kit-update ECO on the routed database (`build/rrq_eco/`) |
-| `make eco-checks` | own checks of the kit-update ECO |
-| `make handoff` | hand-off views of the kit-update ECO (`build/handoff/`) |
-| `make release-1.0` | both release-1.0 levels, the kit-update ECO and its views, in the release's own tree |
-| `make signoff-1.0` | sign-off of both release-1.0 levels as released |
-| `make eco2` | the functional ECO on the released routed database of the kit-update ECO (`build/rrq_eco2/`) |
-| `make handoff-eco2` | hand-off views of the functional ECO (`build/rrq_eco2/handoff/`) |
-| `make signoff-eco2` | sign-off of `rrq_eco2`, after its hand-off views |
-| `make eco2-checks` | own checks of the functional ECO, the spares included, with their bad-input cases |
-| `make ci-eco2` | landing check of the functional ECO: release tree, patch through the hold step, equivalence of the new netlist, early sign-off |
-| `make release-1.1`, `make signoff-1.1` | release 1.1's functional ECO built and signed off in its own commit's tree |
-| `make eco3` | the metal-only ECO of release 1.2 (`build/rrq_eco3/`): synthesis, map, patch, held route, views, GDS |
-| `make eco3-estimate`, `make eco3-equivalence` | timing of the patch before routing, and its netlist proved equal to the RTL |
-| `make handoff-eco3`, `make signoff-eco3`, `make eco3-checks` | views, sign-off and own checks of release 1.2 |
-| `make ci-eco3` | landing check of the metal-only ECO |
+| `make place`, `make report` | synthesis, floorplan, power grid, scan, spares, placement of `rrq_1g` (`build/rrq_1g/`), and its timing classes |
+| `make final gds` | clock tree, global route, input hold, detailed route, repair on the routed database, fill, final DEF and GDS |
+| `make handoff-1g`, `make handoff-1g-commit` | hand-off views of `rrq_1g` (`build/rrq_1g/handoff/`), and their text views into `views/rrq_1g/` |
+| `make signoff-1g`, `make checks-1g` | sign-off of `rrq_1g`, and its own checks with their bad inputs |
+| `make release-1.0`, `make signoff-1.0` | both release-1.0 levels, the kit-update ECO and its views, built and signed off in the release's tree |
+| `make release-1.1`, `make signoff-1.1`, `make checks-1.1` | release 1.1's functional ECO, built, signed off and checked in its tree |
+| `make release-1.2`, `make signoff-1.2`, `make eco3-checks` | release 1.2's metal-only ECO, built, signed off and checked in its tree |
+| `make kit-update` | the late kit release, written from the installed kit into `build/kit_update/` |
 | `make macro-paths` | worst paths through the SRAM macro pins |
 | `make model` | the message and pipeline models of the bias flip (outside CI, about 10 minutes) |
-| `make signoff` | every level from a clean build to GDS (releases 1.0 and 1.1 in their own trees), their sign-offs, own checks and hand-off views (2 h 46 min (9,948 s) for the release run of eafc9b2) |
+| `make signoff` | every level from a clean build: releases 1.0 to 1.2 in their own trees and `rrq_1g` on main, their sign-offs (`rrq_1g` first), own checks and views; any verdict other than SIGNOFF PASS is a failed step |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
@@ -285,13 +349,13 @@ flow platform are read where they are installed.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the macro models in `rtl/models/` |
-| `tb/`, `model/` | self-checking testbench and its reference model |
+| `tb/`, `model/` | self-checking testbench, its reference model, and the list of open items (`tb/pending`) |
 | `protocol/` | Murphi models of the bias flip |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | one Tcl script per stage and the settings by stage |
 | `tools/` | everything that names the team's tools |
 | `checks/`, `tests/cases/` | own checks and the bad inputs that each is seen to fail on |
-| `signoff/` | sign-off configurations of `rrq`, `rrq_eco`, `rrq_eco2` and `rrq_eco3`, locked limits and the open items |
-| `views/` | generated hand-off views (LEF, Liberty at SS, TT and FF, SDC of each mode) of release 1.0, of release 1.1 in `views/rrq_eco2/` and of release 1.2 in `views/rrq_eco3/` |
+| `signoff/` | sign-off configurations of `rrq`, `rrq_eco`, `rrq_eco2`, `rrq_eco3` and `rrq_1g`, and the locked limits |
+| `views/` | generated hand-off views (LEF, Liberty at SS, TT and FF, SDC of each mode) of release 1.0, of release 1.1 in `views/rrq_eco2/`, of release 1.2 in `views/rrq_eco3/` and of release 2.0 in `views/rrq_1g/` |
 | `doc/` | specification, interface, design review, constraints, integration notes |
 | `runs/` | run table, run records, floorplan and layout pictures, report excerpts, recorded figures |
