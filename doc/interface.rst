@@ -33,7 +33,8 @@ south-west corner.
 =============  ===  ====  ==========  =============================================================
 Port           Dir  Bits  In reset    Description
 =============  ===  ====  ==========  =============================================================
-``clk``        in   1                 core clock, 1.111 ns in ``func``, 10 ns in ``shift``
+``clk``        in   1                 core clock in ``func``, 1.111 ns (1.000 ns in ``rrq_1g``), 10 ns
+                                      in ``shift``
 ``rst_n``      in   1                 core reset, asserted low at any time, synchronized in ``clk``
 ``cfg_clk``    in   1                 register port clock, 10 ns, asynchronous to ``clk``
 ``cfg_rst_n``  in   1                 register port reset, asserted low at any time, synchronized
@@ -374,8 +375,8 @@ writes the enable to 1 again, and after it writes ``CTRL.enable`` to 1, it must 
 ``STATUS[4]`` reads 1 before it trusts ``STATUS[3:2]``. Until then the bits show the table from
 before the enable. The core acts
 on the rise only once it is idle, and snoops still start returns to host bias while the block is
-disabled, so the wait can last as long as the snoop response bound (about 71 us, Proxima-RRQ
-specification, section 7.6).
+disabled, so the wait can last as long as the snoop response bound (about 71 us at 900 MHz and
+64 us at 1 GHz, Proxima-RRQ specification, section 7.6).
 
 A window must have ``WIN_BASE_w`` no greater than ``WIN_LIMIT_w``. No two host pages may map to
 one DPA page. The two copies of the block on the chip must be given disjoint DPA ranges, so that

@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------
 # scan_chain_cut.v.sed
-# Scan input of the first flop tied low
+# Scan input of the first chained flop tied low
 # ----------------------------------------------------------------------
+/\.SI(spare_/b
 0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/
