@@ -27,7 +27,7 @@ stage or of a sign-off configuration. The releases are listed below.
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
 | 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
-| 2.0 | not released | 32ec2bf | rrq_1g: see Release 2.0 below; not signed off | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g not handed over |
+| 2.0 | not released | 8065f53 | rrq_1g: see Release 2.0 below; not signed off | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g not handed over |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -68,12 +68,15 @@ placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2)
   locked testbench (its host model both forwards a read to memory and holds it for a snoop, at a
   random start state at 1.000 ns), also on the RTL, and stand in `tb/pending`. So `rrq_1g` can
   reach SIGNOFF OPEN, not SIGNOFF PASS, with this bench.
-- **Own checks** (`make checks-1g`): no banned cell among 87,308 cells, macros as in release 1.2,
-  spares (400 gates, 32 flops, 50 ties over 18 of 18 bins), clock report over 17,162 sinks (max
-  262.1 ps, skew 39.1 ps; port registers within 12.8 ps of their mean), drop-in (mean port
-  arrival 227.1, 178.7 and 153.1 ps at SS, TT and FF against release 1.2's 229.9, 181.7 and
-  156.2 ps; FF model input hold +15.4 ps), SLVT 2.8%, utilization 54.59% at the floorplan, each
-  with its bad-input cases.
+- **Own checks** (`make checks-1g` on run 13's build, with the scan cases of 8065f53): all
+  pass, and every bad-input case fails as it must. No banned cell among 87,308 cells, macros as
+  in release 1.2, spares (400 gates, 32 flops, 50 ties over 18 of 18 bins, every input tied),
+  scan shift through 8 chains (7 of 2,450 or 2,451 flops in `clk`, 574 in `cfg_clk`, all 17,725
+  shifted), four-state reset on RTL and netlist, the 12 runs of the checks on internal state,
+  clock report over 17,162 sinks (max 262.1 ps, skew 39.1 ps, port registers within 12.8 ps of
+  their mean), drop-in (mean port arrival 227.1, 178.7 and 153.1 ps at SS, TT and FF against
+  release 1.2's 229.9, 181.7 and 156.2 ps; FF model input hold +15.4 ps), SLVT 2.8%,
+  utilization 54.59% at the floorplan, and the layout checks with their flow cases.
 - **Against releases 1.0 and 1.2** (run 13): wire length 699,030 um (1.0: 679,651, 1.2:
   943,037), power at the workload 112.8 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
   1.2: 101.1 mW at 900 MHz), 87,308 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
@@ -82,7 +85,7 @@ placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2)
   (`make release-1.2` holds release 1.2's tree to `flow/release_1.2.sha256` and its final DEF to
   the release's SHA-256), signs off `rrq_1g` first and then every released level as released,
   and counts any verdict other than SIGNOFF PASS as a failed step (`make
-  release-run-verdict-case`). It was started on a clean clone of 32ec2bf and had not finished
+  release-run-verdict-case`). It was started on a clean clone of 8065f53 and had not finished
   when this README was written.
 
 ## Release 1.2
@@ -176,7 +179,7 @@ row below. Open or listed:
   (a read both forwarded to memory and held for a snoop) from two random start states at
   1.000 ns, on the netlists and on the RTL alike (`runs/13_rrq_1g.rst`, section 4). The bench is
   locked in this release, so the item stays listed and `rrq_1g` can reach SIGNOFF OPEN at best.
-- `rrq_1g` has no recorded sign-off yet (the `record` check), and the release run of 32ec2bf
+- `rrq_1g` has no recorded sign-off yet (the `record` check), and the release run of 8065f53
   (`make signoff` on a clean clone) had not finished at this README's commit.
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
@@ -232,7 +235,7 @@ row below. Open or listed:
 The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
 functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, and
 the 1 GHz grade from run 13 (the build and sign-off of the working tree of 045988a, whose build
-inputs of `rrq_1g` are those of 32ec2bf), all timed by the sign-off command. The own clock report
+inputs of `rrq_1g` are those of 8065f53), all timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
