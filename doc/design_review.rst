@@ -689,8 +689,9 @@ own trees and are not changed, so a fix applies to ``rrq_1g`` alone.
        ``rrq_1g`` in place of that of the metal-only ECO: the release trees against their
        manifests, release 1.2 built to its final DEF, main's RTL placed and proved equal to
        the RTL, the layout checks and the early sign-off.
-     - ``make ci``
-     - open
+     - ``make ci`` on a clean clone of 32ec2bf with an empty ``HOME``: 1,435 s (23.9 min),
+       3 steps passed, beside the builds of a release run
+     - within the 25 minutes asked for release 2.0, above the 20 first asked
 
 Review of the release 2.0 plan
 ------------------------------

@@ -320,8 +320,10 @@ It runs `signoff run signoff/rrq_1g.toml --only lock,design,bench,mutants,covera
 RTL (the bench at 1.000 ns) beside the testbench's checks on internal state and `make ci-1g`:
 the three release trees against their manifests with their bad-input cases, release 1.2 built
 to its final DEF, main's RTL synthesized and placed, both netlists proved equal to the RTL,
-the layout checks with their bad inputs, and `signoff run --early` on the placed `rrq_1g`.
-Other targets are listed below.
+the layout checks with their bad inputs, and `signoff run --early` on the placed `rrq_1g`. On a
+clean clone of 32ec2bf with an empty HOME it took 1,435 s (23.9 min) with 3 steps passed, beside
+the builds of a release run; the function checks' mutants end last. Other targets are listed
+below.
 
 | target | what it does |
 |---|---|
