@@ -412,6 +412,7 @@ ci-function: $(KIT_FILES)
 # sign-off of the placed design
 .PHONY: ci-1g
 ci-1g:
+	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory check-release-inputs-case
 	@$(MAKE) --no-print-directory check-release-1.1-inputs-case
 	@$(MAKE) --no-print-directory check-release-1.2-inputs-case
