@@ -26,6 +26,7 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 11    eafc9b2   release, metal-only SO  +79.1     0         +9.9     --        0       12,871
 12    863163e   measurement of 1.0-1.2  --        --        --       --        --      --
 13    045988a   1 GHz grade, SO         +40.7     0         +12.0    7 (e)     0       12,186
+14    8065f53   release run, 1 GHz SO   +40.7     0         +12.0    7 (e)     0       12,186
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -46,7 +47,11 @@ metal-only ECO to the same final DEF as run 10, and SIGNOFF PASS at all four lev
 layouts of releases 1.0 to 1.2 and built nothing. Run 13 is the first build of ``rrq_1g``, the 1
 GHz grade of release 2.0, with its whole sign-off at 1.000 ns (SIGNOFF FAIL on gatesim and
 record, 29 checks passed); (e) gcell edges over the adjusted capacity after the router's
-passes, none short of tracks, with no violation after detailed routing.
+passes, none short of tracks, with no violation after detailed routing. Run 14 is the release
+run of 8065f53 on a clean clone: releases 1.0 to 1.2 rebuilt to their released final DEFs, and
+``rrq_1g`` rebuilt to run 13's figures and signed off with ``--record`` (SIGNOFF OPEN, 29 checks
+passed, gatesim open on the item in ``tb/pending``); the released levels' sign-offs had not
+run when it was recorded.
 
 2 Records
 =========

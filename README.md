@@ -27,7 +27,7 @@ stage or of a sign-off configuration. The releases are listed below.
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
 | 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
-| 2.0 | not released | 8065f53 | rrq_1g: see Release 2.0 below; not signed off | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g not handed over |
+| 2.0 | not released | 8065f53 | rrq_1g SIGNOFF OPEN (run 14: 29 passed, gatesim open on the locked bench's item); not signed off | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g not handed over |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -85,8 +85,11 @@ placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2)
   (`make release-1.2` holds release 1.2's tree to `flow/release_1.2.sha256` and its final DEF to
   the release's SHA-256), signs off `rrq_1g` first and then every released level as released,
   and counts any verdict other than SIGNOFF PASS as a failed step (`make
-  release-run-verdict-case`). It was started on a clean clone of 8065f53 and had not finished
-  when this README was written.
+  release-run-verdict-case`). On a clean clone of 8065f53 with an empty HOME (run 14) it
+  rebuilt releases 1.0 to 1.2 to their released final DEFs and `rrq_1g` to the same figures as
+  run 13, and signed off `rrq_1g` with `--record`: SIGNOFF OPEN, 29 checks passed, gatesim open
+  on the listed item, which the run counted as a failed step. The run had not reached the
+  released levels' sign-offs when this README's commit landed, so its time is not known.
 
 ## Release 1.2
 
@@ -179,8 +182,8 @@ row below. Open or listed:
   (a read both forwarded to memory and held for a snoop) from two random start states at
   1.000 ns, on the netlists and on the RTL alike (`runs/13_rrq_1g.rst`, section 4). The bench is
   locked in this release, so the item stays listed and `rrq_1g` can reach SIGNOFF OPEN at best.
-- `rrq_1g` has no recorded sign-off yet (the `record` check), and the release run of 8065f53
-  (`make signoff` on a clean clone) had not finished at this README's commit.
+- The release run of 8065f53 (run 14) recorded `rrq_1g`'s figures (`runs/signoff.csv`) but had
+  not finished the released levels' sign-offs and own checks at this README's commit.
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
