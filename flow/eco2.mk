@@ -82,7 +82,7 @@ release-1.0-manifest:
 # Both levels to GDS, the kit-update ECO and its hand-off views, in the
 # release's tree with its own makefile
 release-1.0: $(R10_SRC)/.commit
-	$(RELEASE_ENV) $(MAKE) -C $(R10_SRC) --no-print-directory final THREADS=$(THREADS)
+	$(RELEASE_ENV) $(MAKE) -C $(R10_SRC) --no-print-directory final gds THREADS=$(THREADS)
 	$(RELEASE_ENV) $(MAKE) -C $(R10_SRC) --no-print-directory eco handoff THREADS=$(THREADS)
 	@sum=$$(sha256sum $(R10_BUILD)/rrq_eco/final.def | cut -d' ' -f1); \
 	if [ "$$sum" != "$(RELEASE_1_0_DEF_SHA256)" ]; then \
