@@ -27,6 +27,7 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 12    863163e   measurement of 1.0-1.2  --        --        --       --        --      --
 13    045988a   1 GHz grade, SO         +40.7     0         +12.0    7 (e)     0       12,186
 14    8065f53   release run, 1 GHz SO   +40.7     0         +12.0    7 (e)     0       12,186
+15    e9b3647   release run, all SOs    +40.7     0         +12.0    7 (e)     0       12,186
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -51,7 +52,12 @@ passes, none short of tracks, with no violation after detailed routing. Run 14 i
 run of 8065f53 on a clean clone: releases 1.0 to 1.2 rebuilt to their released final DEFs, and
 ``rrq_1g`` rebuilt to run 13's figures and signed off with ``--record`` (SIGNOFF OPEN, 29 checks
 passed, gatesim open on the item in ``tb/pending``); the released levels' sign-offs had not
-run when it was recorded.
+run when it was recorded. Run 15 is the release run of e9b3647 on a clean clone, run to its end:
+``rrq_1g`` rebuilt to run 13's final DEF and signed off with ``--record`` (SIGNOFF OPEN, the same
+figures), and ``rrq``, ``rrq_eco`` and ``rrq_eco2`` signed off again as
+released (SIGNOFF PASS, 28, 30 and 30 checks); ``rrq_eco3`` was signed off beside it from the
+run's release-1.2 tree (SIGNOFF PASS, 30 checks), since the run's own sign-off of it could not
+end before landing; the table's figures are ``rrq_1g``'s.
 
 2 Records
 =========
@@ -75,8 +81,11 @@ Each run above has a short record:
   misplaced macro pin blockages of releases 1.0 to 1.2.
 * ``13_rrq_1g.rst``: the 1 GHz grade: area, timing classes at placement and after routing, the
   repair on the routed database, the sign-off and the testbench conflict in gatesim.
+* ``15_release_run_2_0.rst``: the release run of release 2.0: the fix before it, every step and
+  its verdict, ``rrq_1g`` against runs 13 and 14, the released levels against the README, and
+  its time.
 
-Report excerpts of runs 7, 8, 9, 11 and 13 are in ``signoff_excerpts.txt``. The floorplan picture of the
+Report excerpts of runs 7, 8, 9, 11, 13 and 15 are in ``signoff_excerpts.txt``. The floorplan picture of the
 final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
 run 7's layout, which the ECO keeps apart from its cell edits. ``rrq_eco2_floorplan.png`` and
 ``rrq_eco2_layout.png`` are the same pictures of run 9. ``rrq_eco3_floorplan.png`` is run 10's

@@ -27,7 +27,7 @@ stage or of a sign-off configuration. The releases are listed below.
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
 | 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
-| 2.0 | not released | 8065f53 | rrq_1g SIGNOFF OPEN (run 14: 29 passed, gatesim open on the locked bench's item); not signed off | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g not handed over |
+| 2.0 | not released | e9b3647 (release run of e9b3647, run 15) | rrq_1g SIGNOFF OPEN (run 15: 29 passed, gatesim open on the locked bench's item in `tb/pending`); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released (run 15); rrq_eco3 SIGNOFF PASS again as released (signed off beside run 15 from its tree) | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g `4c207cf72175bc1e228652b1153ec53cdafc99469a1b382cba23f60f80e1b407`, not handed over while its sign-off is open |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -81,15 +81,23 @@ placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2)
   943,037), power at the workload 112.8 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
   1.2: 101.1 mW at 900 MHz), 87,308 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
   2.8% (1.0: 2.9%, 1.2: 8.5%).
-- **Release run.** `make signoff` now builds releases 1.0, 1.1 and 1.2 in their own trees
-  (`make release-1.2` holds release 1.2's tree to `flow/release_1.2.sha256` and its final DEF to
-  the release's SHA-256), signs off `rrq_1g` first and then every released level as released,
-  and counts any verdict other than SIGNOFF PASS as a failed step (`make
-  release-run-verdict-case`). On a clean clone of 8065f53 with an empty HOME (run 14) it
-  rebuilt releases 1.0 to 1.2 to their released final DEFs and `rrq_1g` to the same figures as
-  run 13, and signed off `rrq_1g` with `--record`: SIGNOFF OPEN, 29 checks passed, gatesim open
-  on the listed item, which the run counted as a failed step. The run had not reached the
-  released levels' sign-offs when this README's commit landed, so its time is not known.
+- **Release run** (run 15, `runs/15_release_run_2_0.rst`). `make signoff` builds releases 1.0,
+  1.1 and 1.2 in their own trees (`make release-1.2` holds release 1.2's tree to
+  `flow/release_1.2.sha256` and its final DEF to the release's SHA-256), signs off `rrq_1g`
+  first and then every released level as released, runs every level's own checks, and counts
+  any verdict other than SIGNOFF PASS as a failed step (`make release-run-verdict-case`). On a
+  clean clone of e9b3647 with an empty HOME and the lock beside it, it ended 11 of its 13 steps in 5 h 9 min on 15 cores.
+  It rebuilt releases 1.0 to 1.2 to their released final DEFs and `rrq_1g` to run 13's final
+  DEF, byte for byte, and signed off `rrq_1g` with `--record`: SIGNOFF OPEN, 29 checks passed,
+  gatesim open on the listed item, all 114 figures equal to run 13's but the simulation time.
+  It signed off `rrq`, `rrq_eco` and `rrq_eco2` as released (SIGNOFF PASS, 28, 30 and 30
+  checks, each record check equal to its release's rows) and ran every own check of 1.0, 1.1 and
+  `rrq_1g`; of its 11 ended steps it counted one failed, `signoff-1g`, named by its verdict.
+  The sign-off of `rrq_eco3` and its checks could not end before landing: `rrq_eco3` was signed off beside the run from the run's own release-1.2 tree
+  (`--out build/signoff/eco3-beside`): SIGNOFF PASS, 30 checks, figures equal to run 11's;
+  release 1.2's own checks were not run this session. The run's whole time is not known.
+  The release run of 8065f53 before it (run 14) was stopped after `rrq_1g`; its log showed the
+  sign-off of release 1.0's `rrq` missing its GDS, which e9b3647 builds in the build step.
 
 ## Release 1.2
 
@@ -174,16 +182,21 @@ The verdicts of release 1.1 are listed below.
 Release 1.0 meets every target below at both levels, with the sign-off command's verdict.
 Release 1.1 and release 1.2 have the verdict SIGNOFF PASS, at every level, from the release run
 of eafc9b2 (run 11); since release 2.0 each is built and signed off as released from its own
-commit's tree. Release 2.0 (`rrq_1g`) meets every timing, power, layout and function target in
-run 13, but is not signed off. The list of open items is `tb/pending`, which holds the first
+commit's tree, and the release run of e9b3647 (run 15) gave SIGNOFF PASS again for `rrq`,
+`rrq_eco` and `rrq_eco2`, and `rrq_eco3` SIGNOFF PASS again in a sign-off beside that run from the same tree. Release 2.0 (`rrq_1g`) meets every timing, power,
+layout and function target in runs 13 and 15, but is not signed off (SIGNOFF OPEN). The list of open items is `tb/pending`, which holds the first
 row below. Open or listed:
 
 - `rrq_1g:gatesim:*/test=random,seed=12`: the locked testbench fails its own consistency check
   (a read both forwarded to memory and held for a snoop) from two random start states at
   1.000 ns, on the netlists and on the RTL alike (`runs/13_rrq_1g.rst`, section 4). The bench is
   locked in this release, so the item stays listed and `rrq_1g` can reach SIGNOFF OPEN at best.
-- The release run of 8065f53 (run 14) recorded `rrq_1g`'s figures (`runs/signoff.csv`) but had
-  not finished the released levels' sign-offs and own checks at this README's commit.
+- The release run of e9b3647 (run 15) ended 11 of its 13 steps in 5 h 9 min; the sign-off of
+  `rrq_eco3` and its own checks could not end before the session had to land, so `rrq_eco3` was
+  signed off beside the run from the run's own release-1.2 tree, and the run's whole time is not
+  known (about 6 h 10 min with one sign-off at a time; `runs/15_release_run_2_0.rst`, section 5).
+  The released levels' sign-offs could run two at a time (33.8 GB in use at most with two); the
+  release run still runs them one at a time.
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
@@ -266,7 +279,7 @@ The targets are listed below.
 | DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% | 99.76%, 99.21% |
 | mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
-| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | SCANFIG |
+| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | 17,725 scan flops in 8 new chains (7 in `clk` of 2,450 or 2,451, 574 in `cfg_clk`), all shifted; the 32 spare flops outside the chains |
 
 ## Kit-update ECO
 
