@@ -251,7 +251,8 @@ row below. Open or listed:
 The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
 functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, and
 the 1 GHz grade from run 13 (the build and sign-off of the working tree of 045988a, whose build
-inputs of `rrq_1g` are those of 8065f53), all timed by the sign-off command. The own clock report
+inputs of `rrq_1g` are those of 8065f53 and e9b3647; run 15, the release run of e9b3647, rebuilt
+it to the same final DEF and figures), all timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
