@@ -243,24 +243,28 @@ eco-checks: eco
 
 # The release run: releases 1.0, 1.1 and 1.2 built, signed off as released
 # and checked in their own trees, and rrq_1g built, signed off and checked
-# on main, first once release 1.2 has given it its floorplan. A whole sign-off takes up to 36 GB of the machine's 48 GB, so
-# every sign-off runs in one stream, one at a time, while the other stream
-# builds the releases and runs each level's own checks once its sign-off
-# has written the parasitics; each stream waits for the other's step that
-# it needs. Each step runs even when an earlier one failed, so that every
-# miss shows, and the run fails if any step did.
+# on main, once release 1.2 has given it its floorplan. Two sign-offs of
+# released levels side by side took at most 33.8 GB of the machine's 47 GB
+# (run 15), so they run in two streams, two at a time: one signs off rrq and
+# then rrq_eco3, the other rrq_eco and then rrq_eco2. rrq_1g, the largest,
+# is signed off alone once both have ended. A third stream builds the
+# releases and runs each level's own checks once its sign-off has written
+# the parasitics. Each stream waits for the other streams' steps that it
+# needs. Each step runs even when an earlier one failed, so that every miss
+# shows, and the run fails if any step did.
 RELEASE_RUN = build/release-run
 
 signoff:
 	rm -rf $(R10) $(R11) $(R12) $(BUILD) $(KIT_UPDATE) $(RELEASE_RUN)
 	@mkdir -p $(RELEASE_RUN) && touch $(RELEASE_RUN)/failed
-	@$(MAKE) --no-print-directory -j 2 release-run-signoffs release-run-builds \
+	@$(MAKE) --no-print-directory -j 3 release-run-signoffs-a release-run-signoffs-b \
+	    release-run-builds \
 	    || echo release-run-streams >> $(RELEASE_RUN)/failed
 	@failed=$$(grep -c . $(RELEASE_RUN)/failed); \
 	for step in $$(cat $(RELEASE_RUN)/failed); do echo "release run: $$step failed"; done; \
 	echo "release run: $$failed steps failed"; test $$failed -eq 0
 
-.PHONY: release-run-signoffs release-run-builds release-run-verdict-case
+.PHONY: release-run-signoffs-a release-run-signoffs-b release-run-builds release-run-verdict-case
 
 # step, command: the output goes to the step's log, a failed step to the
 # list, and the step's mark is written in any case for the other stream
@@ -291,35 +295,38 @@ release_wait = until [ -e $(RELEASE_RUN)/$(1).done ]; do sleep 20; done
 # manifests, and a recorded sign-off would rewrite their runs/signoff.csv,
 # so theirs run without SIGNOFF_RECORD and compare with what each release
 # recorded; rrq_1g takes it.
-release-run-signoffs:
-	@$(call release_wait,build-1.2); \
-	$(call release_signoff,signoff-1g,$(MAKE) --no-print-directory signoff-1g); \
+release-run-signoffs-a:
+	@$(call release_wait,build-1.0); \
 	$(call release_signoff,signoff-1.0,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) \
 	    -o build/rrq/final.gds signoff-full SIGNOFF_RECORD=); \
+	$(call release_wait,build-1.2); \
+	$(call release_signoff,signoff-1.2,$(MAKE) --no-print-directory -o release-1.2 signoff-1.2 SIGNOFF_RECORD=); \
+	$(call release_wait,signoff-1.1); \
+	$(call release_signoff,signoff-1g,$(MAKE) --no-print-directory signoff-1g)
+
+release-run-signoffs-b:
+	@$(call release_wait,build-1.1); \
 	$(call release_signoff,signoff-1.0-eco,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) \
 	    -o eco -o handoff signoff-eco SIGNOFF_RECORD=); \
-	$(call release_wait,build-1.1); \
-	$(call release_signoff,signoff-1.1,$(MAKE) --no-print-directory -o release-1.1 signoff-1.1 SIGNOFF_RECORD=); \
-	$(call release_wait,build-1.2); \
-	$(call release_signoff,signoff-1.2,$(MAKE) --no-print-directory -o release-1.2 signoff-1.2 SIGNOFF_RECORD=)
+	$(call release_signoff,signoff-1.1,$(MAKE) --no-print-directory -o release-1.1 signoff-1.1 SIGNOFF_RECORD=)
 
 # Builds, then the own checks of each level after its sign-off
 release-run-builds:
 	@$(call release_step,build-1.0,$(MAKE) --no-print-directory release-1.0); \
 	$(call release_step,build-1.1,$(MAKE) --no-print-directory -o release-1.0 release-1.1); \
 	$(call release_step,build-1.2,$(MAKE) --no-print-directory release-1.2); \
-	$(call release_wait,signoff-1g); \
-	$(call release_step,checks-1g,$(MAKE) --no-print-directory checks-1g); \
 	$(call release_wait,signoff-1.0); \
 	$(call release_step,checks-1.0,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) -k own-checks \
 	    CHECK_NETLIST=build/rrq/final.v CHECK_DEF=build/rrq/final.def CHECK_CLOCK_DESIGN=build/rrq/final.def \
 	    CHECK_RECORD= CHECK_SPEF=build/signoff/full/parasitics/SS.spef); \
 	$(call release_wait,signoff-1.0-eco); \
 	$(call release_step,checks-1.0-eco,$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(R10_SRC) -o eco eco-checks); \
+	$(call release_wait,signoff-1.2); \
+	$(call release_step,checks-1.2,$(MAKE) --no-print-directory -o release-1.2 eco3-checks); \
 	$(call release_wait,signoff-1.1); \
 	$(call release_step,checks-1.1,$(MAKE) --no-print-directory -o release-1.1 checks-1.1); \
-	$(call release_wait,signoff-1.2); \
-	$(call release_step,checks-1.2,$(MAKE) --no-print-directory -o release-1.2 eco3-checks)
+	$(call release_wait,signoff-1g); \
+	$(call release_step,checks-1g,$(MAKE) --no-print-directory checks-1g)
 
 # Bad input: a sign-off that ends SIGNOFF OPEN or PARTIAL, or with no
 # verdict, must count as a failed step although it exits 0, and one that

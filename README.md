@@ -195,8 +195,8 @@ row below. Open or listed:
   `rrq_eco3` and its own checks could not end before the session had to land, so `rrq_eco3` was
   signed off beside the run from the run's own release-1.2 tree, and the run's whole time is not
   known (about 6 h 10 min with one sign-off at a time; `runs/15_release_run_2_0.rst`, section 5).
-  The released levels' sign-offs could run two at a time (33.8 GB in use at most with two); the
-  release run still runs them one at a time.
+  Since then the release run signs off the released levels two at a time, in two streams
+  (33.8 GB in use at most with two, run 15), and `rrq_1g` alone after them.
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
