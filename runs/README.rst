@@ -28,6 +28,7 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 13    045988a   1 GHz grade, SO         +40.7     0         +12.0    7 (e)     0       12,186
 14    8065f53   release run, 1 GHz SO   +40.7     0         +12.0    7 (e)     0       12,186
 15    e9b3647   release run, all SOs    +40.7     0         +12.0    7 (e)     0       12,186
+16    6eb5b50   release run, 2 streams  +40.7     0         +12.0    7 (e)     0       12,186
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -57,7 +58,11 @@ run when it was recorded. Run 15 is the release run of e9b3647 on a clean clone,
 figures), and ``rrq``, ``rrq_eco`` and ``rrq_eco2`` signed off again as
 released (SIGNOFF PASS, 28, 30 and 30 checks); ``rrq_eco3`` was signed off beside it from the
 run's release-1.2 tree (SIGNOFF PASS, 30 checks), since the run's own sign-off of it could not
-end before landing; the table's figures are ``rrq_1g``'s.
+end before landing; the table's figures are ``rrq_1g``'s. Run 16 is the release run of 6eb5b50,
+with the released levels signed off two at a time and ``rrq_1g`` alone after them: all 13 steps
+in 3 h 42 min, every released level SIGNOFF PASS again with the figures of run 15, and
+``rrq_1g`` rebuilt to the same final DEF and figures (SIGNOFF OPEN on the listed item); the
+table's figures are ``rrq_1g``'s.
 
 2 Records
 =========
@@ -84,8 +89,11 @@ Each run above has a short record:
 * ``15_release_run_2_0.rst``: the release run of release 2.0: the fix before it, every step and
   its verdict, ``rrq_1g`` against runs 13 and 14, the released levels against the README, and
   its time.
+* ``16_release_run_2_0_streams.rst``: the release run of release 2.0 with the released levels
+  signed off two at a time: every step, the released levels and ``rrq_1g`` against run 15, its
+  time and memory.
 
-Report excerpts of runs 7, 8, 9, 11, 13 and 15 are in ``signoff_excerpts.txt``. The floorplan picture of the
+Report excerpts of runs 7, 8, 9, 11, 13, 15 and 16 are in ``signoff_excerpts.txt``. The floorplan picture of the
 final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
 run 7's layout, which the ECO keeps apart from its cell edits. ``rrq_eco2_floorplan.png`` and
 ``rrq_eco2_layout.png`` are the same pictures of run 9. ``rrq_eco3_floorplan.png`` is run 10's

@@ -27,7 +27,7 @@ stage or of a sign-off configuration. The releases are listed below.
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
 | 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
-| 2.0 | not released | e9b3647 (release run of e9b3647, run 15) | rrq_1g SIGNOFF OPEN (run 15: 29 passed, gatesim open on the locked bench's item in `tb/pending`); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released (run 15); rrq_eco3 SIGNOFF PASS again as released (signed off beside run 15 from its tree) | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g `4c207cf72175bc1e228652b1153ec53cdafc99469a1b382cba23f60f80e1b407`, not handed over while its sign-off is open |
+| 2.0 | not released | e9b3647 (release run of 6eb5b50, run 16, with the same build inputs) | rrq_1g SIGNOFF OPEN (runs 15 and 16: 29 passed, gatesim open on the locked bench's item in `tb/pending`); rrq, rrq_eco, rrq_eco2 and rrq_eco3 SIGNOFF PASS again as released (run 16) | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g `4c207cf72175bc1e228652b1153ec53cdafc99469a1b382cba23f60f80e1b407`, not handed over while its sign-off is open |
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -81,23 +81,23 @@ placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2)
   943,037), power at the workload 112.8 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
   1.2: 101.1 mW at 900 MHz), 87,308 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
   2.8% (1.0: 2.9%, 1.2: 8.5%).
-- **Release run** (run 15, `runs/15_release_run_2_0.rst`). `make signoff` builds releases 1.0,
-  1.1 and 1.2 in their own trees (`make release-1.2` holds release 1.2's tree to
-  `flow/release_1.2.sha256` and its final DEF to the release's SHA-256), signs off `rrq_1g`
-  first and then every released level as released, runs every level's own checks, and counts
-  any verdict other than SIGNOFF PASS as a failed step (`make release-run-verdict-case`). On a
-  clean clone of e9b3647 with an empty HOME and the lock beside it, it ended 11 of its 13 steps in 5 h 9 min on 15 cores.
+- **Release run** (run 16, `runs/16_release_run_2_0_streams.rst`). `make signoff` builds
+  releases 1.0, 1.1 and 1.2 in their own trees (`make release-1.2` holds release 1.2's tree to
+  `flow/release_1.2.sha256` and its final DEF to the release's SHA-256), signs off every released
+  level as released, two at a time in two streams, and then `rrq_1g` alone, runs every level's
+  own checks, and counts any verdict other than SIGNOFF PASS as a failed step
+  (`make release-run-verdict-case`). On a clean clone of 6eb5b50 with an empty HOME and the lock
+  beside it, it ran all 13 steps in 3 h 42 min (13,351 s) on 15 cores, at most 32.5 GB in use.
   It rebuilt releases 1.0 to 1.2 to their released final DEFs and `rrq_1g` to run 13's final
-  DEF, byte for byte, and signed off `rrq_1g` with `--record`: SIGNOFF OPEN, 29 checks passed,
-  gatesim open on the listed item, all 114 figures equal to run 13's but the simulation time.
-  It signed off `rrq`, `rrq_eco` and `rrq_eco2` as released (SIGNOFF PASS, 28, 30 and 30
-  checks, each record check equal to its release's rows) and ran every own check of 1.0, 1.1 and
-  `rrq_1g`; of its 11 ended steps it counted one failed, `signoff-1g`, named by its verdict.
-  The sign-off of `rrq_eco3` and its checks could not end before landing: `rrq_eco3` was signed off beside the run from the run's own release-1.2 tree
-  (`--out build/signoff/eco3-beside`): SIGNOFF PASS, 30 checks, figures equal to run 11's;
-  release 1.2's own checks were not run this session. The run's whole time is not known.
-  The release run of 8065f53 before it (run 14) was stopped after `rrq_1g`; its log showed the
-  sign-off of release 1.0's `rrq` missing its GDS, which e9b3647 builds in the build step.
+  DEF, byte for byte; signed off `rrq`, `rrq_eco`, `rrq_eco2` and `rrq_eco3` as released
+  (SIGNOFF PASS, 28, 30, 30 and 30 checks, each record check equal to its release's rows, every
+  figure equal to run 15's) and `rrq_1g` with `--record` (SIGNOFF OPEN, 29 checks passed,
+  gatesim open on the listed item, all 114 figures equal to runs 13 and 15 but the simulation
+  time); and ran every own check of 1.0, 1.1, 1.2 and `rrq_1g`. It counted one step failed,
+  `signoff-1g`, named by its verdict. Run 15, the release run of e9b3647 (one sign-off at a
+  time), ended 11 of its 13 steps in 5 h 9 min before its session had to land
+  (`runs/15_release_run_2_0.rst`); run 14, of 8065f53, showed the sign-off of release 1.0's
+  `rrq` missing its GDS, which e9b3647 builds in the build step.
 
 ## Release 1.2
 
@@ -182,21 +182,15 @@ The verdicts of release 1.1 are listed below.
 Release 1.0 meets every target below at both levels, with the sign-off command's verdict.
 Release 1.1 and release 1.2 have the verdict SIGNOFF PASS, at every level, from the release run
 of eafc9b2 (run 11); since release 2.0 each is built and signed off as released from its own
-commit's tree, and the release run of e9b3647 (run 15) gave SIGNOFF PASS again for `rrq`,
-`rrq_eco` and `rrq_eco2`, and `rrq_eco3` SIGNOFF PASS again in a sign-off beside that run from the same tree. Release 2.0 (`rrq_1g`) meets every timing, power,
-layout and function target in runs 13 and 15, but is not signed off (SIGNOFF OPEN). The list of open items is `tb/pending`, which holds the first
+commit's tree, and the release run of 6eb5b50 (run 16) gave SIGNOFF PASS again for `rrq`,
+`rrq_eco`, `rrq_eco2` and `rrq_eco3`. Release 2.0 (`rrq_1g`) meets every timing, power,
+layout and function target in runs 13, 15 and 16, but is not signed off (SIGNOFF OPEN). The list of open items is `tb/pending`, which holds the first
 row below. Open or listed:
 
 - `rrq_1g:gatesim:*/test=random,seed=12`: the locked testbench fails its own consistency check
   (a read both forwarded to memory and held for a snoop) from two random start states at
   1.000 ns, on the netlists and on the RTL alike (`runs/13_rrq_1g.rst`, section 4). The bench is
   locked in this release, so the item stays listed and `rrq_1g` can reach SIGNOFF OPEN at best.
-- The release run of e9b3647 (run 15) ended 11 of its 13 steps in 5 h 9 min; the sign-off of
-  `rrq_eco3` and its own checks could not end before the session had to land, so `rrq_eco3` was
-  signed off beside the run from the run's own release-1.2 tree, and the run's whole time is not
-  known (about 6 h 10 min with one sign-off at a time; `runs/15_release_run_2_0.rst`, section 5).
-  Since then the release run signs off the released levels two at a time, in two streams
-  (33.8 GB in use at most with two, run 15), and `rrq_1g` alone after them.
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
@@ -251,8 +245,8 @@ row below. Open or listed:
 The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
 functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, and
 the 1 GHz grade from run 13 (the build and sign-off of the working tree of 045988a, whose build
-inputs of `rrq_1g` are those of 8065f53 and e9b3647; run 15, the release run of e9b3647, rebuilt
-it to the same final DEF and figures), all timed by the sign-off command. The own clock report
+inputs of `rrq_1g` are those of 8065f53, e9b3647 and 6eb5b50; runs 15 and 16, the release runs
+of e9b3647 and 6eb5b50, rebuilt it to the same final DEF and figures), all timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
@@ -354,7 +348,7 @@ below.
 | `make kit-update` | the late kit release, written from the installed kit into `build/kit_update/` |
 | `make macro-paths` | worst paths through the SRAM macro pins |
 | `make model` | the message and pipeline models of the bias flip (outside CI, about 10 minutes) |
-| `make signoff` | every level from a clean build: releases 1.0 to 1.2 in their own trees and `rrq_1g` on main, their sign-offs (`rrq_1g` first), own checks and views; any verdict other than SIGNOFF PASS is a failed step |
+| `make signoff` | every level from a clean build: releases 1.0 to 1.2 in their own trees and `rrq_1g` on main, their sign-offs (the released levels two at a time, then `rrq_1g` alone), own checks and views (3 h 42 min in run 16); any verdict other than SIGNOFF PASS is a failed step |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
