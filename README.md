@@ -332,8 +332,9 @@ RTL (the bench at 1.000 ns) beside the testbench's checks on internal state and 
 the three release trees against their manifests with their bad-input cases, release 1.2 built
 to its final DEF, main's RTL synthesized and placed, both netlists proved equal to the RTL,
 the layout checks with their bad inputs, and `signoff run --early` on the placed `rrq_1g`. On a
-clean clone of 32ec2bf with an empty HOME it took 1,435 s (23.9 min) with 3 steps passed, beside
-the builds of a release run; the function checks' mutants end last. Other targets are listed
+clean clone of 750fbdf with an empty HOME on an otherwise idle machine it took 1,317 s (22.0
+min) with 3 steps passed (on 32ec2bf, beside the builds of a release run, 1,435 s); the
+function checks' mutants end last. Other targets are listed
 below.
 
 | target | what it does |
