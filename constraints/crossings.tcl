@@ -20,7 +20,7 @@ set static_copies [get_cells {
     u_regs.win_enable*
     u_regs.win_base*
     u_regs.win_limit*
-    u_regs.win_dpa*
+    u_regs.win_offset*
     u_regs.table_base*
     u_regs.d2h_credits*
     u_regs.local_limit*

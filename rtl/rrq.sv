@@ -85,13 +85,14 @@ module rrq #(
   // reset and configuration
   logic              rst_core;
   logic              core_enable;
+  logic              enable_pending;
   logic              cfg_load;
   logic              failed_fallback;
   logic              failed_any;
   logic [3:0]        win_enable;
   logic [3:0][23:0]  win_base;
   logic [3:0][23:0]  win_limit;
-  logic [3:0][12:0]  win_dpa;
+  logic [3:0][12:0]  win_offset;
   logic [28:0]       table_base;
   logic [7:0]        d2h_credits;
   logic [7:0]        local_limit;
@@ -163,6 +164,7 @@ module rrq #(
   logic [1:0]        flip_alloc_way;
   logic              flip_free_valid;
   logic [3:0]        flip_free_entry;
+  logic [3:0]        lookup_active_ways;
   logic              bias_update_valid;
   logic [7:0]        bias_update_set;
   logic [1:0]        bias_update_way;
@@ -291,11 +293,12 @@ module rrq #(
     .reg_rdata          (reg_rdata),
     .reg_err            (reg_err),
     .core_enable        (core_enable),
+    .enable_pending     (enable_pending),
     .cfg_load           (cfg_load),
     .win_enable         (win_enable),
     .win_base           (win_base),
     .win_limit          (win_limit),
-    .win_dpa            (win_dpa),
+    .win_offset         (win_offset),
     .table_base         (table_base),
     .d2h_credits        (d2h_credits),
     .local_limit        (local_limit),
@@ -355,22 +358,20 @@ module rrq #(
   );
 
   rrq_window u_window (
-    .clk             (clk),
     .win_enable      (win_enable),
     .win_base        (win_base),
     .win_limit       (win_limit),
-    .win_dpa         (win_dpa),
+    .win_offset      (win_offset),
     .line_address    (new_line_address[51:28]),
     .window_hit      (window_hit),
     .window_dpa_high (window_dpa_high)
   );
 
   rrq_window u_snoop_window (
-    .clk             (clk),
     .win_enable      (win_enable),
     .win_base        (win_base),
     .win_limit       (win_limit),
-    .win_dpa         (win_dpa),
+    .win_offset      (win_offset),
     .line_address    (snoop_addr[51:28]),
     .window_hit      (snoop_in_window),
     .window_dpa_high (snoop_dpa_high)
@@ -385,6 +386,7 @@ module rrq #(
     .rst_core             (rst_core),
     .table_base           (table_base),
     .cfg_load             (cfg_load),
+    .enable_pending       (enable_pending),
     .fill_rsp_valid       (fill_rsp_valid),
     .fill_rsp_index       (fill_rsp_index),
     .fill_rsp_error       (fill_rsp_error),
@@ -423,7 +425,7 @@ module rrq #(
     .flip_alloc_host_page (flip_alloc_host_page),
     .flip_alloc_way       (flip_alloc_way),
     .flip_free_valid      (flip_free_valid),
-    .flip_free_entry      (flip_free_entry),
+    .lookup_active_ways   (lookup_active_ways),
     .bias_update_valid    (bias_update_valid),
     .bias_update_set      (bias_update_set),
     .bias_update_way      (bias_update_way),
@@ -507,6 +509,7 @@ module rrq #(
     .flip_alloc_way            (flip_alloc_way),
     .flip_free_valid           (flip_free_valid),
     .flip_free_entry           (flip_free_entry),
+    .lookup_active_ways        (lookup_active_ways),
     .bias_update_valid         (bias_update_valid),
     .bias_update_set           (bias_update_set),
     .bias_update_way           (bias_update_way),

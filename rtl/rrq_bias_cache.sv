@@ -9,6 +9,7 @@ module rrq_bias_cache (
 
   input  logic [28:0]    table_base,
   input  logic           cfg_load,
+  input  logic           enable_pending,
   input  logic           fill_rsp_valid,
   input  logic [1:0]     fill_rsp_index,
   input  logic           fill_rsp_error,
@@ -51,7 +52,7 @@ module rrq_bias_cache (
   output logic [51:12]   flip_alloc_host_page,
   output logic [1:0]     flip_alloc_way,
   input  logic           flip_free_valid,
-  input  logic [3:0]     flip_free_entry,
+  input  logic [3:0]     lookup_active_ways,
 
   input  logic           bias_update_valid,
   input  logic [7:0]     bias_update_set,
@@ -194,6 +195,7 @@ module rrq_bias_cache (
   logic [1:0]   l4_way_q;
   logic [1:0]   l4_fill_q;
   logic [3:0]   l4_flip_q;
+  logic [3:0]   l4_active_ways_q;
   logic         l4_mark_q;
 
   logic [2:0]   fill_state_q   [4];
@@ -206,8 +208,10 @@ module rrq_bias_cache (
   logic [37:0]  fill_request_address_q;
 
   logic [FAILED_VECTORS-1:0] failed_valid_q;
+  logic [FAILED_VECTORS-1:0] failed_old_q;
   logic [22:0]  failed_vector_q [FAILED_VECTORS];
   logic         failed_fallback_q;
+  logic         failed_fallback_old_q;
 
   // Assertions judge nothing before the first reset edge, because a random start leaves the
   // reset synchronizer undefined. Only an assertion's pass action sets the flag, so synthesis
@@ -313,9 +317,15 @@ module rrq_bias_cache (
   logic         l2_stale;
   logic         l3_load_ok;
   logic         clear_write;
-  logic [28:0]  clear_page;
+  logic         flip_write;
+  logic [28:0]  update_page;
+  logic         l2_update_match;
+  logic         l3_update_match;
   logic         l2_cleared;
   logic         l3_cleared;
+  logic         l2_flipped;
+  logic         l3_flipped;
+  logic [3:0]   flip_way_bit;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -323,15 +333,27 @@ module rrq_bias_cache (
     end
   end
 
-  // A return to host bias clears one page bit. Lines of that page in L2 and L3 read the row
-  // before the write, so they take the cleared bit here.
-  assign clear_write = update_second_q & update_is_clear_q;
-  assign clear_page  = {update_tag_q, update_set_q, update_page_q};
-  assign l2_cleared  = clear_write & (lookup_page_l2 == clear_page);
-  assign l3_cleared  = clear_write & (lookup_page_l3 == clear_page);
+  // A return to host bias clears one page bit and a flip completion sets one. Lines of that
+  // page in L2 and L3 read the row before the write, so they take the new bit here. A line
+  // held there can reach L3 after the flip's entry is freed.
+  assign clear_write     = update_second_q & update_is_clear_q;
+  assign flip_write      = update_second_q & !update_is_fill_q & !update_is_clear_q;
+  assign update_page     = {update_tag_q, update_set_q, update_page_q};
+  assign l2_update_match = (lookup_page_l2 == update_page);
+  assign l3_update_match = (lookup_page_l3 == update_page);
+  assign l2_cleared      = clear_write & l2_update_match;
+  assign l3_cleared      = clear_write & l3_update_match;
+  assign l2_flipped      = flip_write & l2_update_match;
+  assign l3_flipped      = flip_write & l3_update_match;
+
+  always_comb begin
+    flip_way_bit                = 4'd0;
+    flip_way_bit[update_way_q] = 1'b1;
+  end
 
   assign l2_tag_row   = l2_first_q ? ram_tag_rd : l2_tag_row_q;
-  assign l2_bias_bits = (l2_first_q ? ram_bias_bits : l2_bias_bits_q) & ~{4{l2_cleared}};
+  assign l2_bias_bits = ((l2_first_q ? ram_bias_bits : l2_bias_bits_q) & ~{4{l2_cleared}}) |
+                        (flip_way_bit & {4{l2_flipped}});
 
   // A fill row write starting now makes the row of a same-set line in L2 old. Only a miss
   // or a new flip acts on that row, so only those look up again. A flip update changes one
@@ -475,9 +497,13 @@ module rrq_bias_cache (
   end
 
   // Outcome ladder. A line of a failed vector, or any window line under the fallback, never
-  // reads locally and starts no flip or fill, but still waits on a flip in flight.
+  // reads locally and starts no flip or fill, but still waits on a flip in flight. A released
+  // line waits as well on a new flip of its page, allocated after its own entry was freed.
   always_comb begin
-    if (l3_outcome_q == OUTCOME_LOCAL) begin
+    if ((l3_outcome_q == OUTCOME_LOCAL || l3_outcome_q == OUTCOME_HOST) && flip_match_valid &&
+        (flip_match_outcome == FLIP_WAIT)) begin
+      l3_kind = KIND_WAIT_FLIP;
+    end else if (l3_outcome_q == OUTCOME_LOCAL) begin
       l3_kind = l3_failed ? KIND_HOST : KIND_LOCAL;
     end else if (l3_outcome_q == OUTCOME_HOST) begin
       l3_kind = KIND_HOST;
@@ -540,6 +566,8 @@ module rrq_bias_cache (
       l3_stale_q     <= l3_stale;
       if (l3_cleared) begin
         l3_bias_bits_q <= 4'd0;
+      end else if (l3_flipped) begin
+        l3_bias_bits_q <= l3_bias_bits_q | flip_way_bit;
       end
     end
   end
@@ -562,11 +590,22 @@ module rrq_bias_cache (
   assign l4_new_flip = (l4_kind_q == KIND_NEW_FLIP);
   assign l4_new_fill = (l4_kind_q == KIND_NEW_FILL);
 
+  // The line that starts a flip reads from the host, ahead of the flip's ownership requests,
+  // so that it holds no replay entry while the flip runs. Flips that wait on GOs hold at most
+  // three ways of a set, so a fill for a return to host bias always finds a way without a GO.
+  logic l4_set_has_room;
+
+  assign l4_set_has_room = l4_active_ways_q[l4_way_q] |
+                           !((l4_active_ways_q[0] & l4_active_ways_q[1] & l4_active_ways_q[2]) |
+                             (l4_active_ways_q[0] & l4_active_ways_q[1] & l4_active_ways_q[3]) |
+                             (l4_active_ways_q[0] & l4_active_ways_q[2] & l4_active_ways_q[3]) |
+                             (l4_active_ways_q[1] & l4_active_ways_q[2] & l4_active_ways_q[3]));
+
   assign l4_to_local = (l4_kind_q == KIND_LOCAL);
-  assign l4_to_host  = (l4_kind_q == KIND_HOST) | (l4_new_flip & !flip_free_valid);
+  assign l4_to_host  = (l4_kind_q == KIND_HOST) | l4_new_flip;
   assign l4_to_error = (l4_kind_q == KIND_ERROR);
   assign l4_to_park  = (l4_kind_q == KIND_WAIT_FLIP) | (l4_kind_q == KIND_WAIT_FILL) |
-                       (l4_kind_q == KIND_RETRY) | (l4_new_flip & flip_free_valid) | l4_new_fill;
+                       (l4_kind_q == KIND_RETRY) | l4_new_fill;
 
   assign l4_hold = l4_valid_q & ((l4_to_local & !local_ready) |
                                  (l4_to_host & !host_ready) |
@@ -575,7 +614,7 @@ module rrq_bias_cache (
   assign l4_load_ok = !l4_valid_q | l4_move;
 
   assign l4_fill_alloc        = l4_valid_q & l4_new_fill & fill_free_any & !return_fill_first;
-  assign flip_alloc_valid     = l4_valid_q & l4_new_flip & flip_free_valid;
+  assign flip_alloc_valid     = l4_valid_q & l4_new_flip & host_ready & flip_free_valid & l4_set_has_room;
   assign flip_alloc_page      = {l4_dpa_high_q, l4_address_q[27:12]};
   assign flip_alloc_host_page = l4_address_q[51:12];
   assign flip_alloc_way       = l4_way_q;
@@ -591,12 +630,12 @@ module rrq_bias_cache (
   assign dispatch_in_window = l4_in_window_q;
   assign dispatch_hint      = l4_hint_q;
   assign dispatch_park_fill = l4_new_fill ? fill_free_index : l4_fill_q;
-  assign dispatch_park_flip = l4_new_flip ? flip_free_entry : l4_flip_q;
+  assign dispatch_park_flip = l4_flip_q;
 
   always_comb begin
     if (l4_new_fill || (l4_kind_q == KIND_WAIT_FILL)) begin
       dispatch_park_reason = PARK_FILL;
-    end else if (l4_new_flip || (l4_kind_q == KIND_WAIT_FLIP)) begin
+    end else if (l4_kind_q == KIND_WAIT_FLIP) begin
       dispatch_park_reason = PARK_FLIP;
     end else begin
       dispatch_park_reason = PARK_RETRY;
@@ -626,6 +665,7 @@ module rrq_bias_cache (
       l4_way_q       <= l3_way;
       l4_fill_q      <= l3_fill_index;
       l4_flip_q      <= flip_match_entry;
+      l4_active_ways_q <= lookup_active_ways;
     end else if (return_fill_alloc && l4_new_fill && (l4_vector == return_fill_vector_q)) begin
       // A miss held behind the return's fill of its own vector joins that fill
       l4_kind_q <= KIND_WAIT_FILL;
@@ -876,6 +916,7 @@ module rrq_bias_cache (
   // table is cleared, so that no later fill brings its old bits back into use. With every
   // entry taken, the fallback holds all of them.
   logic [FAILED_VECTORS-1:0] failed_l3_matches;
+  logic [FAILED_VECTORS-1:0] failed_held_matches;
   logic                      failed_held;
   logic                      failed_free_any;
   logic [1:0]                failed_free_index;
@@ -886,8 +927,9 @@ module rrq_bias_cache (
     failed_free_any   = 1'b0;
     failed_free_index = 2'd0;
     for (int index = FAILED_VECTORS - 1; index >= 0; index--) begin
-      failed_l3_matches[index] = failed_valid_q[index] & (failed_vector_q[index] == l3_vector);
-      failed_held = failed_held | (failed_valid_q[index] & (failed_vector_q[index] == failed_vector));
+      failed_l3_matches[index]   = failed_valid_q[index] & (failed_vector_q[index] == l3_vector);
+      failed_held_matches[index] = failed_valid_q[index] & (failed_vector_q[index] == failed_vector);
+      failed_held                = failed_held | failed_held_matches[index];
       if (!failed_valid_q[index]) begin
         failed_free_any   = 1'b1;
         failed_free_index = 2'(index);
@@ -900,17 +942,42 @@ module rrq_bias_cache (
   assign failed_l3_entering = failed_vector_valid & ((failed_vector == l3_vector) | (!failed_held & !failed_free_any));
   assign l3_failed          = l3_in_window_q & (failed_fallback_q | (|failed_l3_matches) | failed_l3_entering);
 
+  // The enable rise that the core acts on stands for a table that software rewrote before it,
+  // so it clears only what failed before the core saw the rise. A failure from then on is new
+  // and is kept through the copy.
   always_ff @(posedge clk) begin
-    if (rst_core || cfg_load) begin
+    if (rst_core) begin
       failed_valid_q    <= '0;
       failed_fallback_q <= 1'b0;
     end else begin
+      if (cfg_load) begin
+        failed_valid_q <= failed_valid_q & ~(failed_old_q & ~({FAILED_VECTORS{failed_vector_valid}} & failed_held_matches));
+        if (failed_fallback_old_q) begin
+          failed_fallback_q <= 1'b0;
+        end
+      end
       if (failed_vector_valid && !failed_held) begin
         if (failed_free_any) begin
           failed_valid_q[failed_free_index] <= 1'b1;
         end else begin
           failed_fallback_q <= 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!enable_pending) begin
+      failed_old_q          <= '1;
+      failed_fallback_old_q <= 1'b1;
+    end else if (failed_vector_valid) begin
+      for (int index = 0; index < FAILED_VECTORS; index++) begin
+        if (failed_held_matches[index] || (!failed_held && failed_free_any && (failed_free_index == 2'(index)))) begin
+          failed_old_q[index] <= 1'b0;
+        end
+      end
+      if (!failed_held && !failed_free_any) begin
+        failed_fallback_old_q <= 1'b0;
       end
     end
   end

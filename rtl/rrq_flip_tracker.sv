@@ -43,6 +43,7 @@ module rrq_flip_tracker (
   input  logic [1:0]     flip_alloc_way,
   output logic           flip_free_valid,
   output logic [3:0]     flip_free_entry,
+  output logic [3:0]     lookup_active_ways,
 
   output logic           bias_update_valid,
   output logic [7:0]     bias_update_set,
@@ -211,18 +212,33 @@ module rrq_flip_tracker (
   // ----------------------------------------------------------------------
 
   logic [15:0]  l3_match_q;
+  logic [15:0]  l3_set_match_q;
   logic         l3_alloc_match_q;
+  logic         l3_alloc_set_match_q;
   logic [3:0]   l3_alloc_entry_q;
+  logic [1:0]   l3_alloc_way_q;
   logic [15:0]  l3_matches;
   logic         l3_same_cycle;
+  logic [15:0]  l2_set_matches;
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      l2_set_matches[entry] = (dpa_page_q[entry][13:6] == lookup_page_l2[13:6]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lookup_advance_l2) begin
       for (int entry = 0; entry < 16; entry++) begin
-        l3_match_q[entry] <= entry_valid[entry] & (dpa_page_q[entry] == lookup_page_l2);
+        l3_match_q[entry]     <= entry_valid[entry] & l2_set_matches[entry] &
+                                 (dpa_page_q[entry][28:14] == lookup_page_l2[28:14]) &
+                                 (dpa_page_q[entry][5:0] == lookup_page_l2[5:0]);
+        l3_set_match_q[entry] <= entry_valid[entry] & l2_set_matches[entry];
       end
-      l3_alloc_match_q <= flip_alloc_valid & (flip_alloc_page == lookup_page_l2);
-      l3_alloc_entry_q <= free_entry_q;
+      l3_alloc_match_q     <= flip_alloc_valid & (flip_alloc_page == lookup_page_l2);
+      l3_alloc_set_match_q <= flip_alloc_valid & (flip_alloc_page[13:6] == lookup_page_l2[13:6]);
+      l3_alloc_entry_q     <= free_entry_q;
+      l3_alloc_way_q       <= flip_alloc_way;
     end
   end
 
@@ -264,6 +280,23 @@ module rrq_flip_tracker (
       flip_match_outcome = FLIP_COMPLETE;
     end else begin
       flip_match_outcome = FLIP_WAIT;
+    end
+  end
+
+  // Ways of the line's set held by flips that wait on GOs, with the allocations made while the
+  // line was in L2 and in this cycle
+  always_comb begin
+    lookup_active_ways = 4'd0;
+    for (int entry = 0; entry < 16; entry++) begin
+      if (l3_set_match_q[entry] && entry_active[entry]) begin
+        lookup_active_ways[way_q[entry]] = 1'b1;
+      end
+    end
+    if (l3_alloc_set_match_q && entry_active[l3_alloc_entry_q]) begin
+      lookup_active_ways[l3_alloc_way_q] = 1'b1;
+    end
+    if (flip_alloc_valid && (flip_alloc_page[13:6] == lookup_page_l3[13:6])) begin
+      lookup_active_ways[flip_alloc_way] = 1'b1;
     end
   end
 

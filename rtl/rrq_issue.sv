@@ -359,8 +359,9 @@ module rrq_issue (
     end
   end
 
-  // Host reads queued when a flip starts go ahead of every ownership request. A host read
-  // of the flip's page could otherwise reach the host after the line is owned.
+  // Host reads queued when a flip starts go ahead of every ownership request, the read of
+  // the line that starts it included. A host read of the flip's page could otherwise reach
+  // the host after the line is owned.
   always_comb begin
     for (int position = 0; position < QUEUE_DEPTH; position++) begin
       host_valid[position] = ({1'b0, 3'(position) - host_read_q} < host_count_q);
@@ -374,7 +375,7 @@ module rrq_issue (
       end else if (host_pop && (host_read_q == 3'(position))) begin
         host_older_q[position] <= 1'b0;
       end else if (flip_alloc_valid) begin
-        host_older_q[position] <= host_valid[position];
+        host_older_q[position] <= host_valid[position] | (dispatch_host & (host_write_q == 3'(position)));
       end
     end
   end

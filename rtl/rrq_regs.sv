@@ -21,11 +21,12 @@ module rrq_regs (
 
   // configuration in clk
   output logic              core_enable,
+  output logic              enable_pending,
   output logic              cfg_load,
   output logic [3:0]        win_enable,
   output logic [3:0][23:0]  win_base,
   output logic [3:0][23:0]  win_limit,
-  output logic [3:0][12:0]  win_dpa,
+  output logic [3:0][12:0]  win_offset,
   output logic [28:0]       table_base,
   output logic [7:0]        d2h_credits,
   output logic [7:0]        local_limit,
@@ -288,9 +289,17 @@ module rrq_regs (
     end
   end
 
-  // static registers
+  // Static registers
+  // A register-port reset clears them one cycle after the enable. The core has
+  // seen the enable fall by then, so it never copies registers under reset.
+  logic static_reset_q;
+
   always_ff @(posedge cfg_clk) begin
-    if (rst_cfg) begin
+    static_reset_q <= rst_cfg;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (static_reset_q) begin
       cfg_win_enable_q  <= 4'd0;
       cfg_win_base_q    <= '0;
       cfg_win_limit_q   <= '0;
@@ -365,13 +374,25 @@ module rrq_regs (
 
   // An enable rise acts only once the core has drained for four cycles. A
   // quick disable and enable would otherwise clear the tag rows under lines,
-  // fills and flips still in flight.
+  // fills and flips still in flight. After a core reset the enable must be
+  // seen low before a rise counts, so the core never reads a table that
+  // software has not yet set to host bias.
   logic       load_event;
   logic [2:0] drain_count_q;
   logic       drained;
+  logic       enable_armed_q;
 
-  assign drained    = !core_busy && !rb_busy;
-  assign load_event = enable_sync && !core_enable && (drain_count_q == 3'd4);
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      enable_armed_q <= 1'b0;
+    end else if (!enable_sync) begin
+      enable_armed_q <= 1'b1;
+    end
+  end
+
+  assign drained        = !core_busy && !rb_busy;
+  assign enable_pending = enable_sync && !core_enable && enable_armed_q;
+  assign load_event     = enable_pending && (drain_count_q == 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst_core || core_enable || !drained) begin
@@ -392,13 +413,14 @@ module rrq_regs (
   end
 
   // The cfg_clk registers are quasi-static here: static writes are refused
-  // until the core has reported disabled and idle.
+  // until the core has reported disabled and idle. The window offsets are
+  // formed from them, so that a line or snoop uses one copy wholly.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       win_enable  <= 4'd0;
       win_base    <= '0;
       win_limit   <= '0;
-      win_dpa     <= '0;
+      win_offset  <= '0;
       table_base  <= 29'd0;
       d2h_credits <= RESET_D2H_CREDITS;
       local_limit <= RESET_LOCAL_LIMIT;
@@ -407,7 +429,9 @@ module rrq_regs (
       win_enable  <= cfg_win_enable_q;
       win_base    <= cfg_win_base_q;
       win_limit   <= cfg_win_limit_q;
-      win_dpa     <= cfg_win_dpa_q;
+      for (int window = 0; window < 4; window++) begin
+        win_offset[window] <= cfg_win_dpa_q[window] - cfg_win_base_q[window][12:0];
+      end
       table_base  <= cfg_table_base_q;
       d2h_credits <= cfg_d2h_credits_q;
       local_limit <= cfg_local_limit_q;

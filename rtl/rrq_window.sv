@@ -4,35 +4,24 @@
 // ----------------------------------------------------------------------
 
 module rrq_window (
-  input  logic                  clk,
-
   input  logic [3:0]            win_enable,
   input  logic [3:0][23:0]      win_base,
   input  logic [3:0][23:0]      win_limit,
-  input  logic [3:0][12:0]      win_dpa,
+  input  logic [3:0][12:0]      win_offset,
 
   input  logic [51:28]          line_address,
   output logic                  window_hit,
   output logic [12:0]           window_dpa_high
 );
 
-  // Offsets from the static copies, so the line path has one 13-bit add
-  logic [3:0][12:0] offset_q;
-
-  always_ff @(posedge clk) begin
-    for (int window = 0; window < 4; window++) begin
-      offset_q[window] <= win_dpa[window] - win_base[window][12:0];
-    end
-  end
-
   logic [3:0]       window_match;
   logic [3:0][12:0] dpa_high;
 
   always_comb begin
     for (int window = 0; window < 4; window++) begin
-      window_match[window]   = win_enable[window] & (line_address[51:28] >= win_base[window]) &
-                         (line_address[51:28] <= win_limit[window]);
-      dpa_high[window] = line_address[40:28] + offset_q[window];
+      window_match[window] = win_enable[window] & (line_address[51:28] >= win_base[window]) &
+                             (line_address[51:28] <= win_limit[window]);
+      dpa_high[window]     = line_address[40:28] + win_offset[window];
     end
   end
 
