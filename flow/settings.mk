@@ -311,8 +311,9 @@ DRT_VARS = ROUTE_SIGNAL_LAYERS DRT_END_ITERATION DRT_REPAIR_ROUNDS
 
 # The last slew, setup and hold misses are repaired on extracted wires,
 # cells held in place, and only the nets that change are routed again.
-# Small margins, since extraction has already settled the wires.
-export ROUTE_ECO_SLEW_MARGIN  = 10
+# The nets routed again come out up to 11% longer than the wires that the
+# repair sized them on (the CXL data inputs), so slew keeps a 30% margin.
+export ROUTE_ECO_SLEW_MARGIN  = 30
 export ROUTE_ECO_SETUP_MARGIN = 5
 export ROUTE_ECO_HOLD_MARGIN  = 5
 
