@@ -319,6 +319,8 @@ module rrq_bias_cache (
   logic         clear_write;
   logic         flip_write;
   logic [28:0]  update_page;
+  logic         l2_set_page_match;
+  logic         l3_set_page_match;
   logic         l2_update_match;
   logic         l3_update_match;
   logic         l2_cleared;
@@ -335,16 +337,19 @@ module rrq_bias_cache (
 
   // A return to host bias clears one page bit and a flip completion sets one. Lines of that
   // page in L2 and L3 read the row before the write, so they take the new bit here. A line
-  // held there can reach L3 after the flip's entry is freed.
-  assign clear_write     = update_second_q & update_is_clear_q;
-  assign flip_write      = update_second_q & !update_is_fill_q & !update_is_clear_q;
-  assign update_page     = {update_tag_q, update_set_q, update_page_q};
-  assign l2_update_match = (lookup_page_l2 == update_page);
-  assign l3_update_match = (lookup_page_l3 == update_page);
-  assign l2_cleared      = clear_write & l2_update_match;
-  assign l3_cleared      = clear_write & l3_update_match;
-  assign l2_flipped      = flip_write & l2_update_match;
-  assign l3_flipped      = flip_write & l3_update_match;
+  // held there can reach L3 after the flip's entry is freed. A flip carries no tag, but only
+  // its own vector hits the way whose bit it sets, so set and page select its lines.
+  assign clear_write       = update_second_q & update_is_clear_q;
+  assign flip_write        = update_second_q & !update_is_fill_q & !update_is_clear_q;
+  assign update_page       = {update_tag_q, update_set_q, update_page_q};
+  assign l2_set_page_match = (lookup_page_l2[13:0] == update_page[13:0]);
+  assign l3_set_page_match = (lookup_page_l3[13:0] == update_page[13:0]);
+  assign l2_update_match   = l2_set_page_match & (lookup_page_l2[28:14] == update_page[28:14]);
+  assign l3_update_match   = l3_set_page_match & (lookup_page_l3[28:14] == update_page[28:14]);
+  assign l2_cleared        = clear_write & l2_update_match;
+  assign l3_cleared        = clear_write & l3_update_match;
+  assign l2_flipped        = flip_write & l2_set_page_match;
+  assign l3_flipped        = flip_write & l3_set_page_match;
 
   always_comb begin
     flip_way_bit                = 4'd0;
