@@ -57,7 +57,13 @@ switch $::env(DROP_KIND) {
         if {[llength $paths] == 0} {
             drop_in_fail "no hold path from the inputs at $corner"
         }
+        # one path per clock group; the worst of them is the input hold
         set path [lindex $paths 0]
+        foreach candidate $paths {
+            if {[get_property $candidate slack] < [get_property $path slack]} {
+                set path $candidate
+            }
+        }
         set slack [get_property $path slack]
         puts [format "drop_in: %s input hold of the timing model %.1f ps, from %s" $corner $slack \
             [get_full_name [get_property $path startpoint]]]

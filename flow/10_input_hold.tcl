@@ -59,7 +59,11 @@ proc input_hold_slack {} {
     if {[llength $paths] == 0} {
         flow_fail "input hold: no hold path from the inputs"
     }
-    return [get_property [lindex $paths 0] slack]
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
 }
 
 # ======================================================================

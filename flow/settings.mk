@@ -291,8 +291,10 @@ GRT_VARS = GRT_SLEW_MARGIN ROUTE_SIGNAL_LAYERS GRT_TRUNK_LAYERS GRT_LOWER_LAYERS
 # ======================================================================
 
 # Hold margin from the inputs at FF without drivers and with zero minimum
-# input delay, for the chip's timing model
-export INPUT_HOLD_MARGIN = 10
+# input delay, for the chip's timing model. The repair on the routed
+# database speeds up long input nets to clear their slew and takes most of
+# it (25 ps before routing left 1.6 ps on a CXL data input), so it is 25 ps.
+export INPUT_HOLD_MARGIN = 25
 
 # ======================================================================
 # Detailed route
