@@ -218,13 +218,13 @@ ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected 
      - With one way, a fill waits for a victim that a line in L2 or L3 uses, while L4 holds on
        a miss with every fill buffer busy. The pipeline deadlocks.
      - minor
-     - None needed at four ways, where at most two ways are excluded for lines and pinned ways
-       free because flips complete without the lookup pipeline. This rests on an argument, not
-       on the models.
+     - At four ways at most two ways are excluded for lines. The argument that pinned ways free
+       because flips complete without the lookup pipeline failed, because a flip needs GOs that
+       the host can hold (F2). Flips that wait on GOs now pin at most three ways of a set.
      - ``pipeline_narrow`` (deadlock at one way) and ``pipeline_wide`` (two ways). At four ways
        and five vectors the model was cut at its 300 s limit after 12.4 M states with no error
-       (Proxima-RRQ protocol models, section 5)
-     - open at four ways, argued safe, not proved
+       (Proxima-RRQ protocol models, section 5). ``test=return_set_pinned`` (F2)
+     - fixed by F2's mend, not proved
 
 Later findings
 --------------
@@ -697,7 +697,8 @@ Review of the release 2.0 plan
 ------------------------------
 
 The findings below come from the review of the release 2.0 plan, the 1 GHz grade ``rrq_1g``
-(Proxima-RRQ specification, section 14). The RTL of release 1.2 is used unchanged. Each row names
+(Proxima-RRQ specification, section 14). The RTL of release 1.2 was used unchanged until the mends
+of findings F1 to F8 (below). Each row names
 the check or run that covers it, and the sign-off figures are in the record of run 13
 (Proxima-RRQ runs).
 
@@ -716,10 +717,11 @@ the check or run that covers it, and the sign-off figures are in the record of r
        push a device-bias hit that meets an update hold past the 7-cycle limit (section 6.7)
        with no check showing it.
      - serious
-     - No cycle was added and no RTL change was needed. Placement and sizing closed every timing
-       class with the RTL of release 1.2 (section 14.4).
+     - No cycle was added. Placement and sizing closed every timing class, with the RTL of
+       release 1.2 in run 13 and with the mended RTL of findings F1 to F8 in run 17 (section
+       14.4).
      - ``test=released_hold`` and the latency figure of ``test=workload`` at 1.000 ns
-     - no cycle added, figures in run 13
+     - no cycle added, figures in runs 13 and 17
    * - G2
      - The sign-off command exits 0 on SIGNOFF OPEN, so a release run could pass with a level
        whose sign-off is open.
@@ -743,17 +745,106 @@ the check or run that covers it, and the sign-off figures are in the record of r
        need a minimum input delay, and would then not drop in.
      - serious
      - Hold from the inputs is repaired for the fast timing model in a stage before detailed
-       routing. ``make check-drop-in`` holds the input hold of that model above zero and the
-       mean arrival within 25 ps of release 1.2's at SS, TT and FF (section 14.2).
+       routing. ``make check-drop-in`` holds the worst input hold of that model over both clocks
+       above zero and the mean arrival within 25 ps of release 1.2's at SS, TT and FF (section
+       14.2). Until run 17 the check and the stage read the worst path of one clock group only.
      - ``make check-drop-in`` and its bad inputs (``make check-drop-in-cases``, with a
-       reference 40 ps off and a model with a negative minimum input delay)
-     - fixed, figures in run 13
+       reference 40 ps off and a model with a negative minimum input delay), and the layout of
+       run 17 before its margin was raised, at -0.3 ps
+     - fixed, +1.6 ps in run 17 (+3.8 ps on run 13's build, reported there as +15.4 ps)
    * - G5
      - The outline is fixed to release 1.2's, and the netlist that closes at 1.000 ns could
        grow past the utilization for which the core was sized.
      - moderate
      - An area budget for the fixed core and synthesis for area. The starting utilization of
-       the synthesized netlist with the spares is 54.74%, within release 1.0's band of 53%
-       +/- 2% (section 14.3).
+       the synthesized netlist of the mended RTL with the spares is 54.56% (54.74% with the RTL
+       of release 1.2), within release 1.0's band of 53% +/- 2% (section 14.3).
      - starting utilization of the placement step, utilization check of the own checks
      - stated
+
+Function faults of release 1.2's RTL
+------------------------------------
+
+The findings below came from directed tests at the ports of main's RTL, the function of release
+1.2. Releases 1.0 to 1.2 carry them (F5 from release 1.1, which added the table of failed
+vectors). Each was mended in the RTL, and ``rrq_1g`` is a new layout of the mended RTL. Each row
+names the testbench run that fails on the RTL of release 1.2 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - A line held in L2 behind a held pipeline read its page's row before a flip's row write
+       and reached L3 after the flip's entry was freed. It then acted on the old host-bias bit,
+       started a second flip of a page that the device owned, or sent a RdShared for it.
+     - serious
+     - A flip's row write sets the page's bit for the lines of its page in L2 and L3, as a
+       return's clear clears it (section 7.4, rule 2). The page compare is kept.
+     - ``test=flip_row_stale``
+     - fixed
+   * - F2
+     - Four flips in flight pinned the four ways of a set, the host held their last GOs for
+       the responses to its snoops, and a return queued ahead of those responses waited for a
+       fill that found no way. No snoop was answered again. P10's argument that flips free
+       their ways without the lookup pipeline did not hold, because a flip needs GOs.
+     - serious
+     - Flips that wait on GOs pin at most three ways of a set. A hinted line whose set has
+       flips in flight on three other ways starts no flip and reads from the host (section
+       7.1, rule 5).
+     - ``test=return_set_pinned``
+     - fixed
+   * - F3
+     - The windows formed the DPA offset from the core's copies one cycle after the copy, so a
+       snoop in that cycle matched a window of the new copy with the old offset and cleared a
+       bit of a vector outside the windows.
+     - serious
+     - The offsets are formed from the registers and copied with the rest (section 9.1).
+     - ``test=snoop_copy_edge``
+     - fixed
+   * - F4
+     - A register-port reset cleared the enable and the static registers in one edge, and the
+       core, still seeing the enable through its synchronizer, acted on a pending rise and
+       copied the registers as reset. Device-bias pages then went unprotected.
+     - serious
+     - The static registers are cleared one ``cfg_clk`` cycle after the enable, so the reset
+       withdraws the pending rise (section 2.4).
+     - ``test=cfg_reset_enable``
+     - fixed
+   * - F5
+     - A return's write-back dropped after the enable write and before the core acted on it was
+       cleared from the table of failed vectors by that act, and software saw nothing to restore.
+     - serious
+     - The act clears only the failures recorded before the core saw the rise (section 7.7).
+     - ``test=failed_after_rise``
+     - fixed
+   * - F6
+     - After a core reset with the enable set, the core copied the registers on its own and read
+       the old table before software could set the range to host bias, and read lines of a page
+       that the host had changed locally.
+     - serious
+     - The core acts only on an enable rise that it sees after the reset (sections 2.2 and
+       9.1).
+     - ``test=core_reset_table``
+     - fixed
+   * - F7
+     - A line released by an aborted flip re-entered with the outcome host and was sent as a
+       RdShared after a new flip of its page had been granted lines.
+     - moderate
+     - A line that re-enters with an outcome parks on a flip of its page in flight (rule 1).
+     - ``test=abort_new_flip``
+     - fixed
+   * - F8
+     - Each flip's allocating line held a replay entry for the flip's life, so at
+       ``REPLAY_DEPTH`` 8 no more than 8 flips were in flight, against 16 entries.
+     - moderate
+     - The allocating line reads from the host at once, ahead of the flip's ownership requests
+       (sections 6.2 and 6.5, rule 12).
+     - ``test=flips_in_flight``
+     - fixed

@@ -205,7 +205,10 @@ ports of a domain leave reset                                   2 to 3 cycles af
 ``rst_n`` must be asserted together with the link-layer reset of the CXL port and the reset of
 the local memory port, so that no return for an old request reaches the block after its reset.
 After a core reset, software sets every page of the block's range to host bias before it
-enables the block again.
+enables the block again. The core acts only on an enable rise that it sees after the reset, so
+with ``CTRL.enable`` at 1 through the reset the block stays disabled until software writes the
+enable to 0 and back to 1. A register-port reset withdraws an enable rise that the core has not
+yet acted on.
 
 7 CXL credits
 =============
@@ -378,10 +381,14 @@ model is that of the flow's timer in the model's own session (``build/rrq_eco3/h
 ===============================
 
 Release 2.0 hands over ``rrq_1g``, the 1 GHz speed grade of the block, signed off as a level of
-its own by ``make signoff-1g``. It is a new place and route of the RTL of release 1.2, unchanged,
-at a core clock of 1.000 ns, built on the updated kit from its first step (Proxima-RRQ
-specification, section 14). Release 1.2 stays the 900 MHz grade. The function, the ports and the
-registers are those of release 1.2, so the software rules of section 12 apply unchanged.
+its own by ``make signoff-1g``. It is a new place and route of main's RTL at a core clock of
+1.000 ns, built on the updated kit from its first step (Proxima-RRQ specification, section 14).
+Release 1.2 stays the 900 MHz grade. The ports and registers are those of release 1.2, and the
+RTL mends eight faults of its function (Proxima-RRQ design review, findings F1 to F8). The
+software rules of section 12 apply with two changes. After a core reset with ``CTRL.enable`` at 1
+the block stays disabled until software writes the enable to 0 and back to 1 (section 6), and
+the enable rise keeps a failed vector recorded after the core saw the rise, which ``STATUS[3:2]``
+then show.
 
 The grade is a drop-in for release 1.2. Its die, signal pins and macro placement are read from
 release 1.2's final DEF and checked shape by shape, and every pin of its abstract, the M9 supply
@@ -415,8 +422,10 @@ The chip's timing changes as listed below.
   FF (229.9 ps, 181.7 ps and 156.2 ps), which the own check ``make check-drop-in`` holds, so the
   chip's tree keeps its balance for either grade.
 * Hold from the inputs is repaired at FF before detailed routing, without input drivers and with
-  a zero minimum input delay, and ``make check-drop-in`` holds the input hold slack of the fast
-  timing model above zero. No input needs a minimum delay from the chip.
+  a zero minimum input delay, and ``make check-drop-in`` holds the worst input hold slack of the
+  fast timing model above zero. No input needs a minimum delay from the chip. The margin left is
+  small, +1.6 ps on ``cxl_h2d_data_data[141]`` in run 17, so a chip that adds its own hold
+  margin at the block's inputs should time them with the model.
 
 The minimum reset lengths stay 8 cycles of each clock (section 6), which for ``rst_n`` is 8 ns at
 1 GHz. The port round trip must stay within 115 cycles, which is 115 ns at 1 GHz against 128 ns
@@ -431,4 +440,4 @@ flip-flops are on no scan chain until an ECO uses one.
 
 The figures of the ``rrq_1g`` layout (slack, clock insertion and skew, power, IR drop, scan
 chains and the sign-off verdict) are given in the README's targets table and in the record of
-run 13 (Proxima-RRQ runs).
+run 17 (Proxima-RRQ runs).

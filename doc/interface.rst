@@ -16,9 +16,11 @@ until the transfer, and the block never makes its own valid outputs wait for a r
 The CXL channels carry no ready. Each is a valid with one message per cycle, and the D2H
 request channel is paced by credits.
 
-Every port in the ``clk`` domain is in reset from the assertion of ``rst_n`` until the
-synchronized reset falls, 2 to 3 ``clk`` cycles after ``rst_n`` rises. The register port is
-likewise in reset with ``cfg_rst_n`` and ``cfg_clk``. In the port tables, the column "In
+The ports of a domain are in reset from 2 to 3 of its cycles after its reset is asserted until
+2 to 3 of its cycles after the reset is released, because each reset pin passes a two-flop
+synchronizer. The domain runs on in the cycles after the assertion, so its outputs take their
+reset values by the third edge, and a transfer made in those cycles is dropped by the reset.
+This holds for ``rst_n`` with ``clk`` and for ``cfg_rst_n`` with ``cfg_clk``. In the port tables, the column "In
 reset" gives the value that an output takes in reset, or what happens to an input. An output
 marked "held" is a data field that is used only while its valid is high and keeps no defined
 value in reset. Minimum reset lengths and the effect of one domain's reset on the other are
@@ -172,8 +174,8 @@ answers every snoop opcode in the same way.
 
 Host reads and ownership requests share the request channel. When both are waiting and a credit
 is available they alternate, except that no ownership request is sent while a host read that was
-queued before the latest flip started is still waiting (Proxima-RRQ specification, section 7.4,
-rule 12). The credit count starts from ``D2H_CREDITS`` (0 counts as 1)
+queued before the latest flip started, or the read of the line that started it, is still
+waiting (Proxima-RRQ specification, section 7.4, rule 12). The credit count starts from ``D2H_CREDITS`` (0 counts as 1)
 whenever the core acts on an enable rise, falls by one with each request and rises by one with
 each cycle in which ``cxl_d2h_req_credit`` is high. A request is sent only while the count is at
 least 1, so the requests outstanding never exceed the credits given.
@@ -184,7 +186,8 @@ snoop inside a window to a page whose flip has completed, or that has no flip en
 through a return to host bias. Its response, and those behind it, wait until the bias row has
 been read and written, after up to four fills when the vector is not cached, and until the
 local reads already sent for the page have left for memory (Proxima-RRQ specification, section
-7.5). A failed table fill or write-back never holds a response for ever.
+7.5). A failed table fill or write-back never holds a response for ever, and no response waits
+on a GO.
 Snoops are answered while the block is disabled as well. The Proxima-RRQ specification, section
 7.6, bounds the time to each response.
 
@@ -347,10 +350,20 @@ Address                Name                    Access  Reset       Bits
 
 Each write that changes ``CTRL.enable`` from 1 to 0 toggles an internal sequence bit. The
 register port resets the sequence bit to 0. ``STATUS[1]`` is 1 when ``CTRL.enable`` is 0 and the
-core has reported that it is disabled and idle for the current sequence value. It reads 0
-during a core reset and for up to 5 ``cfg_clk`` cycles after it ends. After a register-port
-reset it rises once the core's report for sequence value 0 is seen. An enable written while the core
-still drains an earlier disable takes effect once the core is idle.
+core reports that it is disabled and idle for the current sequence value. It follows the
+report, so it falls again while a disabled core works, for example on a return to host bias
+started by a snoop, and static writes are refused meanwhile. A core reset keeps the core busy
+with its tag clear, so ``STATUS[1]`` reads 0 from within 4 ``cfg_clk`` cycles of the assertion
+of ``rst_n`` until about 5 ``cfg_clk`` cycles after that clear ends, about 30 ``cfg_clk`` cycles
+after the release at either grade. After a register-port reset it rises once the core's report
+for sequence value 0 is seen.
+
+An enable written while the core still drains an earlier disable takes effect once the core is
+idle. A register-port reset withdraws an enable rise that the core has not yet acted on. After a
+core reset the core acts only on an enable rise that it sees after the reset. With
+``CTRL.enable`` at 1 it stays disabled, with ``axi_arready`` low, until software has set the
+block's range to host bias in the table and written the enable to 0 and back to 1 (Proxima-RRQ
+specification, sections 2.4 and 9.1).
 
 The counters are 16 bits wide, saturate at 65,535 and are cleared only by ``rst_n``. A read
 returns the latest snapshot taken from the core, which is up to about 9 ``cfg_clk`` cycles old,
@@ -361,13 +374,14 @@ every dropped write-back. Addresses 0x2C to 0x2F are not in the map.
 
 Release 1.2 added ``STATUS[4:2]``. ``STATUS[2]`` is the fallback flag of the table of failed
 vectors, and ``STATUS[3]`` is 1 while at least one failed vector is held. ``STATUS[4]`` is 1
-while the core is enabled, from the cycle after the one in which it acts on an enable rise and
-clears the table until it acts on a disable (Proxima-RRQ specification, sections 7.7 and 9.3).
+while the core is enabled, from the cycle after the one in which it acts on an enable rise until
+it acts on a disable (Proxima-RRQ specification, sections 7.7 and 9.3).
 The three bits come from the core in the same snapshot as the counters. They are as old as a
 counter read, and they read 0 after a register-port reset until the first snapshot arrives. A
 core reset clears the core's enable, the table and the fallback flag. The bits read 0 once a
-snapshot taken in the reset arrives, and show the previous snapshot until then. A disable does
-not clear the table. After it ``STATUS[4]`` reads 0 and ``STATUS[3:2]`` keep their values,
+snapshot taken in the reset arrives, and show the previous snapshot until then. An enable rise
+that the core acts on clears the failed vectors and the fallback recorded before the core saw the
+rise, and keeps those recorded after it. A disable does not clear the table. After it ``STATUS[4]`` reads 0 and ``STATUS[3:2]`` keep their values,
 unless a new table error sets them meanwhile.
 
 After software writes ``CTRL.enable`` to 0, it must wait until ``STATUS[4]`` reads 0 before it
@@ -401,8 +415,11 @@ section 7.4.
    * - Two lines of one page, host bias, not hinted
      - Both are host reads (RdShared), in dispatch order on the D2H channel.
    * - Two hinted lines of one host-bias page
-     - The older one allocates the flip at L4. The younger one matches it at L3, also in the
+     - The older one allocates the flip at L4 and is itself read from the host, ahead of the
+       flip's ownership requests (rule 12). The younger one matches the flip at L3, also in the
        same cycle (rule 1), and parks. One flip per page (rule 4).
+   * - A hinted host-bias line and flips in flight on three other ways of its set
+     - No flip is allocated, and the line is read from the host (specification, section 7.1).
    * - A line and a starting flip of its page
      - A line at L3 or earlier parks on the flip. A line that left L4 before the allocation keeps
        its dispatch. If that is a host read still in the host queue, it is sent before any
@@ -411,12 +428,12 @@ section 7.4.
      - The page compare at L3 gives the outcome of a released entry, a parking line never waits
        at L4, and a release in the cycle in which the line parks is applied to it (rule 3). On
        completion the line re-enters L1 and reads locally, on abort it re-enters L1 and reads
-       from the host.
+       from the host. If a new flip of its page is in flight by then, it parks on that flip
+       (rule 1).
    * - Lines in L2 or L3 and an update-port write to their set
      - After a fill write, a line that missed or would start a flip looks up again, and other
-       lines keep the row that they read. A flip write changes only its own page, whose lines
-       wait on the flip. A return to host bias clears the bit that lines of its page use (rule
-       2).
+       lines keep the row that they read. A flip write sets, and a return to host bias clears,
+       the bit that lines of its page use (rule 2).
    * - Two misses to one vector
      - The younger joins the older's fill. Both re-enter at L1 after the row is written.
    * - A return to host bias and a new miss waiting for a fill buffer
@@ -427,7 +444,8 @@ section 7.4.
    * - A fill and a flip in one set
      - The fill chooses its victim when it writes its row and never takes a way pinned by a flip
        in flight until its write-back is acknowledged, nor the way hit by the line in L3 or L4
-       (rule 5). With no way allowed, the fill waits and tries again.
+       (rule 5). With no way allowed, the fill waits and tries again. Flips that wait on GOs pin
+       at most three ways of a set, so the wait needs no GO.
    * - A fill, a flip completion and a return to host bias waiting for the update port
      - The return goes first, then the flip completion, then the fill (specification, section
        6.4). Operations start at least five cycles apart.
@@ -475,9 +493,11 @@ section 7.4.
      - The line is read from the host and starts no flip or fill. A line whose page has a flip
        in flight waits on the flip as before and then goes to the host. A line that waited on a
        failed fill still ends with SLVERR (specification, section 7.7).
-   * - A held vector and an enable rise or a core reset
+   * - A held vector and a core reset, or an enable rise that the core saw after the failure
      - The table of failed vectors and the fallback are cleared with the tags. The vector is
        then read from the table again.
+   * - A held vector and an enable rise that the core saw before the failure
+     - The vector stays held, and ``STATUS[3:2]`` show it once ``STATUS[4]`` reads 1.
    * - A snoop to a line that an aborted flip owns
      - RspIHitI at once. The host then records the line as invalid in the device.
    * - Host data and a memory response in one cycle
@@ -502,6 +522,10 @@ section 7.4.
    * - An enable write while the core still drains an earlier disable
      - Accepted. The core acts on the rise only once it is idle, then copies the static
        registers, clears the tags and raises ``axi_arready``.
+   * - An enable write not yet acted on and a register-port reset
+     - The reset withdraws the rise, and the core keeps the copies that it held.
+   * - A core reset with ``CTRL.enable`` at 1
+     - The core stays disabled until software writes the enable to 0 and back to 1.
    * - A disable with traffic in flight
      - ``axi_arready`` falls within a few cycles. Every accepted AR completes on R, and every
        flip in flight completes or aborts.

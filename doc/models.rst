@@ -312,7 +312,8 @@ Index      Address  Counter                 Counted by the model
 =========  =======  ======================  ==============================================
 
 The model keeps its own failed-vector table of four vectors and a fallback flag, cleared by the
-core reset and by the copy at the enable rise. A write-back dropped at its fourth error, of a
+core reset and, for the entries made before the rise, by the copy at the enable rise (section
+7). A write-back dropped at its fourth error, of a
 flip or of a return, enters its vector, and only a return's drop counts ``RETURN_WB_DROP``. A
 failed return is taken from the snoop response: the snoop needed a return, at least four fills
 of its vector failed after it was sent, none succeeded before the fourth failure, no return
@@ -459,54 +460,46 @@ They hold the failed-vector table and its fallback flag, which the new bits only
 model has the register port or the snapshot crossing, and the bits change no decision of the
 block.
 
+The protocol models were not changed for the mends of release 2.0 either (Proxima-RRQ design
+review, findings F1 to F8), and ``make model`` was not run for them. The pipeline model still
+lets flips pin all four ways of a set and still has the allocating line wait on its flip, so its
+results of section 4 hold for the RTL of release 1.2 and not for main's. The testbench cases
+named in the design review cover the mends.
+
 7 Enable rise in the reference model and the RTL
 ================================================
 
-The reference model clears its table of failed vectors and its fallback flag when the testbench
-sees a write that sets ``CTRL.enable`` complete at the register port, and at the end of a core
-reset with the enable set. At the same point it copies the static registers and drops its record
-of page states. The RTL clears the table only when the core acts on the enable rise, after it
-has drained, and that can wait as long as the snoop response bound (Proxima-RRQ specification,
-sections 7.6 and 9.3). Between the enable write and the core acting on it, the model therefore
-holds no failed vector while the core still holds the old ones. After a core reset the window
-does not arise, because the reset clears the core's table as well. The model and the testbench
-are locked in this release and were not changed.
+The core clears, when it acts on an enable rise, only the failed vectors and the fallback flag
+recorded before it saw the rise, 2 to 3 ``clk`` cycles after the enable write lands (Proxima-RRQ
+specification, section 7.7). The reference model takes the copy when the testbench sees the
+write complete at the register port, and it then clears the failures entered before the cycle
+two ``clk`` cycles after the write landed, which the testbench takes from the rise of
+``reg_ack``. Both therefore keep a failure recorded between the write and the act, which
+``test=failed_after_rise`` checks through ``STATUS[4:2]`` and the route of the vector's lines. A
+failure recorded in the cycle at that boundary may be kept by one and cleared by the other, and
+no test places one there.
 
-No line is requested in the window. The core accepts no AR before it has acted on the rise and
-run the tag clear, so no R beat of a line of a failed vector, or of any other line, is compared
-for a request made in the window. In every case that enables the block again with a vector held,
-no line from before the disable is outstanding at the enable write, no snoop is sent in the
-window, and no return ends failed and no write-back is dropped in it.
+The model drops its record of page states at the copy. The core accepts no AR before it has acted
+on the rise and run the tag clear, so no line is requested between the write and the act. Only
+``test=status_reenable`` reads ``STATUS`` in that window, with the core kept busy by a return's
+write-back whose acknowledgement the testbench holds. The model, in its rising phase, accepts
+``CORE_ENABLED`` = 0 with the flags from before the act or with none, and ``CORE_ENABLED`` = 1
+only with the flags that the act keeps, and the testbench requires every read before the first
+``CORE_ENABLED`` = 1 to show the old flags.
 
-Only ``test=status_reenable`` reads ``STATUS`` in the window. There the core is kept busy by a
-return's write-back whose acknowledgement the testbench holds, and each read is checked twice.
-The model, in its rising phase, accepts ``CORE_ENABLED`` = 0 with the flags from before its clear
-or with none, and ``CORE_ENABLED`` = 1 only with flags entered after the clear. The testbench
-itself requires every read before the first ``CORE_ENABLED`` = 1 to show the old flags. The check
-that the core keeps its table until it acts is therefore made by the testbench and not by the
-model's table. The cases that enable the block again with a vector held are listed below.
+After a core reset with ``CTRL.enable`` at 1 the core acts only on an enable rise that it sees
+after the reset (specification, section 9.1). The model clears its static copies and holds the
+enable off in that state, and the testbench fails any rise of ``axi_arready`` before software has
+written the enable to 0 and back to 1. A rise within 320 cycles of a reset during which an enable
+write completed is taken as the core acting on that write, because the write and the reset race
+in the synchronizers. The model keeps its static copies after a core reset with the enable at 0,
+while the core clears them. No test snoops in that state.
 
-=====================  ==============================================  ==================================
-Case                   Core at the enable write                        Checked in the window
-=====================  ==============================================  ==================================
-``status_reenable``    busy with a held write-back acknowledgement,    ``STATUS`` read back to back
-                       once with the fallback set and 64 times with
-                       one vector held
-``status_fallback``    idle, after the testbench waits until quiet     nothing
-``failed_table_full``  idle, after the testbench waits until quiet     nothing
-``fill_fail_refill``   idle, after the testbench waits until quiet     nothing
-``flip_drop_refill``   idle, after the testbench waits until quiet     nothing
-``status_resets``      idle after a register-port reset, once the      nothing
-                       testbench has seen every line drained
-=====================  ==============================================  ==================================
-
-In ``status_fallback`` and ``status_resets`` the ``STATUS`` read after the enable is made once
-``axi_arready`` has risen, after the window. The points below are not checked in the window.
-
-* A line accepted before a disable and still in the lookup at the enable write, which the RTL
-  sends to the host while its vector is held. The model, with its table already cleared, would
-  not report such a line read locally.
-* A return that ends failed, or a write-back dropped, between the enable write and the core
-  acting on it. The core enters the vector in the table that it is about to clear, and the
-  model in its new table, so the two tables would differ once the core has acted.
-* A snoop answered in the window.
+A hinted host-bias line whose flip is allocated by it reads from the host ahead of the flip's
+ownership requests (specification, section 6.2), and so does a hinted line whose set has flips
+in flight on three other ways (section 7.1). The model cannot tell either case at the RdShared,
+because the flip's first ownership request comes later, so it judges such a read 160 cycles
+after it is sent. The read passes if a flip of its page started after the line's AR and no
+earlier read has claimed that start, or if three other vectors of its set had flips in flight
+within 40 cycles of the read. Otherwise it fails as before, and a hinted line that met a flip
+already in flight fails at once.

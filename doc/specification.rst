@@ -47,10 +47,12 @@ The reason is finding C22 of the Proxima-RRQ design review. The change is made a
 ECO on the released routed layout of release 1.1, with spare cells alone, and is signed off as
 the level ``rrq_eco3`` (section 11.5).
 
-Release 2.0 adds the 1 GHz speed grade, the level ``rrq_1g``. It is a new place and route of the
-RTL of release 1.2, unchanged, at a core clock of 1.000 ns on the kit with the late kit release
-of section 12, and it keeps the outline, pins and macro placement of release 1.2 (section 14).
-Release 1.2 stays the 900 MHz grade.
+Release 2.0 adds the 1 GHz speed grade, the level ``rrq_1g``. It is a new place and route of
+main's RTL at a core clock of 1.000 ns on the kit with the late kit release of section 12, and
+it keeps the outline, pins and macro placement of release 1.2 (section 14). Main's RTL is the
+function of release 1.2 with eight function faults mended (Proxima-RRQ design review, findings
+F1 to F8), which the levels of releases 1.0 to 1.2 still carry. Release 1.2 stays the 900 MHz
+grade.
 
 2 Clocks, resets and modes
 ==========================
@@ -94,11 +96,14 @@ reset and the reset of the local memory port, so no return for a request issued 
 reset arrives after it. An old return therefore never lands in a reallocated slot, and the D2H
 credit count can restart from its register. After a core reset the host no longer records the
 block as the owner of any line, so software must set every page of the block's range to host
-bias in the table before it enables the block again.
+bias in the table before it enables the block again. The core therefore acts only on an enable
+rise that it sees after the reset (section 9.1).
 
-After every core reset, and at every rise of the enable bit that the core acts on
-(section 9.1), the core clears all 256 tag rows in 256 cycles with ``axi_arready`` low. The
-same reset or enable rise clears the table of failed vectors (section 7.7).
+After every core reset, and at every rise of the enable bit that the core acts on, the core
+clears all 256 tag rows in 256 cycles with ``axi_arready`` low. Each runs a clear of its own,
+one after the other when the rise follows the reset. A core reset clears the table of failed
+vectors, and an enable rise that the core acts on clears the entries made before the core saw
+the rise (section 7.7).
 
 2.3 Minimum reset lengths
 -------------------------
@@ -145,19 +150,28 @@ A core reset alone leaves the register port running. Its effects are listed belo
 * The status counters return to 0, and so do the core's enable, the table of failed vectors and
   the fallback flag that ``STATUS[4:2]`` show. A read shows the latest completed snapshot until
   the first snapshot after the reset arrives (section 9.3).
-* ``STATUS[1]`` falls to 0 within 4 ``cfg_clk`` cycles of the assertion of ``rst_n`` and stays 0
-  until 5 ``cfg_clk`` cycles after its release, and a static write gets ``reg_err`` meanwhile.
-  After that it reads 1 again if ``CTRL.enable`` is 0.
-* If ``CTRL.enable`` is 1, the core copies the static registers again after the reset,
-  reloads the D2H credit count, clears the tags and then accepts ARs. The registers cannot
-  have changed, because static writes are refused while the enable is set.
+* The core's copies of the static registers are cleared. Until the core next acts on an enable
+  rise no window is enabled in the core, and every snoop is answered RspIHitI without a return.
+* ``STATUS[1]`` falls to 0 within 4 ``cfg_clk`` cycles of the assertion of ``rst_n``. The tag
+  clear that follows every core reset keeps the core busy, so with ``CTRL.enable`` at 0
+  ``STATUS[1]`` rises about 5 ``cfg_clk`` cycles after that clear ends, about 30 ``cfg_clk``
+  cycles after the release at either grade. A static write gets ``reg_err`` until then.
+* If ``CTRL.enable`` is 1, the core stays disabled after the reset, with ``axi_arready`` low
+  and ``STATUS[1]`` at 0. Software sets the block's range to host bias in the table, writes
+  ``CTRL.enable`` to 0, waits for ``STATUS[1]`` and writes the enable to 1. The core then acts on
+  that rise as on any other (section 9.1).
 
 A register-port reset alone leaves the core running. Its effects are listed below.
 
 * Every register returns to its reset value, so ``CTRL.enable`` falls. The core sees a disable.
   It accepts no new AR, completes every line, flip and write-back in flight, answers snoops and
   then reports idle. No traffic is lost.
-* The core keeps its copies of the static registers until the next enable rise.
+* The reset withdraws an enable rise that the core has not yet acted on, and the core keeps its
+  copies of the static registers until the next enable rise that it acts on. The static
+  registers are cleared one ``cfg_clk`` cycle after ``CTRL.enable``, by which time the core has
+  seen the enable fall, so the core never copies registers under reset. A rise that the core
+  acts on in the 2 to 3 ``clk`` cycles before the reset reaches it takes the registers as they
+  were before the reset.
 * The counters keep counting in the core. Reads of the counters and of ``STATUS[4:2]`` return 0
   until the first snapshot after the reset arrives, at most 10 ``cfg_clk`` cycles after the
   reset ends.
@@ -329,13 +343,16 @@ L5     local arbitration into the ``mem_req_*`` output registers
 =====  ===========================================================================
 
 A line goes local when it hits a device-bias page. It goes to the host queue when it is a host
-line, when it hits a host-bias page without the hint, or when it is hinted and no flip entry is
-free. A hinted host-bias line that finds no flip of its page allocates one and parks in the
-replay queue. A line whose page has a flip in flight parks in the replay queue, hinted or not.
+line or when it hits a host-bias page. A hinted host-bias line that finds no flip of its page
+also allocates one, when an entry is free and the flips in flight leave room in its set (section
+7.1). Its own read goes to the host ahead of the flip's ownership requests (rule 12 of section
+7.4), so it holds no replay entry while the flip runs. A line whose page has a flip in flight
+parks in the replay queue, hinted or not.
 A line of a failed vector never goes local and starts no flip or fill (section 7.7).
 A miss parks in the replay queue, waiting on a fill. A line that re-enters from the replay
 queue either looks up again (after a fill) or carries its outcome (local, host or error), and
-L4 dispatches it like any other line, so L4 is the only point of dispatch. With an empty local
+L4 dispatches it like any other line, so L4 is the only point of dispatch. A line that carries
+the outcome local or host and finds a flip of its page in flight parks on that flip. With an empty local
 queue, L4 loads the memory request registers directly, and L5 is skipped.
 
 L4 holds a line only while the local queue or the host queue (eight entries each) is full, or
@@ -381,7 +398,8 @@ only with a replay entry reserved for it, and it keeps the entry until it leaves
 that is dispatched frees its entry, and a line that parks waits in it. L4 therefore never waits
 for replay space. Conflict-free traffic uses at most four entries (the lines in L2 to L4 and
 the next reservation), and the depth (8 to 32) sets how many lines can wait on flips and fills
-at once.
+at once. The line that starts a flip does not wait on it (section 6.2), so all 16 flip entries
+can be in flight at every depth.
 
 A fill that has written its row makes its lines ready to look up again, and a failed fill
 makes them ready with the outcome error. A flip release makes the lines of its entry ready with
@@ -395,8 +413,8 @@ keep their entry until they leave L4.
 Local line reads leave through the local queue in dispatch order. Host reads wait in the host
 queue and share the D2H request channel and its credits with the flip ownership requests. When
 both are waiting and a credit is available, they alternate. An ownership request is held while
-a host read that was already in the host queue when the latest flip started is still waiting
-(rule 12 of section 7.4). The 16 flip entries take their turns round-robin. A D2H request is
+a host read that was already in the host queue when the latest flip started, or the read of the
+line that started it, is still waiting (rule 12 of section 7.4). The 16 flip entries take their turns round-robin. A D2H request is
 sent only with a credit. The credit count starts from ``D2H_CREDITS`` (0 counts as 1) at each
 copy of the static registers, falls by one for each request and rises by one for each credit
 returned.
@@ -432,8 +450,9 @@ return slot and a replay entry are free at edge 0, and no tag clear is running. 
 or write-back is waiting for the memory port at edge 0, but fills and write-backs may be
 outstanding, and an update-port write may fall in the line's lookup.
 
-The handshake is at edge 5 without a hold and at edge 7 with the one update hold that the
-spacing of section 6.4 allows. The limit is 7 cycles. The workload run reports the figure.
+The handshake is at edge 5 without a hold. The one update hold that the spacing of section 6.4
+allows stops L1 for two cycles, so a line that meets it reaches the handshake at edge 6 or 7,
+by the cycle in which the hold falls. The limit is 7 cycles. The workload run reports the figure.
 
 7 Bias flip
 ===========
@@ -444,7 +463,11 @@ spacing of section 6.4 allows. The limit is 7 cycles. The workload run reports t
 The flip tracker has 16 entries. Each holds the DPA page, the host page, the set and way of its
 vector, its state, a 64-bit map of owned lines, a map of lines to request again and a count of
 outstanding ownership requests. A hinted host-bias line at L4 whose page has no entry allocates
-the lowest-numbered free entry, and the way that holds the vector is pinned from then on. The
+the lowest-numbered free entry, and the way that holds the vector is pinned from then on. It
+allocates none when the flips in flight (allocated and not yet completed or aborted) already
+pin three other ways of its set. A set therefore always keeps a way that no flip waiting on a
+GO pins, so a fill, a return's included, never waits on a GO for its way (rule 5). The line
+then goes to the host like any host-bias line. The
 page compare at L3 matches every entry that is not free and gives its outcome: wait while the
 flip is in flight, local once it has completed, and host once it has aborted or its page has
 been returned to host bias (section 7.5). An entry keeps its outcome until it is freed, so a
@@ -521,13 +544,15 @@ The rules below hold for every flip. The Proxima-RRQ design review lists the mod
 testbench run that covers each, and the Proxima-RRQ protocol models give what the models check.
 
 1. No line passes a starting flip. The page compare at L3 includes the flip allocated at L4 in
-   the same cycle and the flip allocated while the line was in L2.
+   the same cycle and the flip allocated while the line was in L2. A line that re-enters with
+   an outcome also parks on a flip of its page in flight, so a line released by an aborted flip
+   waits on a new flip of its page.
 2. A line never acts on a bias row older than an update written before its dispatch. A fill
    row write marks the lines in L2 and L3 of its set as stale, and a stale line that missed or
    would start a flip parks and looks up again. Other lines keep the row that they read,
-   because a fill changes no page's bias. A flip row write changes only its own page, whose
-   lines wait on the entry (rule 3), and a return to host bias clears the bit that lines of its
-   page in L2 and L3 use.
+   because a fill changes no page's bias. A flip row write sets, and a return to host bias
+   clears, the bit that lines of its page in L2 and L3 use. A line held there can reach L3
+   after the flip's entry has been freed, and it then acts on the bit that the row write left.
 3. Completion and abort are both releases and carry their outcome. The page compare at L3 gives
    the outcome of an entry that has already released. A line parks at L4 in the cycle after L3
    without waiting, and a release in the cycle in which it parks is applied to it. A line whose
@@ -536,8 +561,9 @@ testbench run that covers each, and the Proxima-RRQ protocol models give what th
 5. A fill chooses its victim way when it writes its row. It excludes ways pinned by a flip in
    flight or a return to host bias until the write-back is acknowledged, the way hit by the
    line in L3 when the row is read and the way hit by the line in L4, a held L4 included. With
-   no way allowed, the fill waits. Flips complete without the lookup pipeline, so the wait
-   ends.
+   no way allowed, the fill waits and tries again at its next turn. Flips that wait on GOs pin
+   at most three ways of a set (section 7.1), so the wait ends when a write-back is acknowledged
+   or a line leaves L3 or L4, and needs no host message.
 6. A flip completes only while the device owns all 64 lines of the page at once.
 7. A flip entry is freed only after its release, when every ownership request that it issued
    has been answered, after an abort as well as after completion, its write-back (if any) is
@@ -554,13 +580,14 @@ testbench run that covers each, and the Proxima-RRQ protocol models give what th
 11. A snoop that takes a line of a device-bias page returns the page to host bias before it is
     answered (section 7.5).
 12. An ownership request never passes a host read that was in the host queue when its flip
-    started. When a flip is allocated, the host reads then in the host queue are marked, and
-    no ownership request is sent until every marked read has been sent. Reads dispatched after
+    started. When a flip is allocated, the host reads then in the host queue are marked, with
+    the read of the allocating line, which enters the queue in the same cycle, and no ownership
+    request is sent until every marked read has been sent. Reads dispatched after
     the allocation are not marked, and no read of the flip's page is dispatched after it
     (rule 1).
 
 Rule 12 closes the case of a host read (RdShared) that left L4 before the flip of its page was
-allocated and still waits in the host queue. Without it, the alternation of section 6.6 can
+allocated, or together with the allocation, and still waits in the host queue. Without it, the alternation of section 6.6 can
 send the flip's RdOwnNoData for the line first. The host then grants the line in E without
 data and records the device as its owner, and the RdShared that follows asks for a line that
 the device already owns, which the block is not built for. A host may snoop the line back first
@@ -616,8 +643,8 @@ the host and later snoops of the page are answered as settled. Nothing is writte
 ending counts in ``RETURN_FILL_FAIL`` and enters the vector in the table of failed vectors.
 
 Lines of a returned page that match the flip's entry go to the host until the entry is freed,
-and later lines read the cleared row. A return waits on no host message, so snoop responses
-keep moving while flips wait for GOs. Lines that read the row before the clear are ordered
+and later lines read the cleared row. A return waits on no host message, and its fill finds a way
+without a GO (rule 5), so snoop responses keep moving while flips wait for GOs. Lines that read the row before the clear are ordered
 before the snoop and still read locally. Memory then holds the line's data as of the snoop,
 because the host has not yet written it back, and the response waits until those reads have
 left for memory.
@@ -647,6 +674,11 @@ The bound holds under the conditions below.
 * ``mem_req_ready`` is held at 1.
 * Every fill finds an allowed way at its first turn on the update port (section 6.3).
 * No tag clear runs while the snoop waits. A tag clear adds at most 258 cycles.
+
+Without the second condition a fill waits for a way only until a write-back of its set is
+acknowledged or a line leaves L3 or L4, because flips that wait on GOs pin at most three ways of
+a set (rule 5). The response time then grows by those waits, and still depends on no host
+message.
 
 A snoop that needs no return and has no return ahead of it is answered within T = 3 + q, and at
 T = 2 when q is 0. Otherwise each return ahead of the snoop, and its own, takes at most B
@@ -720,9 +752,11 @@ and a second failed ending counts again. A page without a flip entry keeps no re
 ending. A later snoop of that page is therefore answered from the row that its own return
 finds. If a fill then succeeds with the page's old device-bias bit, the return clears the bit,
 writes the vector back and answers RspIHitSE, and not RspIHitI as after a return that cleared
-the bit (section 7.2). The table and the fallback flag are cleared by the
-core reset and by the enable rise that the core acts on, together with the tag clear (sections
-2.2 and 9.1), and by nothing else. The held vectors cannot be read at the register port. From
+the bit (section 7.2). The core reset clears the table and the fallback flag. The
+enable rise that the core acts on stands for a table that software rewrote before it, so with
+the tag clear it clears only the entries and the flag set before the core saw the rise, 2 to 3
+``clk`` cycles after the enable write. An error from then on is kept through the act (sections
+2.2 and 9.1). Nothing else clears the table. The held vectors cannot be read at the register port. From
 release 1.2, ``STATUS[2]`` shows the fallback flag, ``STATUS[3]`` shows whether any entry is
 valid, and ``STATUS[4]`` shows whether the core is enabled, which it is only after the clear
 (section 9.3). The counters ``RETURN_FILL_FAIL`` and ``RETURN_WB_DROP`` count the failed
@@ -768,7 +802,7 @@ fourth error of the return's write-back.
        the vector follows it (rule 8).
    * - a disable or a register-port reset
      - The return completes as usual, because snoops are answered while disabled. The vector
-       stays held until the next enable rise that the core acts on.
+       stays held until the core acts on an enable rise that it saw after the ending.
      - As for the failed ending.
    * - a core reset
      - The return and its fills are dropped. The table, the fallback flag and the counters are
@@ -794,7 +828,8 @@ Kind                      Complete when
 local                     one memory response for the slot has arrived
 host                      one data (H2D data or memory response) and one GO have arrived,
                           in either order
-error                     at once (unsupported AR, failed fill)
+error                     at once (unsupported AR, failed fill). An unsupported AR takes one
+                          slot for each of its beats, and later requests find them taken.
 ========================  =================================================================
 
 Host data (east) passes a staging register and has priority on the single write port of the
@@ -926,10 +961,13 @@ status counters are read back from the core. Every writable register other than 
 static. The register map is in the Proxima-RRQ interface, section 7.
 
 The core acts on a rise of the enable only when it is idle. It then copies the static
-registers, reloads the D2H credit count, arms the error injection, clears the table of failed
-vectors and clears the tags, and it accepts ARs after the clear. A rise seen while the core is
-still busy from an earlier disable takes effect when it becomes idle. After a core reset while
-the enable is high, the core does the same. With the enable low, ``axi_arready`` is low. ARs
+registers, with the window offsets formed from them, reloads the D2H credit count, arms the
+error injection, clears the failed vectors recorded before it saw the rise (section 7.7) and
+clears the tags, and it accepts ARs after the clear. A rise seen while the core is still busy
+from an earlier disable takes effect when it becomes idle. A register-port reset withdraws a
+rise that the core has not yet acted on (section 2.4). After a core reset the core acts only on
+a rise that it sees after the reset, so with the enable high it stays disabled until software
+writes the enable to 0 and back to 1. With the enable low, ``axi_arready`` is low. ARs
 accepted before the disable are split and completed, flips in flight complete or abort, and
 snoops are answered as usual.
 
@@ -938,8 +976,10 @@ issue queue, no fill, flip, write-back or return to host bias is in progress, ev
 has been returned, and the return buffer holds no slot. It reports idle once it has been idle
 and disabled for 4 ``clk`` cycles.
 
-A write to a static register is refused with ``reg_err`` while ``CTRL.enable`` is 1, and until
-the core has reported disabled and idle for the latest disable. Each write that changes
+A write to a static register is refused with ``reg_err`` while ``CTRL.enable`` is 1, and while
+the core does not report disabled and idle for the latest disable. The report follows the core,
+so it falls again while a disabled core works, on a return to host bias started by a snoop for
+example, and static writes are refused meanwhile. Each write that changes
 ``CTRL.enable`` from 1 to 0 toggles a sequence bit, which the core echoes in its idle report,
 so a report from before the latest disable cannot open the static registers. ``STATUS[1]``
 shows whether they are open.
@@ -957,6 +997,8 @@ Signal                               Direction    Method
 enable, sequence bit                 cfg to clk   two-flop synchronizers
 static registers                     cfg to clk   copied when the core acts on the synchronized enable
                                                   rise, stable because static writes are refused meanwhile
+                                                  and a register-port reset clears them one ``cfg_clk``
+                                                  cycle after the enable
 idle report, sequence echo           clk to cfg   two-flop synchronizers
 counter and status snapshot          clk to cfg   four-phase request and acknowledge, each through a
                                                   two-flop synchronizer, data held while the request is high
@@ -1027,7 +1069,8 @@ Bit   Name              Value
 ====  ================  ======================================================================
 
 The core acts on an enable rise in one cycle, in which it copies the static registers, clears
-the table of failed vectors and the fallback flag, and starts the tag clear (section 9.1). The
+the failed vectors and the fallback flag recorded before it saw the rise, and starts the tag
+clear (section 9.1). The
 table still holds its old entries in that cycle, so ``CORE_ENABLED`` is captured as 0 there, and
 no snapshot pairs ``CORE_ENABLED`` = 1 with a flag from before the clear. A disable leaves the
 table as it is. After it ``STATUS[4]`` reads 0 and ``STATUS[3:2]`` keep their values until the
@@ -1053,8 +1096,8 @@ The two resets act on the status bits as listed below.
 * A core reset clears the core's enable, the table and the fallback flag, so every snapshot
   taken once the reset has passed its synchronizer shows 0 in all three bits. Snapshots taken in
   the first 2 to 3 ``clk`` cycles after ``rst_n`` falls still show the old bits. The copy in ``cfg_clk`` is not cleared, and
-  it shows the latest completed snapshot until one taken in the reset arrives. If
-  ``CTRL.enable`` is 1, ``STATUS[4]`` rises again once the core acts on it after the reset.
+  it shows the latest completed snapshot until one taken in the reset arrives. ``STATUS[4]``
+  rises again once the core acts on an enable rise that it sees after the reset (section 9.1).
 
 10 Floorplan
 ============
@@ -1355,14 +1398,14 @@ Release 1.2 made the fallback and the presence of a held vector visible at the r
 ----------
 
 The level ``rrq_1g`` is the 1 GHz speed grade of the block, added in release 2.0. It is a new
-place and route of the RTL of release 1.2, whose function it keeps unchanged, at a core clock of
-1.000 ns. Release 1.2 (``rrq_eco3``) stays the 900 MHz grade. Both grades have the same outline,
+place and route of main's RTL at a core clock of 1.000 ns. That RTL keeps the ports and
+registers of release 1.2 and mends eight faults of its function (section 1). Release 1.2 (``rrq_eco3``) stays the 900 MHz grade. Both grades have the same outline,
 pins and macro placement, so a chip that changes grade changes only the abstract, the timing
 models and the netlist (Proxima-RRQ integration notes, section 13).
 
 The items below are the same in both grades.
 
-* the RTL, the ports, the registers and the function, ``STATUS[4:2]`` included
+* the ports and the registers, ``STATUS[4:2]`` included
 * the die of 242.46 x 123.66 um, the core of 238.14 x 119.34 um, the signal pins and the macro
   placement (section 14.2)
 * ``cfg_clk`` at 10 ns, both clocks at 10 ns in ``shift``, and the uncertainty of 35 ps for
@@ -1374,6 +1417,10 @@ The items below are the same in both grades.
 
 The grade differs from release 1.2 in the points below.
 
+* The RTL mends the faults of findings F1 to F8 of the Proxima-RRQ design review. The behaviour
+  that software sees changes in two points: after a core reset with ``CTRL.enable`` at 1 the
+  core waits for a new enable rise (section 9.1), and the enable rise keeps the failed vectors
+  recorded after the core saw it (section 7.7).
 * The core clock is 1.000 ns in ``func``, and the crossing bound is one such period (section
   9.2).
 * The layout is built on the updated kit from synthesis on (section 12). The RTL instantiates
@@ -1390,11 +1437,11 @@ The grade differs from release 1.2 in the points below.
   14.2).
 * A repair stage on the routed database repairs the last slew, setup and hold misses on
   extracted wires. Cells already placed are held in place, and only the nets that change are
-  routed again. In the first build of ``rrq_1g`` it cleared 18 slew violations on the CXL data
+  routed again. In the build of the mended RTL it cleared 468 slew violations on the CXL data
   input nets.
 
 The sign-off figures of ``rrq_1g`` are given in the README's targets table and in the record of
-run 13 (Proxima-RRQ runs).
+run 17 (Proxima-RRQ runs).
 
 14.2 Drop-in
 ------------
@@ -1420,43 +1467,47 @@ FF      156.2 ps                            +/- 25 ps
 The timing models are made without input drivers and with a zero minimum input delay. Hold from
 the inputs is repaired in that view at FF in a stage of its own before detailed routing, with the
 fast views alone and with the paths launched by registers and macros left out, so that only the
-input paths take buffers. The fast timing model therefore needs no minimum input delay from the
-chip. ``make check-drop-in`` requires the input hold slack of that model to stay above zero.
+input paths take buffers, with a margin of 25 ps. The repair on the routed database speeds up
+the long CXL data input nets to clear their slew and takes most of that margin, so the fast
+timing model of the mended RTL's layout keeps +1.6 ps (run 17). It needs no minimum input delay
+from the chip. ``make check-drop-in`` requires the worst input hold slack of that model, over
+both clocks, to stay above zero.
 
 14.3 Area
 ---------
 
 The core is fixed, so the netlist of the 1 GHz grade must fit the core of release 1.2. The
-starting utilization of the synthesized netlist with the spare cells is 54.74%, within release
-1.0's band of 53% +/- 2% (section 10.2). The scan netlist with the spare cells, as placed, fills
-61.86% of the core, because the scan swap replaces each flip-flop by its larger scan twin.
+starting utilization of the synthesized netlist of the mended RTL with the spare cells is 54.56%,
+within release 1.0's band of 53% +/- 2% (section 10.2). The scan netlist with the spare cells, as
+placed, fills 61.53% of the core, because the scan swap replaces each flip-flop by its larger
+scan twin.
 Release 1.0's figure of 53% also left the scan twins out.
 
 14.4 Timing classes
 -------------------
 
-The RTL of release 1.2 closes at 1.000 ns without a change. The flow's timer read the worst
-slacks below at SS after placement, before any repair, in the first build of ``rrq_1g``. Four
-classes start negative.
+The mended RTL closes at 1.000 ns without a pipeline change. The flow's timer read the worst
+slacks below at SS after placement, before any repair, in the build of run 17. Three classes
+start negative.
 
 ===========================================  ===========
 Timing class                                 Worst slack
 ===========================================  ===========
-memory ready into the local limit            -74.3 ps
-snoop address into the snoop compare stage   -59.0 ps
-memory ready into the outstanding count      -57.0 ps
-window compare                               -14.9 ps
-issue offer registers                        +6.5 ps
-return staging into the data macros          +35.1 ps
-bias macro read                              +66.9 ps
-tag macro read                               +86.5 ps
-owned map                                    +92.9 ps
-page compare against the flips               +155.4 ps
+memory ready into the local limit            -117.4 ps
+memory ready into the outstanding count      -77.9 ps
+snoop address into the snoop compare stage   -59.9 ps
+return staging into the data macros          +17.0 ps
+window compare                               +33.0 ps
+issue offer registers                        +42.6 ps
+tag macro read                               +69.9 ps
+owned map                                    +69.9 ps
+bias macro read                              +99.3 ps
+page compare against the flips               +160.9 ps
 ===========================================  ===========
 
 Placement and sizing, with the repairs after placement, after the clock tree and after routing,
 closed every class. No pipeline cycle was added, so the device-bias hit latency of section 6.7
-keeps its limit of 7 cycles. The final slacks are in the record of run 13 (Proxima-RRQ runs).
+keeps its limit of 7 cycles. The final slacks are in the record of run 17 (Proxima-RRQ runs).
 
 14.5 Round trip
 ---------------
