@@ -77,7 +77,9 @@ the setup repair's buffers on the guides were sized on an estimate that the rout
 about 200 um exceed by up to 30%. A slew margin of 25% on the guides (``GRT_SLEW_MARGIN``) left
 18, and the repair stage on the routed database (``flow/11_route_eco.tcl``) cleared them: 122
 cells new, resized or moved, 238 nets routed again, no violation. The input hold stage read
-+15.3 ps from the inputs at FF without drivers and added no buffer.
++15.3 ps from the inputs at FF without drivers and added no buffer. That stage and the drop-in
+check read the worst path of one clock group only, ``cfg_clk``; the worst over both clocks on
+this build is +3.8 ps, at a CXL data input (record of run 17, section 3).
 
 4 Sign-off
 ==========

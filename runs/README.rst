@@ -29,6 +29,7 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 14    8065f53   release run, 1 GHz SO   +40.7     0         +12.0    7 (e)     0       12,186
 15    e9b3647   release run, all SOs    +40.7     0         +12.0    7 (e)     0       12,186
 16    6eb5b50   release run, 2 streams  +40.7     0         +12.0    7 (e)     0       12,186
+17    6111ace   mended RTL, 1 GHz SO    +18.3     0         +11.1    2 (e)     0       12,163
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -62,7 +63,9 @@ end before landing; the table's figures are ``rrq_1g``'s. Run 16 is the release 
 with the released levels signed off two at a time and ``rrq_1g`` alone after them: all 13 steps
 in 3 h 42 min, every released level SIGNOFF PASS again with the figures of run 15, and
 ``rrq_1g`` rebuilt to the same final DEF and figures (SIGNOFF OPEN on the listed item); the
-table's figures are ``rrq_1g``'s.
+table's figures are ``rrq_1g``'s. Run 17 is ``rrq_1g`` laid out from the mended RTL of findings
+F1 to F8 of the design review, with its whole sign-off with ``--record`` (SIGNOFF PASS, 30 checks
+passed) in the working tree of 6111ace.
 
 2 Records
 =========
@@ -92,10 +95,13 @@ Each run above has a short record:
 * ``16_release_run_2_0_streams.rst``: the release run of release 2.0 with the released levels
   signed off two at a time: every step, the released levels and ``rrq_1g`` against run 15, its
   time and memory.
+* ``17_rrq_1g_mended.rst``: ``rrq_1g`` from the mended RTL: the mends and their cases, timing
+  classes, slew and input hold on the routed database and the attempts on them, the sign-off
+  and its survivors.
 
-Report excerpts of runs 7, 8, 9, 11, 13, 15 and 16 are in ``signoff_excerpts.txt``. The floorplan picture of the
+Report excerpts of runs 7, 8, 9, 11, 13, 15, 16 and 17 are in ``signoff_excerpts.txt``. The floorplan picture of the
 final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
 run 7's layout, which the ECO keeps apart from its cell edits. ``rrq_eco2_floorplan.png`` and
 ``rrq_eco2_layout.png`` are the same pictures of run 9. ``rrq_eco3_floorplan.png`` is run 10's
 layout (run 11's final DEF is the same, byte for byte), and ``rrq_eco3_patch.png`` and ``rrq_eco3_patch_zoom.png`` show the patch's wires alone. ``rrq_1g_floorplan.png`` is run
-13's layout of ``rrq_1g``.
+17's layout of ``rrq_1g``.

@@ -8,10 +8,11 @@ the host in host bias; a hinted host-bias line flips its page to device bias. Re
 held with SEC-DED in a 128-line buffer and leave on the R channel in request order. The block is
 one flat hard macro on ASAP7 with eleven SRAM macros, in two speed grades: release 1.2
 (`rrq_eco3`) at 900 MHz and release 2.0 (`rrq_1g`) at 1 GHz, with the same outline and pins.
+Release 2.0 is laid out from main's RTL, which mends eight faults of release 1.2's function.
 
 ![rrq_1g layout](runs/rrq_1g_floorplan.png)
 
-The picture shows the layout of release 2.0 (`rrq_1g`) with its routing hidden: the eleven SRAM
+The picture shows the layout of release 2.0 (`rrq_1g`, run 17) with its routing hidden: the eleven SRAM
 macros where release 1.2 has them, the standard cells coloured by unit and the M8 and M9 straps.
 The layouts of the earlier releases are in `runs/rrq_eco3_floorplan.png` and
 `runs/rrq_layout.png`.
@@ -27,7 +28,28 @@ stage or of a sign-off configuration. The releases are listed below.
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
 | 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
-| 2.0 | not released | e9b3647 (release run of 6eb5b50, run 16, with the same build inputs) | rrq_1g SIGNOFF OPEN (runs 15 and 16: 29 passed, gatesim open on the locked bench's item in `tb/pending`); rrq, rrq_eco, rrq_eco2 and rrq_eco3 SIGNOFF PASS again as released (run 16) | the 1 GHz grade, a new layout of release 1.2's function on the updated kit with release 1.2's outline and pins | rrq_1g `4c207cf72175bc1e228652b1153ec53cdafc99469a1b382cba23f60f80e1b407`, not handed over while its sign-off is open |
+| 2.0 | not released; release run not yet made on the mended RTL | 6111ace (run 17, `make signoff-1g` on the working tree) | rrq_1g SIGNOFF PASS (run 17: 30 passed); the released levels last signed off again in run 16 | the 1 GHz grade, a new layout of main's RTL, which mends eight faults of release 1.2's function, on the updated kit with release 1.2's outline and pins | rrq_1g `572e17e7b83d85db23d61ef6faf84a6a91ab7cd9f5b66c5e286850cf03753983` |
+
+Releases 1.0 to 1.2 carry eight function faults that directed tests at the ports found after
+release 1.2 (Proxima-RRQ design review, findings F1 to F8). F5 exists from release 1.1, which
+added the table of failed vectors. The faults are listed below.
+
+- A flip's row write left a stale bias bit in lines held in L2 and L3, which could start a second
+  flip of an owned page or send a RdShared for it.
+- Four flips in flight could pin every way of a set and hang a return whose snoop responses the
+  host was waiting for.
+- A snoop in the cycle after the static copy mixed the old offset with the new windows.
+- A register-port reset could let the core copy registers under reset.
+- The act on an enable rise cleared a failed vector recorded after the enable write.
+- After a core reset with the enable set, the core read the old table on its own.
+- A line released by an aborted flip could pass a new flip of its page.
+- Flips in flight were bounded by `REPLAY_DEPTH`, 8 of 16 at the default depth.
+
+The released levels are not changed. Main's RTL mends all eight, and `rrq_1g` is laid out from
+it. The ECO stages of the releases stay in main's tree (`flow/eco.mk`, `flow/eco2.mk`,
+`flow/eco3.mk` and their scripts), outside its build and CI. They serve only at the release
+commits, where the release run builds them in those commits' own trees: 326f2a1 for `make eco`,
+e92378b for `make eco2` and 863163e for `make eco3`.
 
 Release 1.0 holds the RTL, testbench, constraints, flow, own checks and sign-off configurations
 of both levels, the kit-update ECO and the hand-off views in `views/`. Its figures come from one
@@ -45,59 +67,59 @@ documents, run records, own checks and a path report only.
 - The lock (`signoff lock`) passes in the working copy. The clean checkout has no lock beside it,
   so the release run shows the lock as not applicable.
 
-## Release 2.0 (in progress, not signed off)
+## Release 2.0 (signed off at run 17, release run not yet made)
 
 Release 2.0 adds the level `rrq_1g`, the 1 GHz grade: a new place and route of main's RTL at a
 1.000 ns core clock, built on the updated kit from its first step, with release 1.2's outline,
 pin shapes and macro placement read from release 1.2's final DEF, so that the chip swaps the
 abstract, the timing models and the netlist only (Proxima-RRQ specification, section 14;
-integration notes, section 13). Release 1.2 stays the 900 MHz grade. The RTL is release 1.2's:
-placement and sizing closed every timing class (`runs/13_rrq_1g.rst`, section 2).
+integration notes, section 13). Release 1.2 stays the 900 MHz grade. Main's RTL keeps the ports
+and registers of release 1.2 and mends the eight faults listed under Releases; placement and
+sizing closed every timing class without a pipeline change (`runs/17_rrq_1g_mended.rst`).
 
+- **Function.** Each mend has a directed case in the testbench that fails on the RTL of release
+  1.2 and passes on main's (`flip_row_stale`, `return_set_pinned`, `snoop_copy_edge`,
+  `cfg_reset_enable`, `failed_after_rise`, `core_reset_table`, `abort_new_flip`,
+  `flips_in_flight`; design review, F1 to F8). Software sees two changes. After a core reset
+  with `CTRL.enable` at 1 the block stays disabled until software writes the enable to 0 and
+  back to 1, and the enable rise keeps a failed vector recorded after the core saw it
+  (specification, sections 2.4, 7.7 and 9.1). The line that starts a flip now reads from the
+  host, and a hinted line whose set has flips in flight on three other ways starts no flip.
+  The testbench's first test of a list now gets the same host model as later tests, which was
+  the cause of the gatesim item of runs 13 to 16.
 - **Flow.** `make handoff-1g` builds `build/rrq_1g/` from synthesis to GDS and views: the
   banned cells are don't-use and the kit release's RC is used in every stage, the 400 spare
-  gates, 32 spare flops and 50 ties are placed from the start (flops by the registers of each
-  bin, two in each south-west bin), input hold is repaired at FF without drivers before routing,
-  the macro pin blockages take each macro's placement transform, and a repair stage on the
-  routed database (`flow/11_route_eco.tcl`) clears the last slew misses. The build is the same
-  byte for byte at 4 and 8 threads.
-- **Sign-off** of run 13 (`make signoff-1g` on the working tree of 045988a): 29 checks passed,
-  among them frozen (pins and outline against release 1.2's final DEF), slack, clocks,
-  electrical, DRC, LVS, IR, bench (16 of 16 at 1.000 ns), coverage and mutants; `gatesim` failed
-  22 of 24 and `record` had no recorded row. The two gatesim items fail on a conflict inside the
-  locked testbench (its host model both forwards a read to memory and holds it for a snoop, at a
-  random start state at 1.000 ns), also on the RTL, and stand in `tb/pending`. So `rrq_1g` can
-  reach SIGNOFF OPEN, not SIGNOFF PASS, with this bench.
-- **Own checks** (`make checks-1g` on run 13's build, with the scan cases of 8065f53): all
-  pass, and every bad-input case fails as it must. No banned cell among 87,308 cells, macros as
-  in release 1.2, spares (400 gates, 32 flops, 50 ties over 18 of 18 bins, every input tied),
-  scan shift through 8 chains (7 of 2,450 or 2,451 flops in `clk`, 574 in `cfg_clk`, all 17,725
-  shifted), four-state reset on RTL and netlist, the 12 runs of the checks on internal state,
-  clock report over 17,162 sinks (max 262.1 ps, skew 39.1 ps, port registers within 12.8 ps of
-  their mean), drop-in (mean port arrival 227.1, 178.7 and 153.1 ps at SS, TT and FF against
-  release 1.2's 229.9, 181.7 and 156.2 ps; FF model input hold +15.4 ps), SLVT 2.8%,
-  utilization 54.59% at the floorplan, and the layout checks with their flow cases.
-- **Against releases 1.0 and 1.2** (run 13): wire length 699,030 um (1.0: 679,651, 1.2:
-  943,037), power at the workload 112.8 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
-  1.2: 101.1 mW at 900 MHz), 87,308 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
-  2.8% (1.0: 2.9%, 1.2: 8.5%).
-- **Release run** (run 16, `runs/16_release_run_2_0_streams.rst`). `make signoff` builds
-  releases 1.0, 1.1 and 1.2 in their own trees (`make release-1.2` holds release 1.2's tree to
-  `flow/release_1.2.sha256` and its final DEF to the release's SHA-256), signs off every released
-  level as released, two at a time in two streams, and then `rrq_1g` alone, runs every level's
-  own checks, and counts any verdict other than SIGNOFF PASS as a failed step
-  (`make release-run-verdict-case`). On a clean clone of 6eb5b50 with an empty HOME and the lock
-  beside it, it ran all 13 steps in 3 h 42 min (13,351 s) on 15 cores, at most 32.5 GB in use.
-  It rebuilt releases 1.0 to 1.2 to their released final DEFs and `rrq_1g` to run 13's final
-  DEF, byte for byte; signed off `rrq`, `rrq_eco`, `rrq_eco2` and `rrq_eco3` as released
-  (SIGNOFF PASS, 28, 30, 30 and 30 checks, each record check equal to its release's rows, every
-  figure equal to run 15's) and `rrq_1g` with `--record` (SIGNOFF OPEN, 29 checks passed,
-  gatesim open on the listed item, all 114 figures equal to runs 13 and 15 but the simulation
-  time); and ran every own check of 1.0, 1.1, 1.2 and `rrq_1g`. It counted one step failed,
-  `signoff-1g`, named by its verdict. Run 15, the release run of e9b3647 (one sign-off at a
-  time), ended 11 of its 13 steps in 5 h 9 min before its session had to land
-  (`runs/15_release_run_2_0.rst`); run 14, of 8065f53, showed the sign-off of release 1.0's
-  `rrq` missing its GDS, which e9b3647 builds in the build step.
+  gates, 32 spare flops and 50 ties are placed from the start, input hold is repaired at FF
+  without drivers before routing with a 25 ps margin, the macro pin blockages take each macro's
+  placement transform, and a repair stage on the routed database (`flow/11_route_eco.tcl`)
+  clears the last slew misses with a 30% margin. Run 17 changed those two margins and the
+  drop-in check, which had read one clock group only (`runs/17_rrq_1g_mended.rst`, section 3).
+- **Sign-off** of run 17 (`make signoff-1g SIGNOFF_RECORD=--record` on the working tree of
+  6111ace, 1 h 52 min): **SIGNOFF PASS**, 30 checks passed (not applicable: antenna, levels,
+  faults, record, which wrote its 20 figures to `runs/signoff.csv`), among them frozen (pins and
+  outline against release 1.2's final DEF), rebuilt (6 of 6 views), slack, clocks, electrical,
+  crossings, DRC, LVS, IR, rtl, bench (16 of 16), gatesim (24 of 24), coverage (99.65% of lines,
+  98.97% of branches) and mutants (27 of 30 and 18 of 20). Final DEF SHA-256
+  `572e17e7b83d85db23d61ef6faf84a6a91ab7cd9f5b66c5e286850cf03753983`.
+- **Own checks** (`make checks-1g` on run 17's build): all pass, and every bad-input case fails
+  as it must. No banned cell among 86,749 cells, macros as in release 1.2, spares (400 gates, 32
+  flops, 50 ties over 18 of 18 bins, every input tied), scan shift through 8 chains (7 of 2,439
+  or 2,440 flops in `clk`, 575 in `cfg_clk`, all 17,651 shifted), four-state reset on RTL and
+  netlist, the 12 runs of the checks on internal state, clock report over 17,087 sinks (max 235.9
+  ps, skew 29.5 ps, port registers within 12.2 ps of their mean), drop-in (mean port arrival
+  212.1, 165.8 and 141.3 ps at SS, TT and FF against release 1.2's 229.9, 181.7 and 156.2 ps;
+  FF model input hold +1.6 ps, the worst over both clocks), SLVT 2.6%, utilization 54.40% at
+  the floorplan, and the layout checks with their flow cases.
+- **Against releases 1.0 and 1.2** (run 17): wire length 695,508 um (1.0: 679,651, 1.2:
+  943,037), power at the workload 112.2 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
+  1.2: 101.1 mW at 900 MHz), 86,749 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
+  2.6% (1.0: 2.9%, 1.2: 8.5%).
+- **Release run.** `make signoff` builds releases 1.0, 1.1 and 1.2 in their own trees, signs off
+  every released level as released, two at a time in two streams, and then `rrq_1g` alone, runs
+  every level's own checks, and counts any verdict other than SIGNOFF PASS as a failed step
+  (`make release-run-verdict-case`). Its last run, run 16 on a clean clone of 6eb5b50, ran all
+  13 steps in 3 h 42 min with the RTL of release 1.2 (`runs/16_release_run_2_0_streams.rst`).
+  It has not been run on the mended RTL, so release 2.0 has no release commit yet.
 
 ## Release 1.2
 
@@ -183,14 +205,26 @@ Release 1.0 meets every target below at both levels, with the sign-off command's
 Release 1.1 and release 1.2 have the verdict SIGNOFF PASS, at every level, from the release run
 of eafc9b2 (run 11); since release 2.0 each is built and signed off as released from its own
 commit's tree, and the release run of 6eb5b50 (run 16) gave SIGNOFF PASS again for `rrq`,
-`rrq_eco`, `rrq_eco2` and `rrq_eco3`. Release 2.0 (`rrq_1g`) meets every timing, power,
-layout and function target in runs 13, 15 and 16, but is not signed off (SIGNOFF OPEN). The list of open items is `tb/pending`, which holds the first
-row below. Open or listed:
+`rrq_eco`, `rrq_eco2` and `rrq_eco3`. Release 2.0 (`rrq_1g`), laid out from the mended RTL,
+meets every target below and has the verdict SIGNOFF PASS from run 17, the build and sign-off of
+the working tree of 6111ace. Its release run has not been made. Open or listed:
 
-- `rrq_1g:gatesim:*/test=random,seed=12`: the locked testbench fails its own consistency check
-  (a read both forwarded to memory and held for a snoop) from two random start states at
-  1.000 ns, on the netlists and on the RTL alike (`runs/13_rrq_1g.rst`, section 4). The bench is
-  locked in this release, so the item stays listed and `rrq_1g` can reach SIGNOFF OPEN at best.
+- The list of open items, `tb/pending`, is empty. Its one row of release 2.0,
+  `rrq_1g:gatesim:*/test=random,seed=12`, came from the testbench: the first test of a list
+  started without the snoop-the-owner host model that later tests get, so from random or
+  all-ones start states of the testbench the host forwarded a read that it then held for a snoop
+  (cycle 14157). Run 13's record had blamed the order of the host model's draws. The bench's
+  first-test defaults are fixed, and the row is removed.
+- The fast timing model of `rrq_1g` keeps +1.6 ps of hold from the inputs
+  (`cxl_h2d_data_data[141]`, run 17). The repair on the routed database speeds up the long CXL
+  data input nets to clear their slew and takes the rest of the 25 ps left before routing; a
+  larger margin and a hold repair after routing did not keep more (`runs/17_rrq_1g_mended.rst`,
+  section 3).
+- The equivalence of `rrq_1g` with its RTL in sign-off is not a full proof: 23 of 55,363
+  compare points, the write data of `u_return_buffer.u_data_ram_8`, rest on 20,000 random
+  cycles (run 17; 23 of 55,585 in runs 13 to 16).
+- The release run (`make signoff`) has not been run on the mended RTL. The figures of `rrq_1g`
+  come from run 17, the build and sign-off of the working tree of 6111ace.
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
@@ -203,12 +237,14 @@ row below. Open or listed:
   none of its pins was blocked, and two nets (`wd_in[161]`, `wd_in[194]` in release 1.0) run an
   M5 jog over their stub (`checks/macro_blockage.py`). `rrq_1g` takes each macro's placement
   transform and checks every pin box lies in its macro.
-- The reference model clears its table of failed vectors at the enable write, the RTL when the
-  core acts on the enable rise. The model is locked; what the bench checks in that window is in
-  the Proxima-RRQ protocol models, section 7.
-- Main's makefiles still hold the ECO stages of releases 1.0 and 1.1 (`make eco`, `make eco2`),
-  which are built only from their release trees; on main they would start from `rrq_1g`'s
-  build and serve no level.
+- The reference model takes the enable rise at the write's completion and keeps the failures
+  from two cycles after the write landed, where the core keeps those from the cycle in which it
+  saw the rise (2 to 3 cycles), so a failure in that cycle could be judged either way. The model
+  keeps its static copies after a core reset with the enable at 0, while the core clears them,
+  and the testbench's software sets only the table words that it holds to host bias after a core
+  reset (Proxima-RRQ protocol models, section 7).
+- The protocol models were not changed for the mends and `make model` was not run. The pipeline
+  model still lets flips pin all four ways of a set.
 - Release 1.1's routed wire length is 941,189 um against 679,651 um at release 1.0 (+38.5%,
   measured net by net by `make check-wire`): 211,134 um on 5,829 nets of the repair's buffers and
   43,599 um on 3,344 patch nets, because the copied cones stand a median 35 um from the
@@ -234,8 +270,9 @@ row below. Open or listed:
   reserve is for later fixes of a few tens of gates.
 - After the repair, 81 input ports took an extra buffer ahead of the two buffers they drove,
   which sign-off does not need (about 15 ps of setup on those inputs).
-- Model finding P10 at four ways rests on an argument. The model ran 300 s without an error and
-  did not finish.
+- Model finding P10's argument failed (F2). Flips that wait on GOs now pin at most three ways of
+  a set, so a fill never waits on a GO, but this rests on the design and its testbench case, not
+  on the models.
 - The table of failed vectors holds four vectors, a fifth sends every window line to the host,
   and a held vector stays held until software rewrites it through a disable and an enable
   (Proxima-RRQ specification, section 13).
@@ -244,37 +281,36 @@ row below. Open or listed:
 
 The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
 functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, and
-the 1 GHz grade from run 13 (the build and sign-off of the working tree of 045988a, whose build
-inputs of `rrq_1g` are those of 8065f53, e9b3647 and 6eb5b50; runs 15 and 16, the release runs
-of e9b3647 and 6eb5b50, rebuilt it to the same final DEF and figures), all timed by the sign-off command. The own clock report
+the 1 GHz grade from run 17 (the build and sign-off of the mended RTL in the working tree of
+6111ace), all timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
-| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 | 1 GHz grade rrq_1g, run 13 |
+| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 | 1 GHz grade rrq_1g, run 17 |
 |---|---|---|---|---|---|---|
-| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz, 1 GHz for rrq_1g | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps | 1 GHz: setup +40.7 ps |
-| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) | +12.0 ps (FF), +39.0 ps (SS) |
-| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps | +146.2 ps, +195.9 ps |
+| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz, 1 GHz for rrq_1g | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps | 1 GHz: setup +18.3 ps |
+| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) | +11.1 ps (FF), +36.9 ps (SS) |
+| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps | +155.4 ps, +201.1 ps |
 | register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass (spare copies named) | met, crossings pass |
-| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps | setup +482.1 ps |
-| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps | met at every corner, port skew 12.6 ps |
-| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps | mean 228.2 ps, max 262.1 ps |
-| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks | 24.4 ps; 39.1 ps over all sinks |
-| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps | 21.9 ps |
-| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% | 2.8% |
-| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% | release 1.2's outline, pins and macros; 54.74% with the spares (54.59% without) |
+| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps | setup +170.0 ps |
+| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps | met at every corner, port skew 12.2 ps |
+| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps | mean 213.6 ps, max 235.9 ps |
+| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks | 29.1 ps; 29.5 ps over all sinks |
+| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps | 23.7 ps |
+| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% | 2.6% |
+| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% | release 1.2's outline, pins and macros; 54.56% with the spares (54.40% without) |
 | die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
 | signal layers M1 to M7, power M8 and M9 | | pass | pass | pass | pass | pass |
-| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.56% (16.2 mV), macros at the 1 GHz figures |
-| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW | 112.8 mW at 1 GHz |
+| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.57% (16.2 mV), macros at the 1 GHz figures |
+| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW | 112.2 mW at 1 GHz |
 | AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 | 5 | 5 |
 | line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used | 70,475 synthesized with the banned cells, 87,308 placed with 482 spares |
+| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used | 69,765 synthesized with the banned cells, 86,749 placed with 482 spares |
 | banned cells of the kit update | 0 | 31,530 instances | 0 | 0 | 0 | 0 |
 | DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% | 99.76%, 99.21% |
-| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
-| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | 17,725 scan flops in 8 new chains (7 in `clk` of 2,450 or 2,451, 574 in `cfg_clk`), all shifted; the 32 spare flops outside the chains |
+| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% | 99.65%, 98.97% |
+| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 | 27/30, 18/20 |
+| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | 17,651 scan flops in 8 new chains (7 in `clk` of 2,439 or 2,440, 575 in `cfg_clk`), all shifted; the 32 spare flops outside the chains |
 
 ## Kit-update ECO
 
