@@ -663,12 +663,12 @@ own trees and are not changed, so a fix applies to ``rrq_1g`` alone.
        drained, which can wait as long as the snoop response bound (section 9.3). In that
        window the model no longer holds vectors that the core still holds.
      - minor
-     - None. The model and the testbench are locked in this release. No case requests a line
-       or makes a failure in the window, and the testbench itself checks every ``STATUS`` read
-       in it against the old flags (Proxima-RRQ protocol models, section 7).
-     - ``test=status_reenable`` for ``STATUS`` in the window. No case covers a line or a
-       failure in it.
-     - open, stated as not covered
+     - The RTL now keeps a failure recorded after the core saw the rise (F5), and the model
+       keeps those recorded from two cycles after the write landed, so both hold such a vector
+       through the act (Proxima-RRQ protocol models, section 7).
+     - ``test=status_reenable`` for ``STATUS`` in the window, ``test=failed_after_rise`` for a
+       failure in it
+     - fixed by F5's mend, one boundary cycle judged either way
    * - C26
      - The release run prints the warnings "overriding recipe" and "ignoring old recipe" of make
        for the final DEF, netlist and GDS targets of ``rrq_eco2`` and ``rrq_eco3``.

@@ -113,12 +113,12 @@ The gate-level failure is the random run (``test=random,seed=12``) from the rand
 ``seed2`` and from all ones, on both the synthesized and the final netlist, at cycle 14157:
 "a read held for a snoop was also forwarded to memory". The same run fails on the RTL with a
 random start state (``+verilator+rand+reset+2 +verilator+seed+2`` and ``+verilator+seed+5``) and
-passes at 1.111 ns with the same starts. The message is the testbench's own: its host model
-draws a memory forward for a RdShared, queues the memory response, then finds the line claimed
-by a flip, holds the read for a snoop and fails, all at the D2H request and before the design
-sees any answer. A read that meets a flip's ownership request is legal, and the bench models it
-(``rdshared_race``), so the conflict is between two of the bench's own draws. The bench is
-locked in this release, so the two items stand in ``tb/pending``.
+passes at 1.111 ns with the same starts. The message is the testbench's own, and this record
+first blamed the order of its host model's draws. The cause was found later (record of run
+17): the first test of a list started without the snoop-the-owner host model that the defaults
+give later tests, so from random or all-ones start states of the testbench the host forwarded a
+read that it then held for a snoop. The bench was locked in this release, so the two items stood
+in ``tb/pending`` until that fix.
 
 The equivalence check passed with a note that 23 of 55,585 compare points, the write data of
 ``u_data_ram_8``, rest on 20,000 random cycles rather than a proof.
