@@ -31,7 +31,7 @@
             "seconds": 40,
             "plusargs": ["+test=workload +seed=1",
                          "+test=flip,released_hit:26,released_hold:28,flip_row_stale:43 +seed=2",
-                         "+test=miss,release_snoop:25,fill_retry_return:31 +seed=3",
+                         "+test=miss,release_snoop:25,fill_retry_return:31,snoop_hit_stream:53 +seed=3",
                          "+test=roundtrip,wb_error:22,wb_drop_refill:32,flip_drop_refill:38,flips_in_flight:50 +seed=4",
                          "+test=errors,abort_snoop:24,fill_fail_return:30,status_held:40,failed_after_rise:47,failed_old_new:51 +seed=5",
                          "+test=reset_core,core_reset_table:48 +seed=6",
