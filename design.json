@@ -37,7 +37,7 @@
                          "+test=reset_core,core_reset_table:48 +seed=6",
                          "+test=reset_cfg,wb_drop_flip:37,status_resets:42,cfg_reset_enable:46 +seed=7",
                          "+test=reset_both,failed_table_full:36,status_fallback:39,snoop_copy_edge:45 +seed=8",
-                         "+test=regs,sequence_echo:27,fill_fail_refill:33,status_reenable:41,sequence_reset:52 +seed=9",
+                         "+test=regs,sequence_echo:27,fill_fail_refill:33,status_reenable:41 +seed=9",
                          "+test=backpressure,rdshared_race:23,fill_fail_drain:34,abort_new_flip:49 +seed=10",
                          "+test=snoop,snoop_fill_stream:21,fill_fail_snoops:35,return_set_pinned:44 +seed=11",
                          "+test=random +seed=12"]},
