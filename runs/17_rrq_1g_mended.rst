@@ -150,11 +150,39 @@ window offsets are now formed on the copy path from the ``cfg_clk`` registers, w
 crossing bound of one ``clk`` period also times in ``shift`` (+156 ps in the flow's report of
 that path at SS in ``func``).
 
-Five mutants survived: the mark of a line in L4 stuck at 1, a constant bit of the replay queue's
-busy flag, the condition that keeps a new failed vector through the enable rise, a flip entry
-freed with requests outstanding (the flip-state mutant of design review C16), and the sequence
-bit toggled on the wrong enable write. Better tests for them were written after the sign-off
-(section 6).
+Five mutants survived. Better tests were written for them after the sign-off, and each new
+test was run against the sign-off's own mutant netlist, built with the new testbench. The
+results are listed below.
+
+========  ============================================  ============================================
+Mutant    Change                                        Outcome
+========  ============================================  ============================================
+3         the hold of a line's mark in L4 stuck at 1    not visible at the ports: a line that waits
+                                                        in L4 gains a mark, but every marked line is
+                                                        ahead of it, so the drain of a return ends
+                                                        in the same cycle. ``snoop_hit_stream`` (a
+                                                        return under a stream of local hits) passes
+                                                        with and without it
+7         entry 2 of the replay queue missing from its  not visible: a line in entry 2 is counted by
+          busy flag                                     the lookup, a fill or a flip in every state
+                                                        but two cycles of READY, shorter than the
+                                                        quiet counts of the idle report and the act
+27        the old mark of failed-vector entry 3 kept    caught by ``failed_old_new``: old failures
+          when a new failure enters it                  in entries 0 to k - 1 and a new one in entry
+                                                        k during the pending rise, for k = 1 to 3
+103       a flip entry freed with requests outstanding  equivalent: no request is outstanding once an
+                                                        entry has left ACTIVE, which an assertion in
+                                                        every bench run checks (design review C16)
+107       the sequence bit toggled by an enable write   not visible with resets of the specified
+          instead of a disable                          length: the idle report seen after a disable
+                                                        already carries the new echo, and only a
+                                                        one-cycle register-port reset showed it
+========  ============================================  ============================================
+
+Mutants 3, 7 and 107 change only state that the ports do not show. The testbench's checks on
+internal state (``make check-internal``, in CI) read such state, but they were not run against
+these three mutants. The new tests were not part of run 17's sign-off. CI runs them with the
+bench, coverage and mutants.
 
 5 Own checks
 ============

@@ -259,11 +259,13 @@ the working tree of 6111ace. Its release run has not been made. Open or listed:
   specification states for each macro (30.5 mW for the eleven), 80.5 mW in all. The IR drop is
   computed with both, so it is pessimistic against the specification's figures.
 - The DRC deck ran on 65 of the die's 325 windows, as the command samples a large die.
-- Three mutants are caught only by the testbench's checks on internal state
-  (`make check-internal`), which the sign-off bench leaves out. The flip-state mutant (an entry
-  freed in its final state with requests outstanding) is listed as equivalent under an
-  assertion in `rtl/rrq_flip_tracker.sv`, which every bench run checks, that no completed entry
-  has an ownership request outstanding (Proxima-RRQ design review, C16).
+- Four mutants of run 17's sign-off survive with better tests written for them: the hold of a
+  line's mark in L4 stuck at 1, entry 2 missing from the replay queue's busy flag, and the
+  sequence bit toggled by an enable write are argued not visible at the ports with in-spec
+  stimulus, and a flip entry freed in its final state with requests outstanding is equivalent
+  under an assertion in `rtl/rrq_flip_tracker.sv`, which every bench run checks (design review
+  C16). The fifth, the old mark of a failed-vector entry, is caught by `failed_old_new`
+  (`runs/17_rrq_1g_mended.rst`, section 4).
 - Release 1.1's patch copies whole fan-in cones (3,588 gates for 40 changed register inputs),
   because the new netlist's inner nets cannot be matched to the layout's, and its repair changes
   every layer: 7,459 cells moved and 31,650 nets rerouted (`runs/10_eco2.rst`). The spare
