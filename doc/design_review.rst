@@ -822,7 +822,8 @@ names the testbench run that fails on the RTL of release 1.2 and passes on the m
        cleared from the table of failed vectors by that act, and software saw nothing to restore.
      - serious
      - The act clears only the failures recorded before the core saw the rise (section 7.7).
-     - ``test=failed_after_rise``
+     - ``test=failed_after_rise``, and ``test=failed_old_new`` with old and new failures in
+       entries 0 to 3
      - fixed
    * - F6
      - After a core reset with the enable set, the core copied the registers on its own and read
