@@ -690,8 +690,9 @@ own trees and are not changed, so a fix applies to ``rrq_1g`` alone.
        manifests, release 1.2 built to its final DEF, main's RTL placed and proved equal to
        the RTL, the layout checks and the early sign-off.
      - ``make ci`` on a clean clone of 32ec2bf with an empty ``HOME``: 1,435 s (23.9 min),
-       3 steps passed, beside the builds of a release run
-     - within the 25 minutes asked for release 2.0, above the 20 first asked
+       3 steps passed, beside the builds of a release run. On 99578d7, with the testbench's
+       new cases, 1,848 s (30.8 min) on an idle machine, the bench's run alone 863 s
+     - within the 25 minutes asked for release 2.0 until the new cases, above it since, open
 
 Review of the release 2.0 plan
 ------------------------------

@@ -225,6 +225,8 @@ the working tree of 6111ace. Its release run has not been made. Open or listed:
   cycles (run 17; 23 of 55,585 in runs 13 to 16).
 - The release run (`make signoff`) has not been run on the mended RTL. The figures of `rrq_1g`
   come from run 17, the build and sign-off of the working tree of 6111ace.
+- `make ci` takes 1,848 s (30.8 min) on 99578d7, above the 25 minutes asked for release 2.0,
+  since the testbench's new cases lengthen the bench's build and runs (design review, C27).
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
@@ -370,9 +372,10 @@ RTL (the bench at 1.000 ns) beside the testbench's checks on internal state and 
 the three release trees against their manifests with their bad-input cases, release 1.2 built
 to its final DEF, main's RTL synthesized and placed, both netlists proved equal to the RTL,
 the layout checks with their bad inputs, and `signoff run --early` on the placed `rrq_1g`. On a
-clean clone of 750fbdf with an empty HOME on an otherwise idle machine it took 1,317 s (22.0
-min) with 3 steps passed (on 32ec2bf, beside the builds of a release run, 1,435 s); the
-function checks' mutants end last. Other targets are listed
+clean clone of 99578d7 with an empty HOME on an otherwise idle machine it took 1,848 s (30.8
+min) with 3 steps passed. The function checks' mutants end last, and the bench's run alone took
+863 s with the testbench's new cases. That is above the 25 minutes asked for release 2.0, which
+the run of 750fbdf met (1,317 s), and stays open (design review, C27). Other targets are listed
 below.
 
 | target | what it does |
