@@ -191,7 +191,6 @@ module rrq_bias_cache (
   logic [12:0]  l4_dpa_high_q;
   logic         l4_in_window_q;
   logic         l4_hint_q;
-  logic         l4_hit_q;
   logic [1:0]   l4_way_q;
   logic [1:0]   l4_fill_q;
   logic [3:0]   l4_flip_q;
@@ -666,7 +665,6 @@ module rrq_bias_cache (
       l4_dpa_high_q  <= l3_dpa_high_q;
       l4_in_window_q <= l3_in_window_q;
       l4_hint_q      <= l3_hint_q;
-      l4_hit_q       <= l3_hit & l3_in_window_q & (l3_outcome_q == OUTCOME_LOOKUP);
       l4_way_q       <= l3_way;
       l4_fill_q      <= l3_fill_index;
       l4_flip_q      <= flip_match_entry;
@@ -1015,7 +1013,6 @@ module rrq_bias_cache (
   logic         update_idle;
   logic         grant_flip;
   logic         grant_fill;
-  logic [3:0]   l3_exclude;
   logic [3:0]   l4_exclude;
   logic [3:0]   next_excluded;
   logic [3:0]   rotate_pick;
@@ -1038,16 +1035,14 @@ module rrq_bias_cache (
     flip_page_mask[bias_update_page] = 1'b1;
   end
 
-  // Ways that lines in L3 and L4 hit stay out of the victim choice
-  assign next_excluded = pinned_ways | l3_exclude | l4_exclude;
+  // Of the lines in the lookup, only one at L4 that may start a flip needs its way to stay: a
+  // line in L3 at the try is stale and would retry instead, and a line that goes local or to
+  // the host acts on a bias that a fill does not change.
+  assign next_excluded = pinned_ways | l4_exclude;
 
   always_comb begin
-    l3_exclude = 4'd0;
     l4_exclude = 4'd0;
-    if (l3_valid_q && (l3_address_q[25:18] == update_set_q)) begin
-      l3_exclude = l3_hit_ways;
-    end
-    if (l4_valid_q && l4_hit_q && (l4_address_q[25:18] == update_set_q)) begin
+    if (l4_valid_q && l4_new_flip && l4_set_has_room && (l4_address_q[25:18] == update_set_q)) begin
       l4_exclude[l4_way_q] = 1'b1;
     end
   end
