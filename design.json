@@ -39,7 +39,7 @@
                          "+test=reset_both,failed_table_full:36,status_fallback:39,snoop_copy_edge:45 +seed=8",
                          "+test=regs,sequence_echo:27,fill_fail_refill:33,status_reenable:41 +seed=9",
                          "+test=backpressure,rdshared_race:23,fill_fail_drain:34,abort_new_flip:49 +seed=10",
-                         "+test=snoop,snoop_fill_stream:21,fill_fail_snoops:35,return_set_pinned:44 +seed=11",
+                         "+test=snoop,snoop_fill_stream:21,fill_fail_snoops:35,return_set_pinned:44,fill_last_way:54 +seed=11",
                          "+test=random +seed=12"]},
   "spec": "doc/specification.rst",
   "model": "model/rrq_ref.sv",
