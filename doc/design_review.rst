@@ -164,9 +164,9 @@ ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected 
        way 2, and the fill then overwrites it. The flip sets its bit in the wrong vector and
        writes it to the old vector's address.
      - serious
-     - The victim is chosen when the row is written, excluding pinned ways and the ways hit by
-       the lines in L3 and L4. Lines in L2 and L3 that missed or would start a flip look up
-       again. With no way allowed, the fill waits (rules 2 and 5).
+     - The victim is chosen when the row is written, excluding pinned ways and the way hit by a
+       line in L4 that may still start a flip (F9). Lines in L2 and L3 that missed or would
+       start a flip look up again. With no way allowed, the fill waits (rules 2 and 5).
      - pipeline model (``VICTIM_AT_WRITE``), ``test=miss``
      - fixed, pass
    * - R18
@@ -218,13 +218,15 @@ ee91356), and every model run of ``make model`` (3 min 56 s) gives its expected 
      - With one way, a fill waits for a victim that a line in L2 or L3 uses, while L4 holds on
        a miss with every fill buffer busy. The pipeline deadlocks.
      - minor
-     - At four ways at most two ways are excluded for lines. The argument that pinned ways free
-       because flips complete without the lookup pipeline failed, because a flip needs GOs that
-       the host can hold (F2). Flips that wait on GOs now pin at most three ways of a set.
+     - At most one way is excluded for a line, that of a line in L4 that may still start a flip
+       (F9). The argument that pinned ways free because flips complete without the lookup
+       pipeline failed, because a flip needs GOs that the host can hold (F2). Flips that wait on
+       GOs now pin at most three ways of a set.
      - ``pipeline_narrow`` (deadlock at one way) and ``pipeline_wide`` (two ways). At four ways
        and five vectors the model was cut at its 300 s limit after 12.4 M states with no error
-       (Proxima-RRQ protocol models, section 5). ``test=return_set_pinned`` (F2)
-     - fixed by F2's mend, not proved
+       (Proxima-RRQ protocol models, section 5). ``test=return_set_pinned`` (F2),
+       ``test=fill_last_way`` (F9)
+     - fixed by the mends of F2 and F9, not proved
 
 Later findings
 --------------
@@ -699,7 +701,7 @@ Review of the release 2.0 plan
 
 The findings below come from the review of the release 2.0 plan, the 1 GHz grade ``rrq_1g``
 (Proxima-RRQ specification, section 14). The RTL of release 1.2 was used unchanged until the mends
-of findings F1 to F8 (below). Each row names
+of findings F1 to F9 (below). Each row names
 the check or run that covers it, and the sign-off figures are in the record of run 13
 (Proxima-RRQ runs).
 
@@ -849,4 +851,17 @@ names the testbench run that fails on the RTL of release 1.2 and passes on the m
      - The allocating line reads from the host at once, ahead of the flip's ownership requests
        (sections 6.2 and 6.5, rule 12).
      - ``test=flips_in_flight``
+     - fixed
+   * - F9
+     - With three ways of a set pinned by flips waiting on GOs, a return's fill found the fourth
+       way excluded by a hinted line in L3 or L4 that hit it. Each try marked the line in L3
+       stale, which sent it round to look up again, and it was back in L3 or L4 at the next
+       try, in step with the update-port spacing. The fill never wrote its row, and the snoop
+       responses that the host waited on to send its GOs queued behind the return. F2's mend
+       left this case of the same cause.
+     - serious
+     - Of the lines in the lookup, only a line in L4 that may still start a flip excludes its
+       way from the victim choice (rule 5). A stale line in L3 retries, and a line that goes
+       local or to the host acts on a bias that a fill does not change.
+     - ``test=fill_last_way``
      - fixed

@@ -384,7 +384,7 @@ Release 2.0 hands over ``rrq_1g``, the 1 GHz speed grade of the block, signed of
 its own by ``make signoff-1g``. It is a new place and route of main's RTL at a core clock of
 1.000 ns, built on the updated kit from its first step (Proxima-RRQ specification, section 14).
 Release 1.2 stays the 900 MHz grade. The ports and registers are those of release 1.2, and the
-RTL mends eight faults of its function (Proxima-RRQ design review, findings F1 to F8). The
+RTL mends nine faults of its function (Proxima-RRQ design review, findings F1 to F9). The
 software rules of section 12 apply with two changes. After a core reset with ``CTRL.enable`` at 1
 the block stays disabled until software writes the enable to 0 and back to 1 (section 6), and
 the enable rise keeps a failed vector recorded after the core saw the rise, which ``STATUS[3:2]``

@@ -443,9 +443,9 @@ section 7.4.
      - The re-entering line takes L1 first. The new line waits before L1.
    * - A fill and a flip in one set
      - The fill chooses its victim when it writes its row and never takes a way pinned by a flip
-       in flight until its write-back is acknowledged, nor the way hit by the line in L3 or L4
-       (rule 5). With no way allowed, the fill waits and tries again. Flips that wait on GOs pin
-       at most three ways of a set, so the wait needs no GO.
+       in flight until its write-back is acknowledged, nor the way hit by a line in L4 that may
+       still start a flip (rule 5). With no way allowed, the fill waits and tries again. Flips
+       that wait on GOs pin at most three ways of a set, so the wait needs no GO.
    * - A fill, a flip completion and a return to host bias waiting for the update port
      - The return goes first, then the flip completion, then the fill (specification, section
        6.4). Operations start at least five cycles apart.

@@ -461,9 +461,10 @@ model has the register port or the snapshot crossing, and the bits change no dec
 block.
 
 The protocol models were not changed for the mends of release 2.0 either (Proxima-RRQ design
-review, findings F1 to F8), and ``make model`` was not run for them. The pipeline model still
-lets flips pin all four ways of a set and still has the allocating line wait on its flip, so its
-results of section 4 hold for the RTL of release 1.2 and not for main's. The testbench cases
+review, findings F1 to F9), and ``make model`` was not run for them. The pipeline model still
+lets flips pin all four ways of a set, still has the allocating line wait on its flip and still
+excludes from a fill's victim choice the ways hit by every line in L3 and L4, so its results of
+section 4 hold for the RTL of release 1.2 and not for main's. The testbench cases
 named in the design review cover the mends.
 
 7 Enable rise in the reference model and the RTL

@@ -50,8 +50,8 @@ the level ``rrq_eco3`` (section 11.5).
 Release 2.0 adds the 1 GHz speed grade, the level ``rrq_1g``. It is a new place and route of
 main's RTL at a core clock of 1.000 ns on the kit with the late kit release of section 12, and
 it keeps the outline, pins and macro placement of release 1.2 (section 14). Main's RTL is the
-function of release 1.2 with eight function faults mended (Proxima-RRQ design review, findings
-F1 to F8), which the levels of releases 1.0 to 1.2 still carry. Release 1.2 stays the 900 MHz
+function of release 1.2 with nine function faults mended (Proxima-RRQ design review, findings
+F1 to F9), which the levels of releases 1.0 to 1.2 still carry. Release 1.2 stays the 900 MHz
 grade.
 
 2 Clocks, resets and modes
@@ -559,11 +559,15 @@ testbench run that covers each, and the Proxima-RRQ protocol models give what th
    flip has completed goes local, and one whose flip has aborted goes to the host.
 4. No two flip entries hold the same page.
 5. A fill chooses its victim way when it writes its row. It excludes ways pinned by a flip in
-   flight or a return to host bias until the write-back is acknowledged, the way hit by the
-   line in L3 when the row is read and the way hit by the line in L4, a held L4 included. With
-   no way allowed, the fill waits and tries again at its next turn. Flips that wait on GOs pin
-   at most three ways of a set (section 7.1), so the wait ends when a write-back is acknowledged
-   or a line leaves L3 or L4, and needs no host message.
+   flight or a return to host bias until the write-back is acknowledged, and the way hit by a
+   line in L4 that may still start a flip (a hinted host-bias line whose set has room, section
+   7.1), a held L4 included. No other line of the lookup excludes a way: the line in L3 is
+   stale at the try and does not start a flip (rule 2), and a line that goes local or to the
+   host acts on a bias that a fill does not change. With no way allowed, the fill waits and
+   tries again at its next turn. Flips that wait on GOs pin at most three ways of a set
+   (section 7.1), and a line in L4 with room for a flip finds at most two other ways pinned by
+   them, so the wait ends when a write-back is acknowledged or that line leaves L4 for the host
+   queue, and needs no host message.
 6. A flip completes only while the device owns all 64 lines of the page at once.
 7. A flip entry is freed only after its release, when every ownership request that it issued
    has been answered, after an abort as well as after completion, its write-back (if any) is
@@ -676,8 +680,7 @@ The bound holds under the conditions below.
 * No tag clear runs while the snoop waits. A tag clear adds at most 258 cycles.
 
 Without the second condition a fill waits for a way only until a write-back of its set is
-acknowledged or a line leaves L3 or L4, because flips that wait on GOs pin at most three ways of
-a set (rule 5). The response time then grows by those waits, and still depends on no host
+acknowledged or the line in L4 that may start a flip leaves for the host queue (rule 5). The response time then grows by those waits, and still depends on no host
 message.
 
 A snoop that needs no return and has no return ahead of it is answered within T = 3 + q, and at
@@ -1417,7 +1420,7 @@ The items below are the same in both grades.
 
 The grade differs from release 1.2 in the points below.
 
-* The RTL mends the faults of findings F1 to F8 of the Proxima-RRQ design review. The behaviour
+* The RTL mends the faults of findings F1 to F9 of the Proxima-RRQ design review. The behaviour
   that software sees changes in two points: after a core reset with ``CTRL.enable`` at 1 the
   core waits for a new enable rise (section 9.1), and the enable rise keeps the failed vectors
   recorded after the core saw it (section 7.7).
