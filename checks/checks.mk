@@ -269,7 +269,9 @@ check-drop-in:
 	($(call drop_in,FF,$(DROP_IN_HANDOFF)/model_func.sdc,input_hold,0,$(CHECK_WORK)/drop_in)) || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
-# Bad inputs: a reference 40 ps off, and a model whose inputs take a
+# Bad inputs: a reference 60 ps above and 60 ps below release 1.2's, so that
+# one of them is off by more than the allowance whichever side of the
+# reference the layout's arrival lies, and a model whose inputs take a
 # negative minimum delay
 check-drop-in-cases: private CASE_WORK = $(CHECK_WORK)/drop_in_cases
 check-drop-in-cases:
@@ -277,6 +279,7 @@ check-drop-in-cases:
 	@sed -f $(CASES)/drop_in_negative_min.sdc.sed $(DROP_IN_HANDOFF)/model_func.sdc > $(CASE_WORK)/model_func.sdc
 	@! cmp -s $(DROP_IN_HANDOFF)/model_func.sdc $(CASE_WORK)/model_func.sdc || { echo "case drop_in_negative_min: the sed script changed nothing"; exit 1; }
 	@missed=0; \
-	$(call own_case,drop_in_arrival_off,drop_in: FAIL SS arrival,($(call drop_in,SS,$(SDC_FUNC),arrival,$$(awk "BEGIN { print $(DROP_IN_SS) + 40 }"),$(CASE_WORK)))); \
+	$(call own_case,drop_in_arrival_high,drop_in: FAIL SS arrival,($(call drop_in,SS,$(SDC_FUNC),arrival,$$(awk "BEGIN { print $(DROP_IN_SS) + 60 }"),$(CASE_WORK)))); \
+	$(call own_case,drop_in_arrival_low,drop_in: FAIL SS arrival,($(call drop_in,SS,$(SDC_FUNC),arrival,$$(awk "BEGIN { print $(DROP_IN_SS) - 60 }"),$(CASE_WORK)))); \
 	$(call own_case,drop_in_negative_min,drop_in: FAIL FF input hold,($(call drop_in,FF,$(CASE_WORK)/model_func.sdc,input_hold,0,$(CASE_WORK)))); \
-	echo "drop-in cases: $$((2 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]
+	echo "drop-in cases: $$((3 - missed)) seen failing, $$missed missed"; [ $$missed -eq 0 ]

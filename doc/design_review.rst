@@ -752,8 +752,8 @@ the check or run that covers it, and the sign-off figures are in the record of r
        above zero and the mean arrival within 25 ps of release 1.2's at SS, TT and FF (section
        14.2). Until run 17 the check and the stage read the worst path of one clock group only.
      - ``make check-drop-in`` and its bad inputs (``make check-drop-in-cases``, with a
-       reference 40 ps off and a model with a negative minimum input delay), and the layout of
-       run 17 before its margin was raised, at -0.3 ps
+       reference 60 ps above and one 60 ps below release 1.2's, and a model with a negative
+       minimum input delay), and the layout of run 17 before its margin was raised, at -0.3 ps
      - fixed, +1.6 ps in run 17 (+3.8 ps on run 13's build, reported there as +15.4 ps)
    * - G5
      - The outline is fixed to release 1.2's, and the netlist that closes at 1.000 ns could
