@@ -693,7 +693,9 @@ own trees and are not changed, so a fix applies to ``rrq_1g`` alone.
        the RTL, the layout checks and the early sign-off.
      - ``make ci`` on a clean clone of 32ec2bf with an empty ``HOME``: 1,435 s (23.9 min),
        3 steps passed, beside the builds of a release run. On 99578d7, with the testbench's
-       new cases, 1,848 s (30.8 min) on an idle machine, the bench's run alone 863 s
+       new cases, 1,848 s (30.8 min) on an idle machine, the bench's run alone 863 s. On
+       0c196a6, with ``fill_last_way``, 2,129 s (35.5 min) beside a sign-off of ``rrq_1g``, the
+       mutants ending last at 2,124 s
      - within the 25 minutes asked for release 2.0 until the new cases, above it since, open
 
 Review of the release 2.0 plan
@@ -721,10 +723,10 @@ the check or run that covers it, and the sign-off figures are in the record of r
        with no check showing it.
      - serious
      - No cycle was added. Placement and sizing closed every timing class, with the RTL of
-       release 1.2 in run 13 and with the mended RTL of findings F1 to F8 in run 17 (section
+       release 1.2 in run 13 and with the mended RTL of findings F1 to F9 in run 18 (section
        14.4).
      - ``test=released_hold`` and the latency figure of ``test=workload`` at 1.000 ns
-     - no cycle added, figures in runs 13 and 17
+     - no cycle added, figures in runs 13 and 18
    * - G2
      - The sign-off command exits 0 on SIGNOFF OPEN, so a release run could pass with a level
        whose sign-off is open.
@@ -754,14 +756,15 @@ the check or run that covers it, and the sign-off figures are in the record of r
      - ``make check-drop-in`` and its bad inputs (``make check-drop-in-cases``, with a
        reference 60 ps above and one 60 ps below release 1.2's, and a model with a negative
        minimum input delay), and the layout of run 17 before its margin was raised, at -0.3 ps
-     - fixed, +1.6 ps in run 17 (+3.8 ps on run 13's build, reported there as +15.4 ps)
+     - fixed, +6.5 ps in run 18, with the port registers' arrival 18.8 ps after release 1.2's
+       at SS (run 17: +1.6 ps; +3.8 ps on run 13's build, reported there as +15.4 ps)
    * - G5
      - The outline is fixed to release 1.2's, and the netlist that closes at 1.000 ns could
        grow past the utilization for which the core was sized.
      - moderate
      - An area budget for the fixed core and synthesis for area. The starting utilization of
-       the synthesized netlist of the mended RTL with the spares is 54.56% (54.74% with the RTL
-       of release 1.2), within release 1.0's band of 53% +/- 2% (section 14.3).
+       the synthesized netlist of the mended RTL with the spares is 54.51% in run 18 (54.74%
+       with the RTL of release 1.2), within release 1.0's band of 53% +/- 2% (section 14.3).
      - starting utilization of the placement step, utilization check of the own checks
      - stated
 

@@ -424,7 +424,7 @@ The chip's timing changes as listed below.
 * Hold from the inputs is repaired at FF before detailed routing, without input drivers and with
   a zero minimum input delay, and ``make check-drop-in`` holds the worst input hold slack of the
   fast timing model above zero. No input needs a minimum delay from the chip. The margin left is
-  small, +1.6 ps on ``cxl_h2d_data_data[141]`` in run 17, so a chip that adds its own hold
+  small, +6.5 ps on ``cxl_h2d_data_data[80]`` in run 18, so a chip that adds its own hold
   margin at the block's inputs should time them with the model.
 
 The minimum reset lengths stay 8 cycles of each clock (section 6), which for ``rst_n`` is 8 ns at
@@ -440,4 +440,4 @@ flip-flops are on no scan chain until an ECO uses one.
 
 The figures of the ``rrq_1g`` layout (slack, clock insertion and skew, power, IR drop, scan
 chains and the sign-off verdict) are given in the README's targets table and in the record of
-run 17 (Proxima-RRQ runs).
+run 18 (Proxima-RRQ runs).

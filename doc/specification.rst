@@ -1440,11 +1440,11 @@ The grade differs from release 1.2 in the points below.
   14.2).
 * A repair stage on the routed database repairs the last slew, setup and hold misses on
   extracted wires. Cells already placed are held in place, and only the nets that change are
-  routed again. In the build of the mended RTL it cleared 468 slew violations on the CXL data
-  input nets.
+  routed again. In the build of the mended RTL it cleared 498 slew violations, 231 of them at
+  the CXL data input registers (run 18).
 
 The sign-off figures of ``rrq_1g`` are given in the README's targets table and in the record of
-run 17 (Proxima-RRQ runs).
+run 18 (Proxima-RRQ runs).
 
 14.2 Drop-in
 ------------
@@ -1472,7 +1472,7 @@ the inputs is repaired in that view at FF in a stage of its own before detailed 
 fast views alone and with the paths launched by registers and macros left out, so that only the
 input paths take buffers, with a margin of 25 ps. The repair on the routed database speeds up
 the long CXL data input nets to clear their slew and takes most of that margin, so the fast
-timing model of the mended RTL's layout keeps +1.6 ps (run 17). It needs no minimum input delay
+timing model of the mended RTL's layout keeps +6.5 ps (run 18). It needs no minimum input delay
 from the chip. ``make check-drop-in`` requires the worst input hold slack of that model, over
 both clocks, to stay above zero.
 
@@ -1480,9 +1480,9 @@ both clocks, to stay above zero.
 ---------
 
 The core is fixed, so the netlist of the 1 GHz grade must fit the core of release 1.2. The
-starting utilization of the synthesized netlist of the mended RTL with the spare cells is 54.56%,
-within release 1.0's band of 53% +/- 2% (section 10.2). The scan netlist with the spare cells, as
-placed, fills 61.53% of the core, because the scan swap replaces each flip-flop by its larger
+starting utilization of the synthesized netlist of the mended RTL with the spare cells is 54.51%
+(run 18), within release 1.0's band of 53% +/- 2% (section 10.2). The scan netlist with the spare
+cells, as placed, fills 61.64% of the core, because the scan swap replaces each flip-flop by its larger
 scan twin.
 Release 1.0's figure of 53% also left the scan twins out.
 
@@ -1490,8 +1490,8 @@ Release 1.0's figure of 53% also left the scan twins out.
 -------------------
 
 The mended RTL closes at 1.000 ns without a pipeline change. The flow's timer read the worst
-slacks below at SS after placement, before any repair, in the build of run 17. Three classes
-start negative.
+slacks below at SS after placement, before any repair, in the builds of runs 17 and 18, which
+give the same figures. Three classes start negative.
 
 ===========================================  ===========
 Timing class                                 Worst slack
@@ -1510,7 +1510,7 @@ page compare against the flips               +160.9 ps
 
 Placement and sizing, with the repairs after placement, after the clock tree and after routing,
 closed every class. No pipeline cycle was added, so the device-bias hit latency of section 6.7
-keeps its limit of 7 cycles. The final slacks are in the record of run 17 (Proxima-RRQ runs).
+keeps its limit of 7 cycles. The final slacks are in the record of run 18 (Proxima-RRQ runs).
 
 14.5 Round trip
 ---------------

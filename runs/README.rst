@@ -30,6 +30,7 @@ Run   Commit    Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  D
 15    e9b3647   release run, all SOs    +40.7     0         +12.0    7 (e)     0       12,186
 16    6eb5b50   release run, 2 streams  +40.7     0         +12.0    7 (e)     0       12,186
 17    6111ace   mended RTL, 1 GHz SO    +18.3     0         +11.1    2 (e)     0       12,163
+18    0c196a6   victim mend, 1 GHz SO   +58.8     0         +13.7    4 (e)     0       12,109
 ====  ========  ======================  ========  ========  =======  ========  ======  ==========
 
 Where a cell holds two figures, they are before and after the fix of that run. Runs 2 and 3
@@ -65,7 +66,9 @@ in 3 h 42 min, every released level SIGNOFF PASS again with the figures of run 1
 ``rrq_1g`` rebuilt to the same final DEF and figures (SIGNOFF OPEN on the listed item); the
 table's figures are ``rrq_1g``'s. Run 17 is ``rrq_1g`` laid out from the mended RTL of findings
 F1 to F8 of the design review, with its whole sign-off with ``--record`` (SIGNOFF PASS, 30 checks
-passed) in the working tree of 6111ace.
+passed) in the working tree of 6111ace. Run 18 is ``rrq_1g`` laid out again after the mend of
+finding F9, the victim choice of a fill, with its whole sign-off with ``--record`` on commit
+0c196a6 (SIGNOFF PASS, 30 checks passed).
 
 2 Records
 =========
@@ -98,10 +101,12 @@ Each run above has a short record:
 * ``17_rrq_1g_mended.rst``: ``rrq_1g`` from the mended RTL: the mends and their cases, timing
   classes, slew and input hold on the routed database and the attempts on them, the sign-off
   and its survivors.
+* ``18_rrq_1g_fill_way.rst``: ``rrq_1g`` after the victim-choice mend: the fault and its case,
+  the layout and its deeper clock tree, the drop-in case fix, the sign-off and own checks.
 
-Report excerpts of runs 7, 8, 9, 11, 13, 15, 16 and 17 are in ``signoff_excerpts.txt``. The floorplan picture of the
+Report excerpts of runs 7, 8, 9, 11, 13, 15, 16, 17 and 18 are in ``signoff_excerpts.txt``. The floorplan picture of the
 final layout is ``rrq_floorplan.png`` and the routed picture is ``rrq_layout.png``; both are of
 run 7's layout, which the ECO keeps apart from its cell edits. ``rrq_eco2_floorplan.png`` and
 ``rrq_eco2_layout.png`` are the same pictures of run 9. ``rrq_eco3_floorplan.png`` is run 10's
 layout (run 11's final DEF is the same, byte for byte), and ``rrq_eco3_patch.png`` and ``rrq_eco3_patch_zoom.png`` show the patch's wires alone. ``rrq_1g_floorplan.png`` is run
-17's layout of ``rrq_1g``.
+18's layout of ``rrq_1g``.

@@ -26,19 +26,19 @@ rrq_1g,bench_return_permille,1000
 rrq_1g,bench_round_trip_100_permille,1000
 rrq_1g,bench_workload_end_ns,5642
 rrq_1g,bench_workload_start_ns,3602
-rrq_1g,cell_area_um2,12162.7
+rrq_1g,cell_area_um2,12109
 rrq_1g,core_area_um2,28419.6
 rrq_1g,die_area_um2,29982.6
 rrq_1g,excepted_endpoints,1988
 rrq_1g,exceptions,15
-rrq_1g,hold_slack_ns,0.011104
+rrq_1g,hold_slack_ns,0.013651
 rrq_1g,max_delays_ns,1
 rrq_1g,period_ns,1
-rrq_1g,power_mw,112.213
-rrq_1g,setup_slack_ns,0.018281
-rrq_1g,synth_cells,69765
-rrq_1g,timed_endpoints,74510
-rrq_1g,wire_length_um,695508
+rrq_1g,power_mw,111.3
+rrq_1g,setup_slack_ns,0.058805
+rrq_1g,synth_cells,69764
+rrq_1g,timed_endpoints,74506
+rrq_1g,wire_length_um,694503
 rrq_eco,bench_cycles,6786
 rrq_eco,bench_device_hit_latency_cycles,5
 rrq_eco,bench_line_request_permille,1000

@@ -8,11 +8,11 @@ the host in host bias; a hinted host-bias line flips its page to device bias. Re
 held with SEC-DED in a 128-line buffer and leave on the R channel in request order. The block is
 one flat hard macro on ASAP7 with eleven SRAM macros, in two speed grades: release 1.2
 (`rrq_eco3`) at 900 MHz and release 2.0 (`rrq_1g`) at 1 GHz, with the same outline and pins.
-Release 2.0 is laid out from main's RTL, which mends eight faults of release 1.2's function.
+Release 2.0 is laid out from main's RTL, which mends nine faults of release 1.2's function.
 
 ![rrq_1g layout](runs/rrq_1g_floorplan.png)
 
-The picture shows the layout of release 2.0 (`rrq_1g`, run 17) with its routing hidden: the eleven SRAM
+The picture shows the layout of release 2.0 (`rrq_1g`, run 18) with its routing hidden: the eleven SRAM
 macros where release 1.2 has them, the standard cells coloured by unit and the M8 and M9 straps.
 The layouts of the earlier releases are in `runs/rrq_eco3_floorplan.png` and
 `runs/rrq_layout.png`.
@@ -28,10 +28,10 @@ stage or of a sign-off configuration. The releases are listed below.
 | 1.0 | 326f2a1 | b07fe8a | rrq SIGNOFF PASS (run 7), rrq_eco SIGNOFF PASS (run 8) | frozen design and kit-update ECO | `ed2316e06c44b4eeef1bac45edb8c2b240f9238ba4e2643a74b1fc363e389e63` |
 | 1.1 | e92378b | 67f87f8 | rrq_eco2 SIGNOFF PASS (run 9), rrq and rrq_eco as released in 1.0 | function after the freeze, functional ECO with spares and input hold repair | rrq_eco2 `5415fa2318734241949eeb831147fd007dedf6f6ccbb9b5a778d480540121cfb` |
 | 1.2 | 863163e | eafc9b2 (release run of eafc9b2) | rrq_eco3 SIGNOFF PASS (run 11); rrq, rrq_eco, rrq_eco2 SIGNOFF PASS again as released | STATUS[4:2], metal-only ECO on the spare cells | rrq_eco3 `fcd9ed262b00f27bc4623d90c919f16ed121f2d03e45f71abe4557d3f1d3fbaa` |
-| 2.0 | not released; release run not yet made on the mended RTL | 6111ace (run 17, `make signoff-1g` on the working tree) | rrq_1g SIGNOFF PASS (run 17: 30 passed); the released levels last signed off again in run 16 | the 1 GHz grade, a new layout of main's RTL, which mends eight faults of release 1.2's function, on the updated kit with release 1.2's outline and pins | rrq_1g `572e17e7b83d85db23d61ef6faf84a6a91ab7cd9f5b66c5e286850cf03753983` |
+| 2.0 | not released; release run not yet made on the mended RTL | 0c196a6 (run 18, `make signoff-1g`) | rrq_1g SIGNOFF PASS (run 18: 30 passed); the released levels last signed off again in run 16 | the 1 GHz grade, a new layout of main's RTL, which mends nine faults of release 1.2's function, on the updated kit with release 1.2's outline and pins | rrq_1g `8eac9ae86e7e89bd2eeb0074ec0c758a30214937363b9a0fc01d5fe4e970606d` |
 
-Releases 1.0 to 1.2 carry eight function faults that directed tests at the ports found after
-release 1.2 (Proxima-RRQ design review, findings F1 to F8). F5 exists from release 1.1, which
+Releases 1.0 to 1.2 carry nine function faults that directed tests at the ports found after
+release 1.2 (Proxima-RRQ design review, findings F1 to F9). F5 exists from release 1.1, which
 added the table of failed vectors. The faults are listed below.
 
 - A flip's row write left a stale bias bit in lines held in L2 and L3, which could start a second
@@ -44,8 +44,10 @@ added the table of failed vectors. The faults are listed below.
 - After a core reset with the enable set, the core read the old table on its own.
 - A line released by an aborted flip could pass a new flip of its page.
 - Flips in flight were bounded by `REPLAY_DEPTH`, 8 of 16 at the default depth.
+- A return's fill could find the last way of a set that flips pinned excluded at every try by a
+  hinted line that the try itself sent round to look up again, and hang as in the second fault.
 
-The released levels are not changed. Main's RTL mends all eight, and `rrq_1g` is laid out from
+The released levels are not changed. Main's RTL mends all nine, and `rrq_1g` is laid out from
 it. The ECO stages of the releases stay in main's tree (`flow/eco.mk`, `flow/eco2.mk`,
 `flow/eco3.mk` and their scripts), outside its build and CI. They serve only at the release
 commits, where the release run builds them in those commits' own trees: 326f2a1 for `make eco`,
@@ -67,24 +69,27 @@ documents, run records, own checks and a path report only.
 - The lock (`signoff lock`) passes in the working copy. The clean checkout has no lock beside it,
   so the release run shows the lock as not applicable.
 
-## Release 2.0 (signed off at run 17, release run not yet made)
+## Release 2.0 (signed off at run 18, release run not yet made)
 
 Release 2.0 adds the level `rrq_1g`, the 1 GHz grade: a new place and route of main's RTL at a
 1.000 ns core clock, built on the updated kit from its first step, with release 1.2's outline,
 pin shapes and macro placement read from release 1.2's final DEF, so that the chip swaps the
 abstract, the timing models and the netlist only (Proxima-RRQ specification, section 14;
 integration notes, section 13). Release 1.2 stays the 900 MHz grade. Main's RTL keeps the ports
-and registers of release 1.2 and mends the eight faults listed under Releases; placement and
-sizing closed every timing class without a pipeline change (`runs/17_rrq_1g_mended.rst`).
+and registers of release 1.2 and mends the nine faults listed under Releases; placement and
+sizing closed every timing class without a pipeline change (`runs/17_rrq_1g_mended.rst`,
+`runs/18_rrq_1g_fill_way.rst`).
 
 - **Function.** Each mend has a directed case in the testbench that fails on the RTL of release
   1.2 and passes on main's (`flip_row_stale`, `return_set_pinned`, `snoop_copy_edge`,
   `cfg_reset_enable`, `failed_after_rise`, `core_reset_table`, `abort_new_flip`,
-  `flips_in_flight`; design review, F1 to F8). Software sees two changes. After a core reset
+  `flips_in_flight`, `fill_last_way`; design review, F1 to F9). Software sees two changes. After a core reset
   with `CTRL.enable` at 1 the block stays disabled until software writes the enable to 0 and
   back to 1, and the enable rise keeps a failed vector recorded after the core saw it
   (specification, sections 2.4, 7.7 and 9.1). The line that starts a flip now reads from the
-  host, and a hinted line whose set has flips in flight on three other ways starts no flip.
+  host, and a hinted line whose set has flips in flight on three other ways starts no flip. A
+  fill's victim choice excludes, beside the pinned ways, only the way of a line in L4 that may
+  still start a flip (specification, section 7.4, rule 5).
   The testbench's first test of a list now gets the same host model as later tests, which was
   the cause of the gatesim item of runs 13 to 16.
 - **Flow.** `make handoff-1g` builds `build/rrq_1g/` from synthesis to GDS and views: the
@@ -94,26 +99,28 @@ sizing closed every timing class without a pipeline change (`runs/17_rrq_1g_mend
   placement transform, and a repair stage on the routed database (`flow/11_route_eco.tcl`)
   clears the last slew misses with a 30% margin. Run 17 changed those two margins and the
   drop-in check, which had read one clock group only (`runs/17_rrq_1g_mended.rst`, section 3).
-- **Sign-off** of run 17 (`make signoff-1g SIGNOFF_RECORD=--record` on the working tree of
-  6111ace, 1 h 52 min): **SIGNOFF PASS**, 30 checks passed (not applicable: antenna, levels,
-  faults, record, which wrote its 20 figures to `runs/signoff.csv`), among them frozen (pins and
-  outline against release 1.2's final DEF), rebuilt (6 of 6 views), slack, clocks, electrical,
-  crossings, DRC, LVS, IR, rtl, bench (16 of 16), gatesim (24 of 24), coverage (99.65% of lines,
-  98.97% of branches) and mutants (27 of 30 and 18 of 20). Final DEF SHA-256
-  `572e17e7b83d85db23d61ef6faf84a6a91ab7cd9f5b66c5e286850cf03753983`.
-- **Own checks** (`make checks-1g` on run 17's build): all pass, and every bad-input case fails
-  as it must. No banned cell among 86,749 cells, macros as in release 1.2, spares (400 gates, 32
-  flops, 50 ties over 18 of 18 bins, every input tied), scan shift through 8 chains (7 of 2,439
-  or 2,440 flops in `clk`, 575 in `cfg_clk`, all 17,651 shifted), four-state reset on RTL and
-  netlist, the 12 runs of the checks on internal state, clock report over 17,087 sinks (max 235.9
-  ps, skew 29.5 ps, port registers within 12.2 ps of their mean), drop-in (mean port arrival
-  212.1, 165.8 and 141.3 ps at SS, TT and FF against release 1.2's 229.9, 181.7 and 156.2 ps;
-  FF model input hold +1.6 ps, the worst over both clocks), SLVT 2.6%, utilization 54.40% at
-  the floorplan, and the layout checks with their flow cases.
-- **Against releases 1.0 and 1.2** (run 17): wire length 695,508 um (1.0: 679,651, 1.2:
-  943,037), power at the workload 112.2 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
-  1.2: 101.1 mW at 900 MHz), 86,749 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
-  2.6% (1.0: 2.9%, 1.2: 8.5%).
+- **Sign-off** of run 18 (`make signoff-1g SIGNOFF_RECORD=--record` on commit 0c196a6, 2 h 26
+  min at 4 jobs with CI beside it for 35 min): **SIGNOFF PASS**, 30 checks passed (not
+  applicable: antenna, levels, faults, record, which wrote its 20 figures to
+  `runs/signoff.csv`), among them frozen (pins and outline against release 1.2's final DEF),
+  rebuilt (6 of 6 views), slack, clocks, electrical, crossings, DRC, LVS, IR, rtl, bench (16 of
+  16), gatesim (24 of 24), coverage (99.64% of lines, 98.97% of branches) and mutants (28 of 30
+  and 18 of 20). Final DEF SHA-256
+  `8eac9ae86e7e89bd2eeb0074ec0c758a30214937363b9a0fc01d5fe4e970606d`.
+- **Own checks** (`make checks-1g` on run 18's build, with the drop-in case fix of af88056):
+  all pass, and every bad-input case fails as it must. No banned cell among 87,585 cells, macros
+  as in release 1.2, spares (400 gates, 32 flops, 50 ties over 18 of 18 bins, every input tied),
+  scan shift through 8 chains (7 of 2,439 or 2,440 flops in `clk`, 575 in `cfg_clk`, all 17,650
+  shifted), four-state reset on RTL and netlist, the 12 runs of the checks on internal state,
+  clock report over 17,086 sinks (max 279.7 ps, skew 38.6 ps, port registers within 16.3 ps of
+  their mean), drop-in (mean port arrival 248.7, 193.9 and 164.8 ps at SS, TT and FF against
+  release 1.2's 229.9, 181.7 and 156.2 ps; FF model input hold +6.5 ps, the worst over both
+  clocks), SLVT 4.2%, utilization 54.36% at the floorplan, and the layout checks with their
+  flow cases.
+- **Against releases 1.0 and 1.2** (run 18): wire length 694,503 um (1.0: 679,651, 1.2:
+  943,037), power at the workload 111.3 mW at 1 GHz with the scaled macro figures (1.0: 100.1 mW,
+  1.2: 101.1 mW at 900 MHz), 87,585 placed cells with 482 spares (1.0: 82,161; 1.2: 94,920), SLVT
+  4.2% (1.0: 2.9%, 1.2: 8.5%).
 - **Release run.** `make signoff` builds releases 1.0, 1.1 and 1.2 in their own trees, signs off
   every released level as released, two at a time in two streams, and then `rrq_1g` alone, runs
   every level's own checks, and counts any verdict other than SIGNOFF PASS as a failed step
@@ -206,8 +213,8 @@ Release 1.1 and release 1.2 have the verdict SIGNOFF PASS, at every level, from 
 of eafc9b2 (run 11); since release 2.0 each is built and signed off as released from its own
 commit's tree, and the release run of 6eb5b50 (run 16) gave SIGNOFF PASS again for `rrq`,
 `rrq_eco`, `rrq_eco2` and `rrq_eco3`. Release 2.0 (`rrq_1g`), laid out from the mended RTL,
-meets every target below and has the verdict SIGNOFF PASS from run 17, the build and sign-off of
-the working tree of 6111ace. Its release run has not been made. Open or listed:
+meets every target below and has the verdict SIGNOFF PASS from run 18, the build and sign-off of
+commit 0c196a6. Its release run has not been made. Open or listed:
 
 - The list of open items, `tb/pending`, is empty. Its one row of release 2.0,
   `rrq_1g:gatesim:*/test=random,seed=12`, came from the testbench: the first test of a list
@@ -215,18 +222,23 @@ the working tree of 6111ace. Its release run has not been made. Open or listed:
   all-ones start states of the testbench the host forwarded a read that it then held for a snoop
   (cycle 14157). Run 13's record had blamed the order of the host model's draws. The bench's
   first-test defaults are fixed, and the row is removed.
-- The fast timing model of `rrq_1g` keeps +1.6 ps of hold from the inputs
-  (`cxl_h2d_data_data[141]`, run 17). The repair on the routed database speeds up the long CXL
-  data input nets to clear their slew and takes the rest of the 25 ps left before routing; a
-  larger margin and a hold repair after routing did not keep more (`runs/17_rrq_1g_mended.rst`,
-  section 3).
-- The equivalence of `rrq_1g` with its RTL in sign-off is not a full proof: 23 of 55,363
+- The fast timing model of `rrq_1g` keeps +6.5 ps of hold from the inputs
+  (`cxl_h2d_data_data[80]`, run 18; +1.6 ps in run 17). The repair on the routed database speeds
+  up the long CXL data input nets to clear their slew and takes most of the 25 ps left before
+  routing; a larger margin and a hold repair after routing did not keep more
+  (`runs/17_rrq_1g_mended.rst`, section 3).
+- The clock tree of run 18 is deeper than run 17's with the same settings (8 to 10 levels
+  against 6 to 7, 1,306 buffers against 1,032), and the port registers see the clock 18.8 ps
+  after release 1.2's at SS, within the drop-in rule's 25 ps with 6.2 ps to spare. The cause,
+  smaller leaf clusters, was not examined further (`runs/18_rrq_1g_fill_way.rst`, section 2).
+- The equivalence of `rrq_1g` with its RTL in sign-off is not a full proof: 25 of 55,360
   compare points, the write data of `u_return_buffer.u_data_ram_8`, rest on 20,000 random
-  cycles (run 17; 23 of 55,585 in runs 13 to 16).
+  cycles (run 18; 23 of 55,363 in run 17).
 - The release run (`make signoff`) has not been run on the mended RTL. The figures of `rrq_1g`
-  come from run 17, the build and sign-off of the working tree of 6111ace.
-- `make ci` takes 1,848 s (30.8 min) on 99578d7, above the 25 minutes asked for release 2.0,
-  since the testbench's new cases lengthen the bench's build and runs (design review, C27).
+  come from run 18, the build and sign-off of commit 0c196a6.
+- `make ci` takes 2,129 s (35.5 min) on 0c196a6 beside a sign-off (1,848 s on 99578d7 on an
+  idle machine), above the 25 minutes asked for release 2.0, since the testbench's new cases
+  lengthen the bench's build and runs and the mutants end last (design review, C27).
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
@@ -246,7 +258,8 @@ the working tree of 6111ace. Its release run has not been made. Open or listed:
   and the testbench's software sets only the table words that it holds to host bias after a core
   reset (Proxima-RRQ protocol models, section 7).
 - The protocol models were not changed for the mends and `make model` was not run. The pipeline
-  model still lets flips pin all four ways of a set.
+  model still lets flips pin all four ways of a set and still excludes from a fill's victim
+  choice the ways hit by every line in L3 and L4.
 - Release 1.1's routed wire length is 941,189 um against 679,651 um at release 1.0 (+38.5%,
   measured net by net by `make check-wire`): 211,134 um on 5,829 nets of the repair's buffers and
   43,599 um on 3,344 patch nets, because the copied cones stand a median 35 um from the
@@ -261,22 +274,23 @@ the working tree of 6111ace. Its release run has not been made. Open or listed:
   specification states for each macro (30.5 mW for the eleven), 80.5 mW in all. The IR drop is
   computed with both, so it is pessimistic against the specification's figures.
 - The DRC deck ran on 65 of the die's 325 windows, as the command samples a large die.
-- Four mutants of run 17's sign-off survive with better tests written for them: the hold of a
-  line's mark in L4 stuck at 1, entry 2 missing from the replay queue's busy flag, and the
-  sequence bit toggled by an enable write are argued not visible at the ports with in-spec
-  stimulus, and a flip entry freed in its final state with requests outstanding is equivalent
-  under an assertion in `rtl/rrq_flip_tracker.sv`, which every bench run checks (design review
-  C16). The fifth, the old mark of a failed-vector entry, is caught by `failed_old_new`
-  (`runs/17_rrq_1g_mended.rst`, section 4).
+- Four mutants survive in run 18's sign-off (28 of 30, 18 of 20), with better tests written for
+  them after run 17: the hold of a line's mark in L4 stuck at 1, entry 2 missing from the replay
+  queue's busy flag, and the sequence bit toggled by an enable write are argued not visible at
+  the ports with in-spec stimulus, and a flip entry freed in its final state with requests
+  outstanding is equivalent under an assertion in `rtl/rrq_flip_tracker.sv`, which every bench
+  run checks (design review C16). Run 17's fifth, the old mark of a failed-vector entry, is
+  caught by `failed_old_new` (`runs/17_rrq_1g_mended.rst`, section 4).
 - Release 1.1's patch copies whole fan-in cones (3,588 gates for 40 changed register inputs),
   because the new netlist's inner nets cannot be matched to the layout's, and its repair changes
   every layer: 7,459 cells moved and 31,650 nets rerouted (`runs/10_eco2.rst`). The spare
   reserve is for later fixes of a few tens of gates.
 - After the repair, 81 input ports took an extra buffer ahead of the two buffers they drove,
   which sign-off does not need (about 15 ps of setup on those inputs).
-- Model finding P10's argument failed (F2). Flips that wait on GOs now pin at most three ways of
-  a set, so a fill never waits on a GO, but this rests on the design and its testbench case, not
-  on the models.
+- Model finding P10's argument failed (F2, F9). Flips that wait on GOs now pin at most three ways
+  of a set, and only a line in L4 that may still start a flip keeps its way from a fill, so a
+  fill never waits on a GO, but this rests on the design and its testbench cases
+  (`return_set_pinned`, `fill_last_way`), not on the models.
 - The table of failed vectors holds four vectors, a fifth sends every window line to the host,
   and a held vector stays held until software rewrites it through a disable and an enable
   (Proxima-RRQ specification, section 13).
@@ -285,36 +299,35 @@ the working tree of 6111ace. Its release run has not been made. Open or listed:
 
 The frozen design (run 7) and the ECO (run 8) are from the release run of commit b07fe8a, the
 functional ECO from run 9 and the metal-only ECO from run 11, the release run of eafc9b2, and
-the 1 GHz grade from run 17 (the build and sign-off of the mended RTL in the working tree of
-6111ace), all timed by the sign-off command. The own clock report
+the 1 GHz grade from run 18 (the build and sign-off of the mended RTL at commit 0c196a6), all timed by the sign-off command. The own clock report
 covers all clock sinks, the SRAM clock pins included, on the sign-off's extracted SS parasitics.
 The targets are listed below.
 
-| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 | 1 GHz grade rrq_1g, run 17 |
+| target (specification) | limit | frozen rrq, run 7 | ECO rrq_eco, run 8 | functional ECO rrq_eco2, run 9 | metal-only ECO rrq_eco3, run 11 | 1 GHz grade rrq_1g, run 18 |
 |---|---|---|---|---|---|---|
-| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz, 1 GHz for rrq_1g | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps | 1 GHz: setup +18.3 ps |
-| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) | +11.1 ps (FF), +36.9 ps (SS) |
-| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps | +155.4 ps, +201.1 ps |
+| core clock `clk`, SS, 5% OCV, 35/8 ps uncertainty | 900 MHz, 1 GHz for rrq_1g | setup +61.8 ps | setup +54.1 ps | setup +79.1 ps | setup +79.1 ps | 1 GHz: setup +58.8 ps |
+| hold, FF and SS | 0 | +6.8 ps (FF), +16.3 ps (SS) | +8.2 ps (FF), +17.3 ps (SS) | +8.7 ps (FF), +12.1 ps (SS) | +9.9 ps (FF), +13.2 ps (SS) | +13.7 ps (FF), +38.6 ps (SS) |
+| setup at TT and FF | 0 | +215.6, +284.4 ps | +188.4, +265.4 ps | +210.1 ps, +255.3 ps | +208.6 ps, +256.5 ps | +152.0 ps, +203.2 ps |
 | register port `cfg_clk`, asynchronous | 100 MHz | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass (spare copies named) | met, crossings pass |
-| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps | setup +170.0 ps |
-| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps | met at every corner, port skew 12.2 ps |
-| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps | mean 213.6 ps, max 235.9 ps |
-| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks | 29.1 ps; 29.5 ps over all sinks |
-| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps | 23.7 ps |
-| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% | 2.6% |
-| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% | release 1.2's outline, pins and macros; 54.56% with the spares (54.40% without) |
+| scan shift (`shift` mode) | 100 MHz | setup +743.2 ps | setup +710.2 ps | setup +458.3 ps | setup +458.9 ps | setup +217.5 ps |
+| port budgets: AXI, CXL, memory, register port | 445, 610, 500 ps, 4 ns | met at every corner, port skew 11.4 ps | met at every corner, port skew 11.7 ps | met at every corner, port skew 14.0 ps | met at every corner, port skew 13.7 ps | met at every corner, port skew 15.4 ps |
+| clock insertion delay, SS (frozen target 320 ps) | 350 ps | mean 218.6 ps, max 248.9 ps | mean 222.4 ps, max 252.7 ps | mean 227.8 ps, max 256.0 ps | mean 229.9 ps, max 258.3 ps | mean 249.7 ps at the port registers, max 279.7 ps |
+| clock skew, SS (frozen target 70 ps) | 80 ps | 23.3 ps; 38.7 ps over all sinks | 23.3 ps; 38.7 ps over all sinks | 29.2 ps; 36.6 ps over all sinks | 29.2 ps; 36.7 ps over all sinks | 28.1 ps; 38.6 ps over all sinks |
+| clock slew at TT | 60 ps | 28.9 ps | 30.0 ps | 44.2 ps | 47.1 ps | 23.6 ps |
+| SLVT share | 35% | 2.9% | 3.0% | 8.5% | 8.5% | 4.2% |
+| outline 2:1, 53% starting utilization | 53% | core 238.14 x 119.34 um, 53.33% | same outline, pins and macros | same outline, pins and macros, 66.48% after the ECO | same outline, pins, macros and cells, 66.48% | release 1.2's outline, pins and macros; 54.51% with the spares (54.36% without) |
 | die area | 29,983 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 | 29,982.6 um2 |
 | signal layers M1 to M7, power M8 and M9 | | pass | pass | pass | pass | pass |
-| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.57% (16.2 mV), macros at the 1 GHz figures |
-| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW | 112.2 mW at 1 GHz |
+| static IR drop per rail (estimate) | 3% | 2.31% (14.5 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.31% (14.6 mV) | 2.56% (16.2 mV), macros at the 1 GHz figures |
+| power, workload at SS (estimate) | | 100.1 mW | 100.4 mW | 101.2 mW | 101.1 mW | 111.3 mW at 1 GHz |
 | AXI accept to local request, device-bias hit | 7 cycles | 5 | 5 | 5 | 5 | 5 |
 | line requests and R beats per 1000 cycles | 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used | 69,765 synthesized with the banned cells, 86,749 placed with 482 spares |
+| cells | about 50,000 planned; about 66,000 at REPLAY_DEPTH 8 as corrected in the specification (section 10.2) | 66,712 synthesized, 82,161 placed | 86,808 placed | 69,356 synthesized with the banned cells, 94,920 placed, spares not counted | 69,194 synthesized with the banned cells (69,183 in sign-off's count, which leaves out the 11 macros), the 94,920 placed cells of release 1.1, 40 spares used | 69,764 synthesized with the banned cells, 87,585 placed with 482 spares |
 | banned cells of the kit update | 0 | 31,530 instances | 0 | 0 | 0 | 0 |
 | DRC beyond a stock block's, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% | 99.65%, 98.97% |
-| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 | 27/30, 18/20 |
-| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | 17,651 scan flops in 8 new chains (7 in `clk` of 2,439 or 2,440, 575 in `cfg_clk`), all shifted; the 32 spare flops outside the chains |
+| coverage, lines and branches | 90% | 99.56%, 99.03% | same | 99.76%, 99.20% | 99.76%, 99.21% | 99.64%, 98.97% |
+| mutants, all and control | 85%, 70% | 28/30, 18/20 | same | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
+| full scan, clock gating, synchronous reset | | 17,497 scan flops in 8 chains | same chains, all shifted | 17,719 scan flops in the same 8 chains, all shifted | 17,725 scan flops in the same 8 chains, all shifted | 17,650 scan flops in 8 new chains (7 in `clk` of 2,439 or 2,440, 575 in `cfg_clk`), all shifted; the 32 spare flops outside the chains |
 
 ## Kit-update ECO
 
