@@ -15,8 +15,8 @@ the sign-off's from ``build/signoff/1g/report.json``.
 With three ways of a set pinned by flips that wait on GOs, a return's fill could find the fourth
 way excluded at every try. The victim choice excluded the way hit by the line in L3 and by the
 line in L4, whatever their outcome. A try also marks the lines of its set in L2 and L3 stale, and
-a stale line that would start a flip retries: it parks and enters L1 again. In the case of the
-issue (set 52, a hinted AR of four lines of the fourth way's vector accepted 30 cycles after the
+a stale line that would start a flip retries: it parks and enters L1 again. In the reported
+case (set 52, a hinted AR of four lines of the fourth way's vector accepted 30 cycles after the
 snoop of an uncached fifth vector), the AR's last line was in L3 at the first try, 36 cycles
 after the snoop, was sent round by it, and was back in L3 at every later try, five cycles apart
 as the update port allows. The fill never wrote its row, the return never ended, the three snoop
@@ -39,7 +39,21 @@ the snoop (AR times from 18 to 60 cycles were tried at 1.111 ns), so the test ho
 that cycle and fails if it is accepted at another. A stream of non-hinted reads of the fourth
 way's vector, one per cycle for 200 and 1,000 lines, gave no failure before or after the mend;
 before it, the return waited out the stream (344 to 1,709 cycles). All twelve bench lists pass
-on main's RTL at 1.000 and 1.111 ns.
+on main's RTL at 1.000 and 1.111 ns, and ``fill_last_way`` also at ``REPLAY_DEPTH`` 32 in a
+scratch top, where it fails the same way before the mend.
+
+The report of the fault also saw the hang in random traffic confined to one set at depth 32. A scratch copy of the bench
+whose random pool holds 18 vectors of set 0 ran ``test=random`` with ``+keep_going=1`` for seeds
+1 to 24 at ``REPLAY_DEPTH`` 8 and 32 at 1.111 ns, on main's RTL and on the RTL before the mend.
+No run hung and no check of the RTL failed; the hang was not reproduced before the mend
+either, so these runs show no regression and do not cover the fault. The reference model failed 1 to 3 of its judgements
+of hinted host reads in 10 of the 24 seeds at depth 32 and 1 at depth 8 on main's RTL (2 at
+depth 32 before the mend). The one examined (seed 5, depth 32) is a fault of the model: lines
+of a page sent to the host without a flip while three other ways of the set had flips in flight
+claimed the flip that the page started 105 cycles later, after its vector had been refilled into
+another way, and the line that allocated that flip was then judged to have none. The model
+judges reads in the order sent and lets the first one claim a flip whatever its count of flips
+in the set. It was not changed, since the bench's own lists do not meet the case.
 
 2 Layout
 ========

@@ -256,7 +256,12 @@ commit 0c196a6. Its release run has not been made. Open or listed:
   saw the rise (2 to 3 cycles), so a failure in that cycle could be judged either way. The model
   keeps its static copies after a core reset with the enable at 0, while the core clears them,
   and the testbench's software sets only the table words that it holds to host bias after a core
-  reset (Proxima-RRQ protocol models, section 7).
+  reset (Proxima-RRQ protocol models, section 7). A hinted host read sent without a flip while
+  three other ways of its set had flips in flight can claim a later flip of its page, whose
+  allocating read is then judged to have none: scratch runs with random traffic in one set
+  showed it in 10 of 24 seeds at `REPLAY_DEPTH` 32 and 1 at depth 8, with no fault of the RTL;
+  the bench's own lists do not meet it, and the model is not changed
+  (`runs/18_rrq_1g_fill_way.rst`, section 1).
 - The protocol models were not changed for the mends and `make model` was not run. The pipeline
   model still lets flips pin all four ways of a set and still excludes from a fill's victim
   choice the ways hit by every line in L3 and L4.
