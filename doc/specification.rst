@@ -680,8 +680,8 @@ The bound holds under the conditions below.
 * No tag clear runs while the snoop waits. A tag clear adds at most 258 cycles.
 
 Without the second condition a fill waits for a way only until a write-back of its set is
-acknowledged or the line in L4 that may start a flip leaves for the host queue (rule 5). The response time then grows by those waits, and still depends on no host
-message.
+acknowledged or the line in L4 that may start a flip leaves for the host queue (rule 5). The
+response time then grows by those waits, and still depends on no host message.
 
 A snoop that needs no return and has no return ahead of it is answered within T = 3 + q, and at
 T = 2 when q is 0. Otherwise each return ahead of the snoop, and its own, takes at most B
