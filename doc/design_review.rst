@@ -694,8 +694,8 @@ own trees and are not changed, so a fix applies to ``rrq_1g`` alone.
      - ``make ci`` on a clean clone of 32ec2bf with an empty ``HOME``: 1,435 s (23.9 min),
        3 steps passed, beside the builds of a release run. On 99578d7, with the testbench's
        new cases, 1,848 s (30.8 min) on an idle machine, the bench's run alone 863 s. On
-       0c196a6, with ``fill_last_way``, 2,129 s (35.5 min) beside a sign-off of ``rrq_1g``, the
-       mutants ending last at 2,124 s
+       f08a245, with ``fill_last_way``, 2,120 s (35.3 min) on an idle machine, the mutants
+       ending last at 2,116 s
      - within the 25 minutes asked for release 2.0 until the new cases, above it since, open
 
 Review of the release 2.0 plan

@@ -236,9 +236,10 @@ commit 0c196a6. Its release run has not been made. Open or listed:
   cycles (run 18; 23 of 55,363 in run 17).
 - The release run (`make signoff`) has not been run on the mended RTL. The figures of `rrq_1g`
   come from run 18, the build and sign-off of commit 0c196a6.
-- `make ci` takes 2,129 s (35.5 min) on 0c196a6 beside a sign-off (1,848 s on 99578d7 on an
-  idle machine), above the 25 minutes asked for release 2.0, since the testbench's new cases
-  lengthen the bench's build and runs and the mutants end last (design review, C27).
+- `make ci` takes 2,120 s (35.3 min) on a clean clone of f08a245 with an empty HOME on an idle
+  machine (2,129 s on 0c196a6 beside a sign-off; 1,848 s on 99578d7), above the 25 minutes asked
+  for release 2.0: the testbench's new cases lengthen the bench's build and runs, and the
+  mutants end last at 2,116 s (design review, C27).
 - The release trees of 1.1 and 1.2 print make's "overriding recipe" warnings in their own
   synthesis steps. Those makefiles are held to their manifests and stay as released; main's
   own steps print none (Proxima-RRQ design review, C26).
